@@ -1,0 +1,165 @@
+.. ----------------------------------------------------------------------------
+.. design_review.rst - review findings and the runs that cover them
+.. ----------------------------------------------------------------------------
+
+==========================
+Allium-ED Design Review
+==========================
+
+The architecture was reviewed before design work by working concrete cases
+through it: area and pin counts against the floorplan, timing budgets across
+the boundary and the corners, the clock and power plans, and the design's own
+hazards. Every finding but R12 changed the design. Later changes to the
+architecture were reviewed the same way (L1 to L5). Testbench runs are named
+as ``+test=NAME``, the project's own flow checks by their script, and sign-off
+checks by their name.
+
+1. Findings
+===========
+
+The findings, their fixes and the runs that cover them are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - The PLL loses lock in mid-traffic (or ``rst_ref_n`` is pulsed). With
+       the clock stopped no registered reset stage moves. On relock the top
+       leaves reset two edges after the synchronizer, before the partitions'
+       boundary registers are cleared, so a stale code segment is offered on
+       ``m_axis`` or a stale credit later lets a segment overwrite unread
+       input.
+     - high
+     - A hold counter keeps the core in reset for 64 core cycles after LOCK
+       and ``rst_core_n`` are both high, which is longer than the deepest
+       reset path plus the return latency. The release time is specified.
+     - ``+test=reset_ref``, ``+test=reset_both``, ``signoff`` gatesim (random
+       start states)
+   * - R2
+     - With row slot s in input SRAM s mod 4, the four rows of one lane share
+       one write port, which takes 16 words per rank. A partition then takes
+       one beat in four cycles, 9.0 Gpx/s for the block (12.0 with two
+       staging registers), under the 11.9 required.
+     - medium
+     - Row slot s lives in SRAM (s div 4) mod 4, so each lane owns one SRAM
+       and each SRAM takes one segment per 8 cycles.
+     - ``+test=workload`` (pixels per cycle at least 15)
+   * - R3
+     - An ingress rank of 4c + i has no row-group term and is not the order of
+       need. Read with absolute rows, row 16 fills slot 0 while row 0 still
+       needs its later segments and the partition stops for good. Read group
+       by group, the first lane stalls at every group boundary.
+     - medium
+     - Segments arrive in the cycle of first need, n = 4W·g + 32c + 9i.
+     - ``+test=workload``, ``+test=full_width``, ``+test=three_groups``
+   * - R4
+     - The outline was sized from synthesis at 0.12 um² per cell, but
+       utilization is measured on the routed layout. Scan flops, repair, tree
+       and SRAM hold buffers add 8 to 24%, so 136 x 136 um ends at 56 to 61%.
+     - medium
+     - The partition is sized from the expected routed area, 146 x 146 um and
+       a 375 x 310 um die, and corrected after the first routed run.
+     - ``scripts/check_floorplan.py`` on every routed partition
+   * - R5
+     - Insertion budgets of 330 + 220 ps read 578 ps with the 5% late derate,
+       and a realistic partition tree of 260 ps makes 620 ps derated, over the
+       595 ps limit.
+     - medium
+     - Derated budgets of 260 ps (top) and 280 ps (partition), 540 ps in all,
+       with SLVT clock buffers if a partition misses its share.
+     - ``scripts/check_clock_tree.py``, ``signoff`` clocks
+   * - R6
+     - VDD and VSS sharing one 50 um bump array give each rail one bump per
+       5,000 um². At 1.5 to 1.8 W/mm² the top drops about 2.6% with pad feeds
+       and over 5% with point feeds, above its 2.0% share.
+     - medium
+     - Each rail has its own 50 um array, the two interleaved about 35 um
+       apart, and every bump is a pad-sized M9 pin.
+     - ``signoff`` ir at the top, ``scripts/check_ir.py`` (summed drop)
+   * - R7
+     - Sign-off adds the specified macro power to each macro's Liberty power.
+       The fake SRAM views charge 1.345 pJ per clock edge, so a 256x128 reads
+       about 6.2 mW and a 64x64 about 7.7 mW, and the drop is judged against
+       about three times the required SRAM load.
+     - medium
+     - The SRAMs get a build-time copy of their Liberty view without internal
+       power, so the specified figures are their whole draw.
+     - ``signoff`` power (macro power per SRAM instance)
+   * - R8
+     - A routing blockage on M1 to M7 over the whole halo also blocks the
+       PLL's own 15 signal pins, which then route open, and core M7 straps
+       over the PLL short its M7 supply pins.
+     - medium
+     - A pin-wide dead-end opening in front of each PLL pin, and the core M7,
+       M8 and M9 grid kept off the PLL and its halo.
+     - ``scripts/check_halo.py``, ``signoff`` routing and lvs at the top
+   * - R9
+     - The throughput section gave 4 x LANES pixels per cycle per partition,
+       but a partition retires LANES.
+     - low
+     - Corrected.
+     - ``+test=workload`` (pixels per cycle figure)
+   * - R10
+     - At LANES = 5 the four input SRAMs cannot keep 4 segments of each row,
+       and one beat per cycle per eye cannot feed 10 pixels per cycle.
+     - low
+     - The specification states that 5 adds no throughput and would need its
+       own buffer layout. LANES stays at 4.
+     - ``+test=workload`` if LANES is ever set to 5
+   * - R11
+     - The kit's model of ``fakeram_256x128`` ORs each write into the old
+       word and reads X when not enabled, so a run that uses it sees wrong
+       errors from the second row group on.
+     - low
+     - The project writes its own models of both SRAM macros.
+     - ``+test=three_groups``, compared bit for bit with the reference model
+   * - R12
+     - The cell ceilings (52,000 and 26,000) are twice the estimates, and the
+       size check allows 1.5 times that.
+     - medium
+     - Not changed. The cell counts of the statement of work are estimates,
+       and synthesis settings alone move a count by half. The count is
+       reported against 26,000 and 13,000 at every synthesis, and LANES is
+       set to come nearest, without padding or cutting the function.
+     - ``signoff`` size, and the cell count in the runs table
+   * - L1
+     - Both streams are synchronous to the core clock, but no port gave that
+       clock to the source and the sink.
+     - high
+     - Handled: ``clk_core_out`` added, and the stream delays are taken
+       against it.
+     - ``+test=workload``, ``signoff`` sdc and slack on the stream ports
+   * - L2
+     - A single credit count per partition let a row overwrite its own unread
+       samples with only one sub-field in flight, because the credits of the
+       other rows covered it.
+     - high
+     - Handled: 4 credits per row slot, returned with the slot number.
+     - ``+test=single_subfield``, ``+test=backpressure``
+   * - L3
+     - After lock loss the stream ports could reopen as soon as the
+       synchronizer released, before the registered reset had reached the
+       logic behind them.
+     - high
+     - Handled: the port force is held until the hold counter has expired.
+     - ``+test=reset_ref``, ``+test=reset_both``
+   * - L4
+     - A core reset in mid-sub-field left the ingress in an undefined state
+       for the rest of that sub-field's beats.
+     - medium
+     - Handled: every segment is discarded until a configuration is accepted,
+       and then until each sub-field's first segment.
+     - ``+test=reset_core``, ``+test=malformed``
+   * - L5
+     - The geometry port of a partition could change while its previous
+       sub-field was still being processed.
+     - medium
+     - Handled: ``cfg_width`` and ``cfg_height`` are held until the
+       partition's last code segment has left.
+     - ``+test=config_in_flight``

@@ -1,0 +1,716 @@
+.. ----------------------------------------------------------------------------
+.. specification.rst - Allium-ED encoder specification
+.. ----------------------------------------------------------------------------
+
+.. |W_MIN| replace:: 64
+.. |W_MIN_MARGIN| replace:: 117
+
+=========================
+Allium-ED Specification
+=========================
+
+Allium-ED is the phase-only error-diffusion encoder of a holographic near-eye
+display processor. It turns complex hologram fields of up to 4096 pixels by
+4080 rows into 4-bit codes for two 16-level phase modulators, one per eye. The
+block is built in ASAP7 and runs at 1.125 GHz from its own PLL. Each eye has a
+256-bit ingress stream of complex samples and a 128-bit egress stream of codes.
+The port-level behaviour, the stream formats and the reset timing are given in
+the Allium-ED Interface Specification. The reference model in
+``model/ed_model.py`` implements section 2 bit for bit.
+
+
+1. Function
+===========
+
+A sub-field is one color of one sub-frame of one eye. Within a sub-field every
+sample, plus the error diffused to it from its neighbours, is quantized in
+raster order to the nearest of 16 unit-amplitude phase levels. The complex
+error is spread 7/16 to the right neighbour and 3/16, 5/16 and 1/16 to the
+lower-left, lower and lower-right neighbours. Sub-fields are independent, so no
+error crosses a sub-field boundary.
+
+The design has two levels. The partition ``ed_part`` is hardened once and placed
+four times. The left eye uses ``u_part_nw`` and ``u_part_sw``, the right eye
+``u_part_ne`` and ``u_part_se``. A scheduler at the top deals whole sub-fields
+to the two partitions of an eye.
+
+The top ``allium_ed`` contains the following units.
+
+===================  ==========  ==================================================================
+Unit                 Copies      Function
+===================  ==========  ==================================================================
+``ed_ingress``       2           register slice at the north-edge pins, splits configuration beats
+                                 from sample segments
+``ed_sched``         2           assigns sub-fields to partitions, holds the input credits
+``ed_cfg``           2           geometry and code-table registers, one snapshot per sub-field
+``ed_spine_pipe``    as needed   register stages on the spine buses to and from the partitions
+``ed_egress``        2           merges an eye's two code streams, maps codes, drives ``m_axis``
+``ed_clk_rst``       1           test-clock muxes, strap registers, reset synchronizers
+``ed_pll``           1           PLL macro
+===================  ==========  ==================================================================
+
+The partition contains the following units. ``LANES`` is 4 in ``ed_pkg``, and
+every figure in this document is given for 4.
+
+================  =======  ==========================================================
+Unit              Copies   Function
+================  =======  ==========================================================
+``ed_in_buf``     1        writes segments into the four input SRAMs, returns credits
+``ed_lane``       LANES    four interleaved rows through the four-cycle error loop
+``ed_quant``      LANES    nearest-level decision inside the loop
+``ed_err_row``    1        holds the error row between row groups in four SRAMs
+``ed_code_asm``   1        collects 32 levels per code segment, sends with credits
+================  =======  ==========================================================
+
+
+2. Number formats
+=================
+
+2.1 Samples, levels and errors
+------------------------------
+
+A sample x has signed 16-bit I and Q components. Unit amplitude is 8192 LSB.
+Level k (0 to 15) lies at angle 2πk/16, and its components are
+round(8192·cos) and round(8192·sin), rounded half away from zero. The level
+table is given below.
+
+=====  =====  =====  =====  =====  =====  =====  =====  =====
+k      0      1      2      3      4      5      6      7
+=====  =====  =====  =====  =====  =====  =====  =====  =====
+LI     8192   7568   5793   3135   0      -3135  -5793  -7568
+LQ     0      3135   5793   7568   8192   7568   5793   3135
+=====  =====  =====  =====  =====  =====  =====  =====  =====
+
+=====  =====  =====  =====  =====  =====  =====  =====  =====
+k      8      9      10     11     12     13     14     15
+=====  =====  =====  =====  =====  =====  =====  =====  =====
+LI     -8192  -7568  -5793  -3135  0      3135   5793   7568
+LQ     0      -3135  -5793  -7568  -8192  -7568  -5793  -3135
+=====  =====  =====  =====  =====  =====  =====  =====  =====
+
+An error e has signed 14-bit I and Q components with the same LSB, saturated
+to the range -8192 to 8191.
+
+2.2 Diffused value
+------------------
+
+Each weighted term is computed per component with an arithmetic shift, which
+rounds toward minus infinity::
+
+    T_w(e) = (w·e) >>> 4 = floor(w·e / 16), for w in {7, 3, 5, 1}
+
+The diffused value of pixel (p, r), column p and row r within the sub-field, is
+the exact integer sum, per component::
+
+    v(p, r) = x(p, r) + T7(e(p-1, r)) + T3(e(p+1, r-1)) + T5(e(p, r-1)) + T1(e(p-1, r-1))
+
+The error of every pixel outside the sub-field (p < 0, p ≥ W or r < 0) is 0.
+The sum fits 17 bits, since its magnitude is at most 32768 + 8192 = 40960.
+
+2.3 Quantizer
+-------------
+
+The quantizer folds v into the first octant, compares the ratio of its minor
+to its major component against tan(11.25°) and tan(33.75°), and unfolds the
+result. The two constants are 1629 = round(8192·tan 11.25°) and
+5474 = round(8192·tan 33.75°). These comparisons and the floor of section 2.2
+are the only rounding and tie rules of the design.
+
+1. aI = abs(vI) and aQ = abs(vQ).
+2. If aI ≥ aQ the major component is aI, the minor aQ and the axis I.
+   Otherwise the major is aQ, the minor aI and the axis Q.
+3. t = 0 if 8192·minor ≤ 1629·major, else t = 1 if 8192·minor ≤ 5474·major,
+   else t = 2.
+4. m = t on axis I, and m = 4 - t on axis Q.
+5. With sI = (vI < 0) and sQ = (vQ < 0), the level is k = m for neither sign,
+   8 - m for sI alone, 8 + m for both, and (16 - m) mod 16 for sQ alone.
+
+Note that v = 0 gives k = 0, and abs(vI) = abs(vQ) > 0 gives the diagonal
+levels 2, 6, 10 and 14.
+
+2.4 Error and code
+------------------
+
+The error of the pixel is e(p, r) = sat14(v - L[k]) per component. Its code is
+TABLE[color][k], a 4-bit value from the table of the sub-field's color.
+
+
+3. Geometry
+===========
+
+The sub-field geometry is limited as given in the following table. A
+configuration outside these limits is discarded at the ingress.
+
+===================  ================================  ==================================
+Quantity             Legal values                      Reason
+===================  ================================  ==================================
+width W              multiple of 32, |W_MIN| to 4096   code segments of 32, section 4.3
+height H             multiple of 16, 16 to 4080        whole row groups, 12-bit field
+rows in flight       16 per partition                  4 x LANES
+===================  ================================  ==================================
+
+Row r belongs to row group g = r div 16 and row slot i = r mod 16, which is
+processed by lane i div 4 in its lane slot i mod 4. An input segment holds 8
+consecutive samples of one row, so a row has W/8 segments, and a code segment
+holds 32 codes, so a row has W/32 code segments. The mission field of 3840 x
+2160 fits both limits (2160 = 135 x 16).
+
+
+4. Lane pipeline and error loop
+===============================
+
+4.1 Stages
+----------
+
+A lane holds four rows in flight. Lane slot j is processed in the cycles equal
+to j modulo 4, so each row advances one pixel every four cycles and the lane
+retires one pixel each cycle. The error loop has exactly four register stages,
+listed below.
+
+=====  ======================================================================
+Stage  Work
+=====  ======================================================================
+S0     v = x + T7(e_left) + T3(e_up_right) + the older down terms, summed ahead
+S1     octant fold: signs, abs(vI) against abs(vQ)
+S2     constant products and compares that give k
+S3     e = sat14(v - L[k]) and the weighted terms of e
+=====  ======================================================================
+
+Work that does not depend on the newest error is kept out of the loop. The
+down terms T5(e(p, r-1)) and T1(e(p-1, r-1)) are summed before S0, and only the
+newest down term T3(e(p+1, r-1)) and the left term T7(e(p-1, r)) enter at S0.
+Because the weights use floor division of each product, the terms must be
+formed from e itself, never from separately rounded parts of v and L[k].
+
+4.2 Row skew and lane handoff
+-----------------------------
+
+Row r+1 processes pixel p one cycle after row r processes pixel p+2. Rows of a
+group therefore start 9 cycles apart, and row slot i processes pixel p in
+cycle 4W·g + 9i + 4p after the start of the sub-field, stalls aside. Within
+a group the error of (p+1, r) leaves S3 at the end of cycle 9i + 4p + 7 and is
+needed at S0 of row r+1 in cycle 9i + 4p + 9, so one cycle is spare.
+
+The last slot of lane k hands its error to the first slot of lane k+1, which
+follows it with the same 9-cycle skew as any two neighbouring rows. The
+handoff between neighbouring lanes may therefore hold at most one register,
+the spare cycle, and the lanes are placed side by side in chain order.
+
+4.3 Error-row buffer and smallest width
+---------------------------------------
+
+The error of the last row of a group (slot 15) is written to the error-row
+buffer, and the first slot of the next group reads it back. The first group of
+a sub-field reads zero instead, because the buffer still holds errors of the
+previous sub-field and is never cleared by reset.
+
+Slot 15 of group g writes e(q, 16g+15) at about cycle 4W·g + 135 + 4q + L,
+where L is the loop and word-packing latency. Slot 0 of group g+1 needs that
+error for pixel q-1 at cycle 4W·(g+1) + 4(q-1), less its read-ahead R. The
+buffer is written before it is read when 4W > 139 + L + R. The 4-pixel words
+make L + R a few tens of cycles, so W = 32 fails (128 < 139) and the smallest
+legal width is |W_MIN|, which leaves |W_MIN_MARGIN| cycles for L + R. The
+opposite order always holds, because slot 0 reads an entry 139 + L + R cycles
+before slot 15 overwrites it.
+
+4.4 Stalls
+----------
+
+A stall stops every lane of the partition together, which keeps the skew of
+section 4.2 intact. The partition stalls when a lane would read an input
+segment that is not completely written yet, or when its code queue is full.
+Because all lanes stop together, the segments of one row complete in column
+order, and the last segment of a sub-field (row H-1, column W/32-1) completes
+last, at least 9 cycles after any other.
+
+
+5. Memories
+===========
+
+Each partition holds 8 SRAMs, so the die holds 32. All are ASAP7 fake macros
+with a typical Liberty view only, so every timing and power figure that rests
+on them is an estimate. Their roles are given in the following table.
+
+========================  =====================  ============  ==========  ===============================
+Role                      Macro                  Size (um)     Per part.   Content
+========================  =====================  ============  ==========  ===============================
+input segments            ``fakeregfile_64x64``  8.36 x 28.0   4           4 segments of each of 16 rows
+error row                 ``fakeram_256x128``    16.72 x 84.0  4           four 14-bit I/Q errors a word
+========================  =====================  ============  ==========  ===============================
+
+5.1 Input buffer
+----------------
+
+Row slot s is stored in SRAM (s div 4) mod 4 at address
+(s mod 4)·16 + (col mod 4)·4 + w. Word w (0 to 3) of a segment holds samples
+2w in bits [31:0] and 2w+1 in bits [63:32], each with I in its low 16 bits. At
+LANES = 4 every lane therefore reads only its own SRAM, and each SRAM holds 4
+rows x 4 segments x 4 words = 64 words. A segment arrives as 256 bits in one
+cycle and is written from one staging register per SRAM over four cycles.
+
+5.2 Error-row buffer
+--------------------
+
+Error word w holds the errors of pixels 4w to 4w+3 and is stored in SRAM
+w mod 4 at address w div 4. Four SRAMs of 256 words hold 1024 words, or 4096
+pixels, which is the largest width. Each word uses 4 x 28 = 112 of its 128
+bits. The order of the four errors within a word is internal to ``ed_err_row``.
+
+5.3 Access rates
+----------------
+
+A partition retires 4 pixels per cycle, so it consumes one input segment every
+2 cycles and writes and reads one error word every 16 cycles. The resulting
+load on each SRAM is given below.
+
+==========================  ===========================================  ==========
+Port                        Rate per SRAM                                Busy
+==========================  ===========================================  ==========
+input SRAM, write           one segment (4 words) per 8 cycles, at most  50%, peak
+                            one per 4 cycles                             100%
+input SRAM, read            one word every 2 cycles                      50%
+error-row SRAM, one port    one write and one read every 64 cycles       3%
+==========================  ===========================================  ==========
+
+5.4 Conflict-free access
+------------------------
+
+The input SRAMs are two-port, and their two ports never address the same word
+in the same cycle. A segment is written only with a credit for its row slot,
+and that credit is returned only after the lane has read the last word of the
+segment that the new one replaces. A segment is read only after all four of
+its words are written, which the stall rule of section 4.4 enforces. On the
+read port row slot i needs a word in cycles 9i + 8q, and for the four slots
+of one lane these fall in four different phases modulo 8, so one read per
+cycle suffices. On the write port the scheduler sends at most one segment per
+SRAM in any 4 consecutive cycles, so each staging register is free before the
+next segment arrives.
+
+The error-row SRAMs are single-port. Across the four of them there is one
+write and one read in every 16 cycles. Because 4W is a multiple of 16, the
+phases of the write and of the read within the 16-cycle frame do not depend on
+W, and the partition issues them in different phases, so the port never
+receives both in one cycle. The same word is written and read at least
+|W_MIN_MARGIN| cycles apart (section 4.3).
+
+5.5 Models
+----------
+
+The kit's behavioural models of both macros are not usable: the two-port model
+has other ports, and the single-port model ORs each write into the old word and
+reads X when not enabled. The project's own models in ``models/`` take the
+kit's module and pin names and follow the LEF and Liberty. The wrappers
+``ed_sram_2p_64x64`` and ``ed_sram_1p_256x128`` hold read data from the cycle
+after a read until the next read, and a write leaves the read data unchanged.
+
+
+6. Throughput
+=============
+
+Each partition retires LANES pixels per cycle, so the block retires 16 pixels
+per cycle, or 18.0 Gpx/s at 1.125 GHz. The statement of work (section
+Function) needs 3840 x 2160 pixels x 3 colors x 2 sub-frames x 120 Hz x 2 eyes
+= 11.94 Gpx/s, or 10.6 pixels per cycle, so the margin is 51%. Each eye
+delivers one 8-sample beat per cycle, and the beat-by-beat interleave of its
+two sub-fields gives each partition one beat every 2 cycles, which matches its
+4 pixels per cycle. At LANES = 5 the ingress still limits an eye to 8 pixels
+per cycle, and the four input SRAMs can no longer hold 4 segments of each of
+20 rows, so 5 adds cells but no throughput.
+
+Flow control does not limit this rate. A row consumes one input segment every
+32 cycles, so the 4 input credits of a row slot cover 128 cycles of lookahead,
+against a credit round trip of about 16 cycles through the boundary registers,
+the scheduler and the staging register (estimate). A partition produces one
+code segment every 8 cycles on average, so its 4 output credits cover a round
+trip of up to 32 cycles, against about 8 through the egress buffer (estimate).
+
+A 3840 x 2160 sub-field takes 2,073,600 cycles (1.84 ms) in one partition. An
+eye needs 720 sub-fields per second, or 360 per partition, so each partition is
+busy 66% of the time.
+
+The workload run of the testbench prints ``FIGURE pixels_per_cycle N``, where N
+is the pixels retired at both egress ports divided by the core cycles from the
+first ingress beat to the last egress beat, with two interleaved sub-fields per
+eye. The goal ``throughput_gpx_s`` is N x 1.125 and must be at least 11.9.
+
+
+7. Clocks, modes and resets
+===========================
+
+7.1 Clocks
+----------
+
+The design has three clocks, given below. The core clock is also driven out on
+``clk_core_out`` for the source and sink of both streams.
+
+==============  =================  =========  ===========  ==================================
+Clock           Source             Period     Modes        Reaches
+==============  =================  =========  ===========  ==================================
+``clk_core``    ``u_pll/CLK_OUT``  0.8888 ns  func         core logic, partitions,
+                                                           ``clk_core_out``
+``ref_clk``     port ``ref_clk``   20 ns      func, shift  PLL reference pin, strap registers
+``test_clk``    port ``test_clk``  10 ns      shift        every scan flop, through the muxes
+==============  =================  =========  ===========  ==================================
+
+``ref_clk`` and ``clk_core`` are asynchronous. No data crosses between them.
+The straps are sampled on ``ref_clk`` and are static in operation, and LOCK
+only clears the core reset synchronizer asynchronously.
+
+7.2 PLL
+-------
+
+The PLL ``ed_pll`` has the pins REF_CLK, CFG[11:0], CLK_OUT and LOCK, and the
+supply pins VDD_PLL and VSS_PLL. Its configuration fields are given below.
+
+=========  ===========================  ===========
+Bits       Field                        Mission
+=========  ===========================  ===========
+CFG[5:0]   feedback divider N           45
+CFG[9:6]   reference divider M          2
+CFG[10]    reserved, 0                  0
+CFG[11]    enable                       1
+=========  ===========================  ===========
+
+The output frequency is f_ref·N/M = 50 MHz x 45 / 2 = 1.125 GHz, so the mission
+straps are ``pll_cfg = 12'h8AD``. In the project's model LOCK rises 32 REF_CLK
+cycles after enable with N and M at least 1 and CFG stable, and any change of
+CFG or a disable drops LOCK at once. CLK_OUT is held low while LOCK is low.
+
+7.3 Modes
+---------
+
+The design has two modes, each with its own constraints at each level.
+
+=========  ===========  =========  ==========================================
+Mode       test_mode    scan_en    Clocks
+=========  ===========  =========  ==========================================
+func       0            0          ``clk_core``, ``ref_clk``
+shift      1            1          ``test_clk``, and ``ref_clk`` at the PLL
+=========  ===========  =========  ==========================================
+
+``test_mode`` is static and may change only while both resets are asserted.
+With ``test_mode`` at 1 the core mux (ahead of the spine trunk) and the
+reference mux (beside the PLL) select ``test_clk``.
+
+7.4 Resets
+----------
+
+Each clock domain has its own reset pin. The port-visible effect of each reset,
+its minimum length and its release timing are given in the interface
+specification, section 5.
+
+The reference reset synchronizer is asserted asynchronously by ``rst_ref_n``
+and released after two ``ref_clk`` edges. It resets the strap registers
+synchronously to 0, which disables the PLL.
+
+The core reset synchronizer is cleared asynchronously while ``rst_core_n`` is
+low or LOCK is low, and released on ``clk_core``. It must be cleared
+asynchronously because a synchronizer clocked by a stopped clock would never
+see lock fall. In test mode LOCK is ignored, because the core then runs on
+``test_clk``. ASAP7 scan flops have no asynchronous reset, so the synchronized
+reset is distributed to every unit and partition as a registered synchronous
+reset, in at most 8 stages. The ingress leaves reset last, so that no segment
+reaches a partition that is still in reset.
+
+No registered stage moves while the clock is stopped. After the synchronizer
+releases, a hold counter (cleared with the synchronizer) therefore holds the
+core reset for RESET_HOLD = 64 core cycles. The count must exceed the deepest
+registered reset path (8 stages) plus the return latency from a partition to
+the top (its output register, the top's input register and up to two spine
+stages, 4 cycles), so that no stale code segment or credit reaches a top
+register that has already left reset. 64 is five times that sum.
+
+The stream handshake outputs are forced low by ``port_open``, the AND of the
+registered counter-done flag and the synchronizer output. They fall at once
+when either reset is asserted or lock is lost, even with the clock stopped, and
+rise only after the counter has expired.
+
+
+8. Scan and clock gating
+========================
+
+Every flop is scanned except the stages of the synchronizers, which are listed
+with their reason in the crossing scheme. A partition has four chains and the
+top four, so the die has twenty (``scan_in[19:0]``, ``scan_out[19:0]``, split
+as given in the interface specification). The chains are balanced within 10%
+at each level, and no chain ends on the first stage of a synchronizer. They are
+stitched by placement after a first global placement. At about 4,700 flops a
+partition chain holds about 1,175 flops, so one load takes about 11.8 us at
+100 MHz (estimate). ``scan_en`` is driven through a buffer tree.
+
+Clock gates are ``ICGx1_ASAP7_75t_R`` cells behind ``ed_clk_gate``, with their
+test enable on ``scan_en``. The lane stall, the row code registers, the input
+staging registers and the configuration registers are gated.
+
+
+9. Floorplan
+============
+
+The outline is rectangular. The left eye's pair lies west and the right eye's
+pair east of a vertical spine that holds the top logic. The partitions are
+placed R0 (north-west), MX (south-west), MY (north-east) and R180 (south-east),
+so every partition has its pin edge on the spine and its R0 south edge on the
+channel between the pair.
+
+9.1 Partition size
+------------------
+
+The partition outline is derived from the expected routed area at 52%
+utilization, as shown below. Utilization is placed standard-cell area (taps
+included, fill and decap excluded) plus macro area, over the core area.
+
+=======================================================  =============
+Item                                                     Area (um²)
+=======================================================  =============
+synthesized scan cells, about 26,000 (estimate)          3,640
+x 1.2 for repair, hold buffers and clock tree            4,368
+SRAM hold buffers                                        290
+4 x 64x64 (8.36 x 28.0) + 4 x 256x128 (16.72 x 84.0)     6,554
+total placed                                             11,212
+core area at 52%                                         21,562
+=======================================================  =============
+
+The square root of 21,562 um² is 146.8 um, so the partition is 146 x 146 um,
+which gives 52.6% on this estimate. The outline is corrected after the first
+synthesis and again after the first routed run, so that the final layout is
+at 52%. Inside a partition the input SRAMs are placed near the pin edge, the
+error-row SRAMs (four side by side, 66.9 um wide) on the outer side, and the
+lanes between them in chain order. Every macro has its pins on its west edge
+on M4 and is turned so that this edge faces the logic it serves.
+
+9.2 Spine, channel and die
+--------------------------
+
+The spine is 80 um wide: the PLL's 40 um plus a 10 um halo on each side, plus
+10 um on each side for the routes that pass the halo to the south-edge pins.
+The channel between a pair is 12 um, the largest the statement of work allows,
+and carries the egress bus and a clock branch to the side edge. The die is
+therefore as given below.
+
+=========  ==============================  ==========
+Direction  Sum                             Die (um)
+=========  ==============================  ==========
+width      146 + 80 + 146 + 2 x 1.5 edge    375
+height     146 + 12 + 146 + 2 x 3 edge      310
+=========  ==============================  ==========
+
+The top's 13,000 cells (about 2,200 um² after repair, estimate) take about 10%
+of the spine area beside the PLL and halo (80 x 304 - 60 x 50 = 21,320 um²),
+which leaves the spine mostly to the partition buses. The two south
+partitions' input buses, about 2 x 305 wires, run the spine's length. On M5
+(48 nm pitch) and M7 (64 nm pitch) at half their tracks they need about 34 um
+of the spine's width. Beside the PLL and its halo only 2 x 10 um remain, so the
+south partitions' pins lie on the part of their pin edge north of the halo
+(from about 50 um above the south edge). A register stage is placed at
+mid-spine, and another above the halo if timing needs it.
+
+9.3 Pins
+--------
+
+The pin sides and their densities are given below.
+
+===================================  ======================  =====  ==========================
+Pins                                 Side                    Count  Density
+===================================  ======================  =====  ==========================
+``s_axis_l_*``, ``s_axis_r_*``       north, spine            572    7.2 per um, on two layers
+``clk_core_out``                     north, spine centre     1
+``m_axis_l_*``                       west, channel mouth     154    12.8 per um, on M4 and M6
+``m_axis_r_*``                       east, channel mouth     154    12.8 per um, on M4 and M6
+test, reset, straps, ``ref_clk``     south, beside the halo  58
+partition pins (each)                pin edge, spine side    471    about 45 um of M4
+===================================  ======================  =====  ==========================
+
+572 ingress pins on the 80 um spine need an average pitch of 0.14 um, which is
+three M5 tracks, so they are spread over two vertical layers. The 154 egress
+pins of an eye fit the 12 um channel mouth at two tracks each on M4 (48 nm) and
+M6 (64 nm), which give 125 and 93 places. A partition's 471 pins at two M4
+tracks each take about 45 um of its 146 um pin edge, which leaves room to keep
+the south partitions' pins north of the halo.
+
+9.4 PLL and halo
+----------------
+
+The PLL (40 x 40 um, blocking M1 to M7) sits at the spine's south end on the
+south edge. Its halo of 10 um is a hard placement blockage and a routing
+blockage for the signal layers M1 to M7, with a pin-wide opening in front of
+each PLL signal pin. Each opening is a dead end, so only the net of that pin
+uses it. The core M7, M8 and M9 grid stays out of the PLL and its halo, so it
+cannot short the PLL's M7 supply stripes.
+
+
+10. Clock tree
+==============
+
+CLK_OUT leaves the PLL's north edge to the core test-clock mux just north of
+the halo. A trunk on M7 and M6, with double width and double spacing, runs up
+the spine to the die's centre, about 115 um above the PLL. There it splits
+north and south to the partitions' clock pins (at the middle of each pin edge)
+and east and west through the channels to the egress registers. The spine logic, the north-edge
+ingress registers and ``clk_core_out`` tap the same structure. The budgets at
+the slow corner, with the 5% late derate applied as sign-off reads them, are
+given below.
+
+=====================================  ========  =========  ======
+Quantity                               Budget    Limit      Margin
+=====================================  ========  =========  ======
+PLL output to partition clock pin      260 ps
+partition clock pin to its flops       280 ps
+PLL output to any flop                 540 ps    595 ps     55 ps
+skew over all flops, flat              80 ps     100 ps     20 ps
+port registers against the top's mean  30 ps     sign-off
+=====================================  ========  =========  ======
+
+Without derate the insertion budget is 540 / 1.05 = 514 ps. Clock buffers may
+be SLVT if a partition misses its share. The top's tree is balanced to the
+partitions' internal latency as their timing views give it. Insertion and skew
+are measured flat across both levels by the project's own script.
+
+
+11. Power and IR drop
+=====================
+
+Partitions use M1 and M2 rails with M5 and M6 straps. Their M6 straps are
+their supply pins, and the SRAM supply pins on M4 get a macro grid. The top
+adds M7, M8 and M9 straps, and M8 and M9 carry power only. Each core rail has
+its own bump array at a 50 um pitch, VDD and VSS interleaved about 35 um apart,
+and each bump is an M9 supply pin at least 16 um wide. The PLL has its own
+supply pair ``VDD_PLL`` and ``VSS_PLL``, fed by two dedicated bumps directly
+above it, and its supply pins are M7 stripes across its top.
+
+Static IR drop is shared between the levels, since their drops add. The split
+of the 0.7 V supply is given below.
+
+=========================  =======  ======
+Level                      Limit    Drop
+=========================  =======  ======
+partition                  1.0%     7 mV
+top                        2.0%     14 mV
+core rail, summed          3.0%     21 mV
+PLL supply pins            2.0%     14 mV
+=========================  =======  ======
+
+For IR analysis the macros draw the power given below. Sign-off adds these
+figures to the power of each macro's Liberty view. The fake SRAM views carry
+internal power of their own, so the SRAMs are given a build-time copy of their
+Liberty view with the internal power removed, and the figures below are then
+each SRAM's whole draw.
+
+=====================  =====  ===============  ===========
+Macro                  Count  Each             Total
+=====================  =====  ===============  ===========
+``fakeram_256x128``    16     3.0 mW           48.0 mW
+``fakeregfile_64x64``  16     1.5 mW           24.0 mW
+``ed_pll``             1      4.2 mW (6 mA)    4.2 mW
+=====================  =====  ===============  ===========
+
+At an expected 1.5 to 1.8 W/mm² over the 0.116 mm² die the core draws 175 to
+210 mW, or up to 300 mA per rail, which is about 7 mA per bump for the 42
+bumps of a rail (estimate).
+
+
+12. Timing budgets
+==================
+
+Setup is timed at the slow corner (SS, 0.63 V, 100 °C) and hold at the fast
+corner, with 25 ps setup and 8 ps hold uncertainty and 5% OCV. The SRAM views
+are typical only, so sign-off applies a 10% derate to them, and every figure
+that rests on them is an estimate. The stage budgets that follow from the
+0.8888 ns period are given below.
+
+=======================================  ===================================  ===========
+Path                                     Derivation                           Logic
+=======================================  ===================================  ===========
+flop to flop                             (888.8 - 25 - about 70 flop) / 1.05  about 750 ps
+SRAM read to flop (estimate)             (888.8 - 25 - 240 - 25) / 1.05       about 570 ps
+flop to SRAM input (estimate)            (888.8 - 25 - 55 - 45) / 1.05        about 725 ps
+=======================================  ===================================  ===========
+
+The SRAM figures use the views' 218 ps clock-to-output and 50 ps setup, each
+derated by 10% to 240 ps and 55 ps.
+
+The stream ports are timed against the core clock at the mean arrival of the
+block's registers, which is the edge that ``clk_core_out`` presents at its pin.
+The input and output delays, and the time they leave inside the block, are
+given below.
+
+===============  ===========  ========================================
+Port group       Delay        Left to the block
+===============  ===========  ========================================
+``s_axis_*``     400 ps in    463.8 ps from pin to its first register
+``m_axis_*``     480 ps out   383.8 ps from its last register to pin
+===============  ===========  ========================================
+
+Every partition port is registered on both sides of the boundary. Each side
+gets about half the period, as given below.
+
+========================  =====================================  =============
+Partition ports           Constraint                             Inside
+========================  =====================================  =============
+inputs                    input delay 444 ps (half the period)   419 ps
+outputs                   output delay 444 ps (half the period)  419 ps
+========================  =====================================  =============
+
+Hold across the boundary is met by the fast-corner repair, which must cover
+the 30 ps port-register skew plus the 8 ps hold uncertainty.
+
+
+13. Known risks
+===============
+
+The risks that the design carries and the runs that answer them are listed
+below.
+
+==========================================================  ================================================
+Risk                                                        Answer
+==========================================================  ================================================
+the four-cycle loop must close under the 32% SLVT cap       stages of section 4.1, placed slow-corner timing
+                                                            and the SLVT share at every run
+the lane-to-lane handoff holds one register                 lanes adjacent in chain order, bit-exact
+                                                            comparison with the model
+the south pair's buses run the spine past the PLL halo      spine width, mid-spine stage, halo blockage and
+                                                            the halo check
+the clock root is far from the north pair and I/O           centre-fed trunk, flat insertion and skew check
+ingress and egress pin densities (section 9.3)              two pin layers, pin order from the port registers
+SRAM timing and power rest on typical-only views            10% derate, figures marked as estimates
+==========================================================  ================================================
+
+
+14. Reference model and test cases
+==================================
+
+The reference model (``model/ed_model.py``, Python 3, standard library only)
+computes the level and code of every pixel of a sub-field exactly by section
+2, the code segments of a sub-field, its ingress beats in the order of the
+interface specification and the beat-by-beat interleave of two sub-fields.
+``model/test_model.py`` checks it against hand-worked pixels and an
+independent implementation. Its commands are given below.
+
+=====================================================  =========================================================
+Command                                                Result
+=====================================================  =========================================================
+``ed_model.py random DIR --width W --height H``        a random case with its expected files (``--seed``,
+                                                       ``--amplitude``, ``--color``, ``--tag``)
+``ed_model.py encode CASE OUT``                        the expected files of a case, written to OUT
+``ed_model.py check CASE``                             recomputes a case and compares its stored files
+``ed_model.py compare EXPECTED OBSERVED``              compares an egress dump with ``egress.hex``
+=====================================================  =========================================================
+
+The committed cases in ``tests/cases/`` are written by
+``tests/cases/make_cases.py``. Each case is a folder of hex text files that
+``$readmemh`` reads, with the files given below.
+
+================  ==============================================================
+File              Content, one hex word per line
+================  ==============================================================
+``geometry.hex``  W, H, color and tag
+``tables.hex``    the code table of colors 0 to 2, level k at [4k +: 4]
+``config.hex``    tdata of the configuration beat
+``samples.hex``   tdata of segment (row, col) at line row·W/8 + col
+``ingress.hex``   {tlast, tuser[26:0]} of every segment in ingress order
+``levels.hex``    partition ``out_data`` of code segment (row, col) at line
+                  row·W/32 + col
+``egress.hex``    {tlast, tuser[22:0], tdata[127:0]} in raster order
+================  ==============================================================
+
+An egress dump for ``compare`` has the format of ``egress.hex``, one line per
+transferred beat in the order seen.
