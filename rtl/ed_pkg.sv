@@ -40,6 +40,7 @@ package ed_pkg;
   localparam int IN_CREDITS_PER_SLOT = 4;
   localparam int OUT_CREDITS         = 4;
   localparam int RESET_HOLD          = 64;
+  localparam int RESET_HOLD_BITS     = 6;
 
   // scan
   localparam int PART_CHAINS = 4;
