@@ -13,6 +13,7 @@ package ed_pkg;
   localparam int SAMPLE_BITS = 16;
   localparam int VALUE_BITS  = 17;
   localparam int ERROR_BITS  = 14;
+  localparam int TERM3_BITS  = 12;
   localparam int UNIT        = 8192;
 
   // geometry
