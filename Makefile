@@ -1,0 +1,189 @@
+# ----------------------------------------------------------------------------
+# Makefile - builds of the Allium-ED levels
+# ----------------------------------------------------------------------------
+
+BUILD   ?= build
+THREADS ?= 4
+
+SHELL       := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+
+include tools/tools.mk
+
+.PHONY: FORCE
+.DELETE_ON_ERROR:
+.SECONDARY:
+
+# Stage inputs: the stamp is rewritten only when the content of the inputs
+# (or the settings string) changes, so a stage reruns on content, not dates.
+define content_stamp
+	@mkdir -p $(@D)
+	@sum=$$( { echo '$(2)'; sha256sum $(filter-out FORCE,$(1)) | cut -d' ' -f1; } | sha256sum | cut -d' ' -f1 ); \
+	 if [ "$$(cat $@ 2>/dev/null)" != "$$sum" ]; then echo $$sum > $@; echo "inputs changed: $@"; fi
+endef
+
+# ============================================================================
+# Kit
+# ============================================================================
+
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+LIB_DIR      := $(PLATFORM_DIR)/lib/NLDM
+LIB_GROUPS   := AO INVBUF OA SIMPLE SEQ
+
+# LVT first: it gives the flops and clock buffers their flavour.
+cell_libs = $(foreach vt,LVT RVT SLVT,$(foreach group,$(LIB_GROUPS),\
+              $(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_$(1)_nldm_*.lib*)))
+
+export TECH_LEF   := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+export SC_LEFS    := $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+export RC_TCL     := $(PLATFORM_DIR)/setRC.tcl
+export TRACKS_TCL := $(PLATFORM_DIR)/openRoad/make_tracks.tcl
+SLOW_LIBS    := $(call cell_libs,SS)
+
+SRAMS        := fakeram_256x128 fakeregfile_64x64
+SRAM_LEFS    := $(foreach sram,$(SRAMS),$(PLATFORM_DIR)/lef/$(sram).lef)
+SRAM_LIBS    := $(foreach sram,$(SRAMS),$(LIB_DIR)/$(sram).lib)
+
+# Cells kept out of synthesis: the kit's congested small cells, scan flops
+# (swapped in after the floorplan), every sequential cell without a scan
+# twin, and all clock gates but the one that the RTL's wrapper names.
+CLOCK_GATE   := ICGx1_ASAP7_75t_R
+DONT_USE     := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQx4* DFFLQN* DFFASRHQN* DHL* DLL* \
+                ICGx1_ASAP7_75t_L ICGx1_ASAP7_75t_SL ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8*
+
+# ============================================================================
+# Partition ed_part
+# ============================================================================
+
+PART         := $(BUILD)/ed_part
+PART_JSON    := designs/ed_part.json
+PART_RTL     ?= $(shell python3 -c "import json; print(' '.join(json.load(open('$(PART_JSON)'))['files']))")
+PART_SDC     ?= constraints/ed_part_func.sdc
+PART_CLOCK_GATING ?= 0
+PART_COMMON  := flow/part/settings.tcl flow/common/open.tcl
+
+PART_SYNTH_ENV = SYNTH_TOP=ed_part SYNTH_OUT=$(PART)/synth THREADS=$(THREADS) \
+                 SYNTH_LIBS="$(SLOW_LIBS)" SYNTH_MACRO_LIBS="$(SRAM_LIBS)" \
+                 SYNTH_DONT_USE="$(DONT_USE)" \
+                 SYNTH_TIE_HIGH="TIEHIx1_ASAP7_75t_L H" SYNTH_TIE_LOW="TIELOx1_ASAP7_75t_L L" \
+                 SYNTH_CLOCK_GATE="$(if $(filter 1,$(PART_CLOCK_GATING)),$(CLOCK_GATE))" \
+                 SYNTH_CLOCK_GATE_MIN_BITS=4 \
+                 SYNTH_INCLUDE=rtl SYNTH_RTL="$(PART_RTL)" \
+                 SYNTH_SDC=$(PART_SDC) SYNTH_SDC_DIR=/opt/signoff
+
+PART_LAYOUT_ENV = RESULTS=$(PART) LIB_FILES="$(SLOW_LIBS) $(SRAM_LIBS)" \
+                  MACRO_LEFS="$(SRAM_LEFS)" SDC=$(PART_SDC)
+
+.PHONY: part synth-part floorplan-part scan-part pdn-part stitch-part place-part \
+        picture-part check-part equiv-part signoff-early-part ci-part
+
+part: place-part
+synth-part: $(PART)/synth/synth.v
+floorplan-part: $(PART)/1_floorplan.odb
+scan-part: $(PART)/2_scan.odb
+pdn-part: $(PART)/3_pdn.odb
+stitch-part: $(PART)/4_stitch.odb
+place-part: $(PART)/5_place.odb
+
+# Synthesis
+$(PART)/stamps/synth: $(PART_RTL) $(PART_SDC) tools/synth.tcl FORCE
+	$(call content_stamp,$^,$(PART_SYNTH_ENV) $(TOOL_VERSIONS))
+
+$(PART)/synth/synth.v: $(PART)/stamps/synth
+	@mkdir -p $(PART)/synth $(PART)/logs
+	rm -rf $(PART)/synth/stages $(PART)/synth/hints
+	$(PART_SYNTH_ENV) $(call SYNTHESIZE,$(PART)/synth) > $(PART)/logs/synth.log 2>&1 \
+	  || { tail -25 $(PART)/logs/synth.log; exit 1; }
+	@if $(call SYNTH_SDC_FAULTS,$(PART)/logs/synth.log); then echo "constraints not applied"; exit 1; fi
+	python3 scripts/cell_mix.py $@ ed_part --planned 26000 | tee $(PART)/synth/cell_mix.txt
+
+# Layout stages: each reads the database of the one before and writes its own.
+# $(1) stage, $(2) its script, $(3) its input, $(4) further inputs
+define part_stage
+$(PART)/stamps/$(1): $(3) flow/part/$(2).tcl $(PART_COMMON) $(4) FORCE
+	$$(call content_stamp,$$^,$$(PART_LAYOUT_ENV) $$(TOOL_VERSIONS))
+
+$(PART)/$(1).odb: $(PART)/stamps/$(1)
+	@mkdir -p $(PART)/logs $(PART)/reports
+	$$(PART_LAYOUT_ENV) $$(call LAYOUT,flow/part/$(2).tcl,$(PART)/logs/$(1).log) > /dev/null \
+	  || { tail -25 $(PART)/logs/$(1).log; exit 1; }
+	@if $$(call LAYOUT_SDC_FAULTS,$(PART)/logs/$(1).log); then echo "constraints that match nothing"; exit 1; fi
+endef
+
+$(eval $(call part_stage,1_floorplan,floorplan,$(PART)/synth/synth.v,$(PART_SDC)))
+$(eval $(call part_stage,2_scan,scan,$(PART)/1_floorplan.odb,flow/common/scan_swap.tcl))
+$(eval $(call part_stage,3_pdn,pdn,$(PART)/2_scan.odb,))
+$(eval $(call part_stage,4_stitch,stitch,$(PART)/3_pdn.odb,flow/common/scan_stitch.tcl))
+$(eval $(call part_stage,5_place,place,$(PART)/4_stitch.odb,$(PART_SDC)))
+
+# Checks on the placed partition
+check-part: $(PART)/5_place.odb
+	RESULTS=$(PART) MACRO_LEFS="$(SRAM_LEFS)" \
+	  openroad -no_init -no_splash -exit -threads $(THREADS) scripts/check_floorplan.tcl \
+	  2>&1 | tee $(PART)/reports/check_floorplan.txt; \
+	  grep -q "^FLOORPLAN PASS" $(PART)/reports/check_floorplan.txt
+	python3 scripts/cell_mix.py $(PART)/5_place.v ed_part --max-slvt 32 $(foreach lef,$(SC_LEFS),--lef $(lef)) \
+	  | tee $(PART)/reports/5_place_cell_mix.txt
+
+# Picture
+picture-part: doc/img/ed_part_placed.png
+
+doc/img/ed_part_placed.png: $(PART)/5_place.odb flow/common/picture.tcl
+	@mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen DEF=$(PART)/5_place.def IMAGE=$(PART)/reports/5_place.png MACRO_LEFS="$(SRAM_LEFS)" \
+	  openroad -no_init -no_splash -exit flow/common/picture.tcl > $(PART)/logs/picture.log 2>&1
+	convert $(PART)/reports/5_place.png -colors 64 $@
+
+# SRAM power views for sign-off: internal power and leakage removed, so that
+# the specification's macro figures are the whole draw of each SRAM
+$(PART)/lib/%.lib: $(LIB_DIR)/%.lib scripts/sram_power_view.py
+	@mkdir -p $(@D)
+	python3 scripts/sram_power_view.py $< $@
+
+.PHONY: sram-views-part
+sram-views-part: $(foreach sram,$(SRAMS),$(PART)/lib/$(sram).lib)
+
+# Equivalence of the placed netlist with the RTL. The checker wants a real
+# folder with its inputs one level below.
+PART_EQ      := $(PART)/eq
+PART_EQ_LIBS := $(SLOW_LIBS) $(SRAM_LIBS)
+export PART_EQ_JOB = $(call EQUIV_JOB,ed_part,$(PART_EQ_LIBS),clk,scan_en,3600)
+
+equiv-part: $(PART)/5_place.odb
+	rm -rf $(PART_EQ) && mkdir -p $(PART_EQ)/in
+	$(call WRITE_REF,ed_part,$(PART_EQ_LIBS),$(PART_EQ)/in/ref.v,$(REMOVE_PORT) scan_out $(PART_RTL)) \
+	  > $(PART)/logs/eq_ref.log 2>&1
+	RESULTS=$(PART) NETLIST=$(PART_EQ)/in/net.v REMOVE_PORTS=scan_out \
+	  $(call LAYOUT,flow/common/equiv_netlist.tcl,$(PART)/logs/eq_netlist.log) > /dev/null
+	cp -r $(PART)/synth/stages $(PART_EQ)/in/stages
+	for lib in $(PART_EQ_LIBS); do \
+	  case $$lib in *.gz) zcat $$lib > $(PART_EQ)/in/$$(basename $$lib .gz) ;; *) cp $$lib $(PART_EQ)/in/ ;; esac; \
+	done
+	printenv PART_EQ_JOB > $(PART_EQ)/job.yaml
+	$(call EQUIV_CHECK,$(PART_EQ))
+
+# Sign-off on the placed partition, without routing
+signoff-early-part: $(PART)/5_place.odb sram-views-part
+	signoff run signoff/ed_part.toml -D build=$(BUILD) -j $(THREADS) --out $(BUILD)/signoff/ed_part.early \
+	  --early $(PART)/5_place.def
+
+# CI: synthesis and layout through placement, the floorplan check, the
+# equivalence of the placed netlist and sign-off's early run. The stages
+# themselves stop on an unconstrained endpoint, an unmatched constraint, an
+# illegal macro or an unconnected supply.
+ci-part: place-part check-part equiv-part signoff-early-part
+
+# ============================================================================
+# Top level
+# ============================================================================
+# The top level's targets are kept in flow/top.mk.
+
+-include flow/top.mk
+
+# ============================================================================
+# Continuous integration
+# ============================================================================
+
+.PHONY: ci
+ci:
+	THREADS=$(THREADS) BUILD=$(BUILD) scripts/ci.sh

@@ -1,0 +1,69 @@
+#!/usr/bin/env bash
+# ----------------------------------------------------------------------------
+# ci.sh - landing checks of both levels
+# ----------------------------------------------------------------------------
+
+set -uo pipefail
+
+root=$(cd "$(dirname "$0")/.." && pwd)
+cd "$root"
+
+build=${BUILD:-build}
+threads=${THREADS:-8}
+mkdir -p "$build/ci"
+
+passed=0
+failed=0
+failures=()
+
+step() {
+  local name=$1
+  shift
+  local log="$build/ci/$name.log"
+  local start=$SECONDS
+  echo "== $name: $*"
+  if "$@" > "$log" 2>&1; then
+    passed=$((passed + 1))
+    echo "   pass ($((SECONDS - start)) s)"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "   FAIL ($((SECONDS - start)) s), last lines of $log:"
+    tail -25 "$log" | sed 's/^/   | /'
+  fi
+}
+
+# A sign-off run with --only passes when it ends in PARTIAL (or OPEN) and
+# exits 0; any failed check makes it exit 1.
+signoff_only() {
+  local config=$1 checks=$2 out=$3
+  signoff run "$config" -j "$threads" --only "$checks" --out "$out"
+}
+
+signoff_early() {
+  local config=$1 database=$2 out=$3
+  [ -f "$database" ] || { echo "missing $database"; return 1; }
+  signoff run "$config" -j "$threads" --early "$database" --out "$out"
+}
+
+# function
+step model      python3 model/test_model.py
+step function   signoff_only signoff/allium_ed.toml lock,design,bench,mutants "$build/ci/signoff_function"
+
+# partition through placement
+step part_flow  make BUILD="$build" THREADS="$threads" place-part
+step part_check make BUILD="$build" THREADS="$threads" check-part
+step part_equiv make BUILD="$build" THREADS="$threads" equiv-part
+step part_early make BUILD="$build" THREADS="$threads" signoff-early-part
+
+# top through placement
+step top_flow   make BUILD="$build" THREADS="$threads" place-top
+step top_check  make BUILD="$build" THREADS="$threads" check-top
+step top_early  make BUILD="$build" THREADS="$threads" signoff-early-top
+
+echo
+if [ "$failed" -ne 0 ]; then
+  echo "failed steps: ${failures[*]}"
+fi
+echo "ci: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
