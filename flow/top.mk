@@ -1,0 +1,139 @@
+# ----------------------------------------------------------------------------
+# top.mk - synthesis and layout of the allium_ed top level
+# ----------------------------------------------------------------------------
+# Included by the root Makefile, after the kit and partition variables.
+
+TOP          := $(BUILD)/allium_ed
+TOP_JSON     := design.json
+TOP_SDC      := constraints/allium_ed_func.sdc
+TOP_SHIFT_SDC := constraints/allium_ed_shift.sdc
+TOP_COMMON   := flow/top/settings.tcl flow/common/open.tcl
+
+# The top's own RTL: the design's files less the partition's units. The
+# partition is a black box here, bound to its Liberty view.
+TOP_RTL      ?= $(shell python3 -c "import json; \
+  top = json.load(open('$(TOP_JSON)'))['files']; \
+  part = set(json.load(open('$(PART_JSON)'))['files']) - {'rtl/ed_pkg.sv', 'rtl/ed_clk_gate.sv'}; \
+  print(' '.join(f for f in top if f not in part))")
+
+# ============================================================================
+# Macro views
+# ============================================================================
+
+PLL_LEF      := views/ed_pll.lef
+PLL_LIBS     := views/ed_pll_ss.lib views/ed_pll_tt.lib views/ed_pll_ff.lib
+PLL_LIB_SS   := views/ed_pll_ss.lib
+
+# The partition's abstract and timing views, from the partition flow
+# (views-part). Until that has written them, an interim abstract is made
+# here from its placed database, under the same names.
+INTERIM      := $(TOP)/interim
+TOP_PART_VIEWS ?= $(if $(wildcard $(PART_VIEWS)/ed_part.lef),$(PART_VIEWS),$(INTERIM))
+PART_LEF     := $(TOP_PART_VIEWS)/ed_part.lef
+PART_LIB_SS  := $(TOP_PART_VIEWS)/ed_part_ss.lib
+PART_DB      ?= $(PART)/5_place.odb
+
+.PHONY: pll-views interim-part-views
+
+pll-views: $(PLL_LEF) $(PLL_LIBS)
+
+$(PLL_LEF) $(PLL_LIBS) &: scripts/make_pll_views.py
+	python3 scripts/make_pll_views.py views
+
+# one session a corner, so that each view keeps its own clock-to-output
+interim-part-views: $(INTERIM)/ed_part.lef
+
+$(INTERIM)/ed_part.lef $(foreach corner,ss tt ff,$(INTERIM)/ed_part_$(corner).lib) &: \
+    $(PART_DB) flow/top/part_views.tcl $(PART_SDC)
+	@mkdir -p $(INTERIM) $(TOP)/logs
+	$(foreach corner,ss tt ff,\
+	  VIEWS=$(INTERIM) CORNER=$(corner) PART_DB=$(PART_DB) PART_SDC=$(PART_SDC) \
+	  LIB_FILES="$(VIEW_LIBS_$(corner))" \
+	  $(call LAYOUT,flow/top/part_views.tcl,$(TOP)/logs/part_views_$(corner).log) > /dev/null \
+	  || { tail -25 $(TOP)/logs/part_views_$(corner).log; exit 1; };)
+
+# ============================================================================
+# Synthesis
+# ============================================================================
+
+# Only the synchronizers use the asynchronous-reset flop.
+TOP_SYNTH_ENV = SYNTH_TOP=allium_ed SYNTH_OUT=$(TOP)/synth THREADS=$(THREADS) \
+                SYNTH_LIBS="$(SLOW_LIBS)" SYNTH_MACRO_LIBS="$(PLL_LIB_SS) $(PART_LIB_SS)" \
+                SYNTH_DONT_USE="$(filter-out DFFASRHQN*,$(DONT_USE))" \
+                SYNTH_TIE_HIGH="TIEHIx1_ASAP7_75t_L H" SYNTH_TIE_LOW="TIELOx1_ASAP7_75t_L L" \
+                SYNTH_CLOCK_GATE="" SYNTH_CLOCK_GATE_MIN_BITS=4 \
+                SYNTH_INCLUDE=rtl SYNTH_RTL="$(TOP_RTL)" \
+                SYNTH_SDC=$(TOP_SDC) SYNTH_SDC_DIR=/opt/signoff
+
+TOP_LAYOUT_ENV = RESULTS=$(TOP) LIB_FILES="$(SLOW_LIBS) $(PLL_LIB_SS) $(PART_LIB_SS)" \
+                 MACRO_LEFS="$(PLL_LEF) $(PART_LEF)" SDC=$(TOP_SDC)
+
+.PHONY: top synth-top floorplan-top place-top picture-top check-top \
+        check-halo-faults signoff-early-top ci-top
+
+top: place-top
+synth-top: $(TOP)/synth/synth.v
+floorplan-top: $(TOP)/1_floorplan.odb
+place-top: $(TOP)/5_place.odb
+
+$(TOP)/stamps/synth: $(TOP_RTL) $(TOP_SDC) $(PLL_LIB_SS) $(PART_LIB_SS) tools/synth.tcl FORCE
+	$(call content_stamp,$^,$(TOP_SYNTH_ENV) $(TOOL_VERSIONS))
+
+$(TOP)/synth/synth.v: $(TOP)/stamps/synth
+	@mkdir -p $(TOP)/synth $(TOP)/logs
+	rm -rf $(TOP)/synth/stages $(TOP)/synth/hints
+	$(TOP_SYNTH_ENV) $(call SYNTHESIZE,$(TOP)/synth) > $(TOP)/logs/synth.log 2>&1
+	python3 scripts/top_cells.py $@ allium_ed 13000 | tee $(TOP)/synth/cells.txt
+	cp $@ $(TOP)/synth.v
+
+# ============================================================================
+# Layout
+# ============================================================================
+# $(1) stage, $(2) its script, $(3) its input, $(4) further inputs
+define top_stage
+$(TOP)/stamps/$(1): $(3) flow/top/$(2).tcl $(TOP_COMMON) $(4) FORCE
+	$$(call content_stamp,$$^,$$(TOP_LAYOUT_ENV) $$(TOOL_VERSIONS))
+
+$(TOP)/$(1).odb: $(TOP)/stamps/$(1)
+	@mkdir -p $(TOP)/logs $(TOP)/reports
+	$$(TOP_LAYOUT_ENV) $$(call LAYOUT,flow/top/$(2).tcl,$(TOP)/logs/$(1).log) > /dev/null \
+	  || { tail -25 $(TOP)/logs/$(1).log; exit 1; }
+	@if $$(call LAYOUT_SDC_FAULTS,$(TOP)/logs/$(1).log); then echo "constraints that match nothing"; exit 1; fi
+endef
+
+$(eval $(call top_stage,1_floorplan,floorplan,$(TOP)/synth/synth.v,$(PLL_LEF) $(PART_LEF)))
+$(eval $(call top_stage,2_scan,scan,$(TOP)/1_floorplan.odb,flow/common/scan_swap.tcl))
+$(eval $(call top_stage,3_pdn,pdn,$(TOP)/2_scan.odb,))
+$(eval $(call top_stage,4_stitch,stitch,$(TOP)/3_pdn.odb,))
+$(eval $(call top_stage,5_place,place,$(TOP)/4_stitch.odb,$(TOP_SDC)))
+
+# ============================================================================
+# Checks
+# ============================================================================
+
+HALO_ARGS = --def $(TOP)/5_place.def --pll-lef $(PLL_LEF) \
+            $(foreach lef,$(SC_LEFS) $(PART_LEF),--lef $(lef))
+
+check-top: $(TOP)/5_place.odb scripts/check_halo.py
+	python3 scripts/check_halo.py $(HALO_ARGS) > $(TOP)/reports/check_halo.txt \
+	  || { cat $(TOP)/reports/check_halo.txt; exit 1; }
+	tail -1 $(TOP)/reports/check_halo.txt
+
+# The halo check must fail on a cell, a foreign wire and a supply strap
+# planted in the halo, and on a layout cut short.
+check-halo-faults: $(TOP)/5_place.odb scripts/check_halo.py scripts/check_halo_faults.py
+	python3 scripts/check_halo_faults.py $(TOP)/faults -- $(HALO_ARGS)
+
+picture-top: doc/img/allium_ed_placed.png
+
+doc/img/allium_ed_placed.png: $(TOP)/5_place.odb flow/top/picture.tcl
+	@mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen DEF=$(TOP)/5_place.def IMAGE=$@ \
+	  MACRO_LEFS="$(PLL_LEF) $(PART_LEF)" \
+	  openroad -no_init -no_splash -exit flow/top/picture.tcl > $(TOP)/logs/picture.log 2>&1
+
+# Sign-off's early run on the placed top, both modes
+signoff-early-top: $(TOP)/5_place.odb
+	signoff run signoff/allium_ed.toml --early $(TOP)/5_place.def
+
+ci-top: place-top check-top signoff-early-top

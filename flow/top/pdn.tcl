@@ -1,0 +1,161 @@
+# ----------------------------------------------------------------------------
+# pdn.tcl - power grid and bumps of allium_ed
+# ----------------------------------------------------------------------------
+
+source flow/top/settings.tcl
+set input $::env(RESULTS)/2_scan.odb
+source flow/common/open.tcl
+
+set block [ord::get_db_block]
+set tech  [[ord::get_db] getTech]
+set m9    [$tech findLayer M9]
+
+proc um {dbu} {
+    ord::dbu_to_microns $dbu
+}
+
+proc dbu {um} {
+    ord::microns_to_dbu $um
+}
+
+# ============================================================================
+# Supplies
+# ============================================================================
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+add_global_connection -net VDD_PLL -inst_pattern "^${pll_instance}\$" -pin_pattern {^VDD_PLL$} -power
+add_global_connection -net VSS_PLL -inst_pattern "^${pll_instance}\$" -pin_pattern {^VSS_PLL$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS -secondary_power {VDD_PLL VSS_PLL}
+
+# ============================================================================
+# Core grid
+# ============================================================================
+# Rails on M1 and M2, M5 and M6 straps over the spine and channels, then M7
+# up over the partitions, M8 across and M9 up under the bumps. Offsets are
+# to the strap centres.
+lassign $strap_m7 m7_width m7_pitch
+lassign $strap_m8 m8_width m8_pitch
+lassign $strap_m9 m9_width m9_pitch
+
+# The PLL pair belongs to the domain too, so each core strap names its rails.
+set core_nets {VDD VSS}
+define_pdn_grid -name core -voltage_domains CORE
+add_pdn_stripe -grid core -nets $core_nets -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -nets $core_nets -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -nets $core_nets -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4 -offset 0.300
+add_pdn_stripe -grid core -nets $core_nets -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid core -nets $core_nets -layer M7 -width $m7_width -pitch $m7_pitch \
+    -spacing [expr {$m7_pitch / 2 - $m7_width}] -offset 1.0
+add_pdn_stripe -grid core -nets $core_nets -layer M8 -width $m8_width -pitch $m8_pitch \
+    -spacing [expr {$m8_pitch / 2 - $m8_width}] -offset $vdd_origin
+add_pdn_stripe -grid core -nets $core_nets -layer M9 -width $m9_width -pitch $bump_pitch \
+    -spacing [expr {$vss_origin - $vdd_origin - $m9_width}] -offset $vdd_origin
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+# ============================================================================
+# Partition grids
+# ============================================================================
+# The partitions' M6 straps are their supply pins; the core M7 straps take
+# vias down to them.
+define_pdn_grid -name partitions -voltage_domains CORE -macro -cells $part_master \
+    -halo [list $part_halo $part_halo $part_halo $part_halo]
+add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.078 0.078}
+
+# ============================================================================
+# PLL grid
+# ============================================================================
+# The core grid keeps out of the PLL and its halo. The PLL's own pair comes
+# down from two 16 um M9 bumps through M8 to its M7 stripes; each bump sits
+# on an M9 strap over its M7 stripe.
+define_pdn_grid -name pll -voltage_domains CORE -macro -instances $pll_instance \
+    -halo [list $pll_halo $pll_halo $pll_halo $pll_halo]
+add_pdn_stripe -grid pll -layer M8 -width 2.0 -pitch 8.0 -spacing 2.0 -offset 1.0 \
+    -nets {VDD_PLL VSS_PLL}
+add_pdn_stripe -grid pll -layer M9 -width 8.0 -pitch 40.0 -spacing 12.0 -offset 10.0 \
+    -nets {VDD_PLL VSS_PLL}
+add_pdn_connect -grid pll -layers {M7 M8}
+add_pdn_connect -grid pll -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+pdngen
+
+# ============================================================================
+# Bumps
+# ============================================================================
+# A 16 um M9 pin on the rail's own M9 strap at every point of its 50 um
+# array that lies inside the die and clear of the PLL halo.
+set die    [$block getDieArea]
+set die_w  [um [$die xMax]]
+set die_h  [um [$die yMax]]
+set pll    [$block findInst $pll_instance]
+set box    [$pll getBBox]
+set keep_x1 [expr {[um [$box xMin]] - $pll_halo}]
+set keep_x2 [expr {[um [$box xMax]] + $pll_halo}]
+set keep_y2 [expr {[um [$box yMax]] + $pll_halo}]
+set half   [expr {$bump_size / 2}]
+
+proc add_bump {block net name layer x y half} {
+    set bterm [odb::dbBTerm_create $net $name]
+    $bterm setSigType [$net getSigType]
+    $bterm setIoType INOUT
+    $bterm setSpecial
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin $layer [dbu [expr {$x - $half}]] [dbu [expr {$y - $half}]] \
+        [dbu [expr {$x + $half}]] [dbu [expr {$y + $half}]]
+    $bpin setPlacementStatus FIRM
+    set wire [odb::dbSWire_create $net ROUTED]
+    odb::dbSBox_create $wire $layer [dbu [expr {$x - $half}]] [dbu [expr {$y - $half}]] \
+        [dbu [expr {$x + $half}]] [dbu [expr {$y + $half}]] STRIPE
+}
+
+set bumps {}
+foreach {name origin} [list VDD $vdd_origin VSS $vss_origin] {
+    set net [$block findNet $name]
+    set count 0
+    for {set y $origin} {$y + $half <= $die_h} {set y [expr {$y + $bump_pitch}]} {
+        for {set x $origin} {$x + $half <= $die_w} {set x [expr {$x + $bump_pitch}]} {
+            if {$x + $half > $keep_x1 - 2 && $x - $half < $keep_x2 + 2 && $y - $half < $keep_y2 + 2} continue
+            add_bump $block $net "${name}_bump_$count" $m9 $x $y $half
+            lappend bumps [format "%s M9 %.1f %.1f" $name $x $y]
+            incr count
+        }
+    }
+    puts "$name: $count bumps"
+}
+
+# The PLL's two bumps sit on its grid's M9 stripes, over its middle.
+foreach name {VDD_PLL VSS_PLL} {
+    set net [$block findNet $name]
+    set count 0
+    foreach wire [$net getSWires] {
+        foreach sbox [$wire getWires] {
+            if {[$sbox isVia] || [[$sbox getTechLayer] getName] ne "M9"} continue
+            set x [um [expr {([$sbox xMin] + [$sbox xMax]) / 2}]]
+            set y [um [expr {([$box yMin] + [$box yMax]) / 2}]]
+            add_bump $block $net "${name}_bump_$count" $m9 $x $y $half
+            lappend bumps [format "%s M9 %.1f %.1f" $name $x $y]
+            incr count
+        }
+    }
+    if {$count != 1} {
+        error "$name has $count bumps, and one is planned"
+    }
+}
+set file [open $::env(RESULTS)/bumps.txt w]
+puts $file [join $bumps "\n"]
+close $file
+
+# ============================================================================
+# Checks
+# ============================================================================
+foreach net {VDD VSS VDD_PLL VSS_PLL} {
+    check_power_grid -net $net
+}
+
+write_db  $::env(RESULTS)/3_pdn.odb
+write_def $::env(RESULTS)/3_pdn.def
