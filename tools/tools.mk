@@ -27,6 +27,12 @@ LAYOUT            = laypnr -no_init -no_splash -threads $(THREADS) -exit -log $(
 LAYOUT_SDC_FAULTS = grep -E 'STA-[0-9]+\] .*(not found|does nothing|matches nothing)' $(1)
 
 # ============================================================================
+# Simulation
+# ============================================================================
+# four-state event simulation of the testbench and of netlists
+SIMULATE          = poppy sim --threads $(or $(THREADS),4)
+
+# ============================================================================
 # Equivalence
 # ============================================================================
 # The job holds scan_en at 0 and compares with scan_out off both designs.
