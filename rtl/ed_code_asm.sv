@@ -94,7 +94,9 @@ module ed_code_asm
 
   assign last_push = push && entry.last;
 
-  one_finish: assert property (@(posedge clk) disable iff (reset)
+  // Checks stay off while the registered reset is unknown, as it is in a
+  // four-state run until the core clock has started.
+  one_finish: assert property (@(posedge clk) disable iff (reset !== 1'b0)
     advance |-> $onehot0(finish));
 
   // --------------------------------------------------------------------------
@@ -148,9 +150,9 @@ module ed_code_asm
     end
   end
 
-  queue_kept: assert property (@(posedge clk) disable iff (reset)
+  queue_kept: assert property (@(posedge clk) disable iff (reset !== 1'b0)
     !(push && count == 2'd2 && !pop));
-  credit_kept: assert property (@(posedge clk) disable iff (reset)
+  credit_kept: assert property (@(posedge clk) disable iff (reset !== 1'b0)
     credits <= 3'(OUT_CREDITS));
 
   // --------------------------------------------------------------------------

@@ -132,7 +132,9 @@ module ed_err_row
       .rd_data (sram_rd_data[s])
     );
 
-    one_access: assert property (@(posedge clk) disable iff (clear) !(write_here && read_here));
+    // Checks stay off while the registered reset is unknown, as it is in a
+    // four-state run until the core clock has started.
+    one_access: assert property (@(posedge clk) disable iff (clear !== 1'b0) !(write_here && read_here));
   end
 
   // --------------------------------------------------------------------------

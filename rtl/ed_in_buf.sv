@@ -139,9 +139,11 @@ module ed_in_buf
 
     // A new segment may only be captured once word 3 of the last one is
     // being written, because the staging register feeds all four words.
-    spacing_kept: assert property (@(posedge clk) disable iff (reset)
+    // Checks stay off while the registered reset is unknown, as it is in a
+    // four-state run until the core clock has started.
+    spacing_kept: assert property (@(posedge clk) disable iff (reset !== 1'b0)
       !(in_valid && port_sram == 2'(s) && (start || (busy && word != 2'd3))));
-    write_start_idle: assert property (@(posedge clk) disable iff (reset)
+    write_start_idle: assert property (@(posedge clk) disable iff (reset !== 1'b0)
       !(start && busy));
   end
 
@@ -227,11 +229,11 @@ module ed_in_buf
     end
   end
 
-  segment_not_lost: assert property (@(posedge clk) disable iff (reset)
+  segment_not_lost: assert property (@(posedge clk) disable iff (reset !== 1'b0)
     (filled & present) == '0);
-  read_after_write: assert property (@(posedge clk) disable iff (reset)
+  read_after_write: assert property (@(posedge clk) disable iff (reset !== 1'b0)
     (reading & ~present) == '0);
-  credit_not_lost: assert property (@(posedge clk) disable iff (reset)
+  credit_not_lost: assert property (@(posedge clk) disable iff (reset !== 1'b0)
     (read_out & owed & ~grant) == '0);
 
 endmodule
