@@ -48,7 +48,7 @@ signoff_early() {
 
 # function
 step model      python3 model/test_model.py
-step function   signoff_only signoff/allium_ed.toml lock,design,bench,mutants "$build/ci/signoff_function"
+step function   signoff_only signoff/allium_ed.toml lock,design,bench,coverage,mutants "$build/ci/signoff_function"
 
 # partition through placement
 step part_flow  make BUILD="$build" THREADS="$threads" place-part
