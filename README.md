@@ -14,7 +14,7 @@ own PLL, in ASAP7.
 
 The design is not signed off. Both levels are synthesized and placed at full
 size; clock trees, routing, GDS and the whole sign-off runs are open. The
-figures below come from commit `HEAD_COMMIT` and the runs named beside them.
+figures below come from commit `22a8e9b` and the runs named beside them.
 
 | Item | State |
 |---|---|
