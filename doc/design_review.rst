@@ -49,7 +49,7 @@ The findings, their fixes and the runs that cover them are listed below.
      - medium
      - Row slot s lives in SRAM (s div 4) mod 4, so each lane owns one SRAM
        and each SRAM takes one segment per 8 cycles.
-     - ``+test=workload`` (pixels per cycle at least 15)
+     - ``+test=workload`` (15.42 pixels per cycle)
    * - R3
      - An ingress rank of 4c + i has no row-group term and is not the order of
        need. Read with absolute rows, row 16 fills slot 0 while row 0 still
@@ -63,9 +63,11 @@ The findings, their fixes and the runs that cover them are listed below.
        utilization is measured on the routed layout. Scan flops, repair, tree
        and SRAM hold buffers add 8 to 24%, so 136 x 136 um ends at 56 to 61%.
      - medium
-     - The partition is sized from the expected routed area, 146 x 146 um and
-       a 375 x 310 um die, and corrected after the first routed run.
-     - ``scripts/check_floorplan.py`` on every routed partition
+     - The partition is sized from the expected routed area at 52%, which
+       gave 135.2 x 172.5 um after the first synthesis (two stacked
+       error-row SRAMs set the height), and is corrected after the first
+       routed run.
+     - ``scripts/check_utilization.py`` on every routed partition
    * - R5
      - Insertion budgets of 330 + 220 ps read 578 ps with the 5% late derate,
        and a realistic partition tree of 260 ps makes 620 ps derated, over the
@@ -73,7 +75,7 @@ The findings, their fixes and the runs that cover them are listed below.
      - medium
      - Derated budgets of 260 ps (top) and 280 ps (partition), 540 ps in all,
        with SLVT clock buffers if a partition misses its share.
-     - ``scripts/check_clock_tree.py``, ``signoff`` clocks
+     - ``scripts/check_clock_tree.tcl``, ``signoff`` clocks
    * - R6
      - VDD and VSS sharing one 50 um bump array give each rail one bump per
        5,000 um². At 1.5 to 1.8 W/mm² the top drops about 2.6% with pad feeds
@@ -81,7 +83,7 @@ The findings, their fixes and the runs that cover them are listed below.
      - medium
      - Each rail has its own 50 um array, the two interleaved about 35 um
        apart, and every bump is a pad-sized M9 pin.
-     - ``signoff`` ir at the top, ``scripts/check_ir.py`` (summed drop)
+     - ``signoff`` ir at the top, ``scripts/check_ir_sum.py`` (summed drop)
    * - R7
      - Sign-off adds the specified macro power to each macro's Liberty power.
        The fake SRAM views charge 1.345 pJ per clock edge, so a 256x128 reads
@@ -132,8 +134,9 @@ The findings, their fixes and the runs that cover them are listed below.
      - Both streams are synchronous to the core clock, but no port gave that
        clock to the source and the sink.
      - high
-     - Handled: ``clk_core_out`` added, and the stream delays are taken
-       against it.
+     - Handled: ``clk_core_out`` forwards the core clock from the tree. The
+       stream budgets count from the mean clock arrival at the port
+       registers, which is where the forwarded clock is tapped.
      - ``+test=workload``, ``signoff`` sdc and slack on the stream ports
    * - L2
      - A single credit count per partition let a row overwrite its own unread

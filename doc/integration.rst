@@ -6,7 +6,7 @@
 Allium-ED Integration Notes
 =============================
 
-Allium-ED is delivered as a hard macro of about 375 x 310 um with its own
+Allium-ED is delivered as a hard macro of 350.5 x 357.5 um with its own
 PLL. It needs a 50 MHz reference, two resets, twelve strap inputs held at
 12'h8AD, a core supply pair and a separate PLL supply pair. The port list and
 the stream protocols are given in the interface specification. Figures marked

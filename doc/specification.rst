@@ -457,52 +457,58 @@ channel between the pair.
 
 The partition outline is derived from the expected routed area at 52%
 utilization, as shown below. Utilization is placed standard-cell area (taps
-included, fill and decap excluded) plus macro area, over the core area.
+included, fill and decap excluded) plus macro area, over the core area. The
+cell area is that of the first full-size synthesis (run 001).
 
 =======================================================  =============
 Item                                                     Area (um²)
 =======================================================  =============
-synthesized scan cells, about 26,000 (estimate)          3,640
-x 1.2 for repair, hold buffers and clock tree            4,368
+synthesized cells, 20,650                                3,281
+scan flops in place of plain flops                       478
+x 1.2 for repair, hold buffers and clock tree            4,511
 SRAM hold buffers                                        290
+taps                                                     93
 4 x 64x64 (8.36 x 28.0) + 4 x 256x128 (16.72 x 84.0)     6,554
-total placed                                             11,212
-core area at 52%                                         21,562
+total placed                                             11,450
+core area at 52%                                         22,020
 =======================================================  =============
 
-The square root of 21,562 um² is 146.8 um, so the partition is 146 x 146 um,
-which gives 52.6% on this estimate. The outline is corrected after the first
-synthesis and again after the first routed run, so that the final layout is
-at 52%. Inside a partition the input SRAMs are placed near the pin edge, the
-error-row SRAMs (four side by side, 66.9 um wide) on the outer side, and the
-lanes between them in chain order. Every macro has its pins on its west edge
-on M4 and is turned so that this edge faces the logic it serves.
+Two error-row SRAMs stacked (2 x 84.0 um) set the core height at 623 rows,
+168.21 um, and 22,020 um² at that height gives a core width of 130.90 um. With
+a 2.16 um margin the partition is 135.22 x 172.53 um. The outline is corrected
+again after the first routed run, so that the final layout is at 52%.
+
+Inside a partition the error-row SRAMs stand in two columns on the west
+(outer) side. The outer column is mirrored, so both pin edges face a 14 um
+channel that holds the error-row logic. The four input SRAMs stand near the
+east (pin) edge, one beside each lane's band, with their pins facing west to
+the lanes. The lanes lie between them in chain order, lane 0 in the north.
+Every macro has its pins on its west edge on M4 and is turned so that this edge
+faces the logic it serves.
 
 9.2 Spine, channel and die
 --------------------------
 
 The spine is 80 um wide: the PLL's 40 um plus a 10 um halo on each side, plus
 10 um on each side for the routes that pass the halo to the south-edge pins.
-The channel between a pair is 12 um, the largest the statement of work allows,
+The channel between a pair is at most 12 um, the statement of work's limit,
 and carries the egress bus and a clock branch to the side edge. The die is
 therefore as given below.
 
-=========  ==============================  ==========
-Direction  Sum                             Die (um)
-=========  ==============================  ==========
-width      146 + 80 + 146 + 2 x 1.5 edge    375
-height     146 + 12 + 146 + 2 x 3 edge      310
-=========  ==============================  ==========
+=========  ===================================  ==========
+Direction  Sum                                  Die (um)
+=========  ===================================  ==========
+width      135.22 + 80.03 + 135.22               350.46
+height     172.53 + 11.88 + 172.53 + margins     357.48
+=========  ===================================  ==========
 
-The top's 13,000 cells (about 2,200 um² after repair, estimate) take about 10%
-of the spine area beside the PLL and halo (80 x 304 - 60 x 50 = 21,320 um²),
-which leaves the spine mostly to the partition buses. The two south
+The top's cells (23,245 at the first synthesis, against the plan's 13,000)
+lie in the spine beside the PLL and halo and in the channels. The two south
 partitions' input buses, about 2 x 305 wires, run the spine's length. On M5
 (48 nm pitch) and M7 (64 nm pitch) at half their tracks they need about 34 um
 of the spine's width. Beside the PLL and its halo only 2 x 10 um remain, so the
-south partitions' pins lie on the part of their pin edge north of the halo
-(from about 50 um above the south edge). A register stage is placed at
-mid-spine, and another above the halo if timing needs it.
+south partitions' pins lie on the part of their pin edge north of the halo.
+A register stage is placed on the south pair's buses in the spine.
 
 9.3 Pins
 --------
@@ -524,7 +530,7 @@ partition pins (each)                pin edge, spine side    471    about 45 um 
 three M5 tracks, so they are spread over two vertical layers. The 154 egress
 pins of an eye fit the 12 um channel mouth at two tracks each on M4 (48 nm) and
 M6 (64 nm), which give 125 and 93 places. A partition's 471 pins at two M4
-tracks each take about 45 um of its 146 um pin edge, which leaves room to keep
+tracks each take about 45 um of its 172.5 um pin edge, which leaves room to keep
 the south partitions' pins north of the halo.
 
 9.4 PLL and halo
