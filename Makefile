@@ -116,6 +116,79 @@ $(eval $(call part_stage,3_pdn,pdn,$(PART)/2_scan.odb,))
 $(eval $(call part_stage,4_stitch,stitch,$(PART)/3_pdn.odb,flow/common/scan_stitch.tcl))
 $(eval $(call part_stage,5_place,place,$(PART)/4_stitch.odb,$(PART_SDC)))
 
+# ----------------------------------------------------------------------------
+# Clock tree, routing and finish
+# ----------------------------------------------------------------------------
+# From the tree on, setup is repaired at the slow corner and hold at the
+# fast one, so these stages load both. The kit's RVT SIMPLE library at FF
+# goes by two names, one a link to the other, so it is read once.
+FAST_LIBS    := $(filter-out %_250407.lib.gz,$(call cell_libs,FF))
+TYPICAL_LIBS := $(call cell_libs,TT)
+export RCX_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
+
+PART_CORNERS_ENV = RESULTS=$(PART) SDC=$(PART_SDC) \
+                   SLOW_LIB_FILES="$(SLOW_LIBS) $(SRAM_LIBS)" FAST_LIB_FILES="$(FAST_LIBS) $(SRAM_LIBS)"
+
+.PHONY: cts-part route-part finish-part gds-part views-part signoff-part
+
+cts-part: $(PART)/6_cts.odb
+route-part: $(PART)/7_route.odb
+finish-part: $(PART)/final.odb
+gds-part: $(PART)/final.gds
+
+# $(1) stage, $(2) its script, $(3) its input, $(4) further inputs
+define part_corners_stage
+$(PART)/stamps/$(1): $(3) flow/part/$(2).tcl flow/part/settings.tcl flow/common/open_corners.tcl $(PART_SDC) $(4) FORCE
+	$$(call content_stamp,$$^,$$(PART_CORNERS_ENV) $$(TOOL_VERSIONS))
+
+$(PART)/$(1).odb: $(PART)/stamps/$(1)
+	@mkdir -p $(PART)/logs $(PART)/reports
+	$$(PART_CORNERS_ENV) $$(call LAYOUT,flow/part/$(2).tcl,$(PART)/logs/$(1).log) > /dev/null \
+	  || { tail -25 $(PART)/logs/$(1).log; exit 1; }
+	@if $$(call LAYOUT_SDC_FAULTS,$(PART)/logs/$(1).log); then echo "constraints that match nothing"; exit 1; fi
+endef
+
+$(eval $(call part_corners_stage,6_cts,cts,$(PART)/5_place.odb,))
+$(eval $(call part_corners_stage,7_route,route,$(PART)/6_cts.odb,))
+$(eval $(call part_corners_stage,final,finish,$(PART)/7_route.odb,))
+
+# GDS: the routed DEF streamed with the cells' layouts. The SRAMs have none
+# and stay empty cells, which sign-off takes as black boxes.
+PART_CELL_GDS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(PART)/final.gds: $(PART)/final.odb flow/common/merge_gds.py
+	klayout -b -zz -r flow/common/merge_gds.py \
+	  -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  -rd lefs="$(TECH_LEF) $(SC_LEFS) $(SRAM_LEFS)" \
+	  -rd def=$(PART)/final.def -rd top=ed_part \
+	  -rd cells="$(PART_CELL_GDS)" -rd empty='fake.*' \
+	  -rd out=$@ > $(PART)/logs/gds.log 2>&1 \
+	  || { tail -25 $(PART)/logs/gds.log; rm -f $@; exit 1; }
+
+# Views for the top level: the abstract and one timing view a corner, each
+# written in a session with that corner alone.
+PART_VIEWS  := $(PART)/views
+VIEW_LIBS_ss = $(SLOW_LIBS) $(SRAM_LIBS)
+VIEW_LIBS_tt = $(TYPICAL_LIBS) $(SRAM_LIBS)
+VIEW_LIBS_ff = $(FAST_LIBS) $(SRAM_LIBS)
+
+views-part: $(PART_VIEWS)/ed_part.lef
+
+$(PART_VIEWS)/ed_part.lef $(foreach corner,ss tt ff,$(PART_VIEWS)/ed_part_$(corner).lib) &: \
+    $(PART)/final.odb flow/part/views.tcl flow/common/open.tcl $(PART_SDC)
+	@mkdir -p $(PART_VIEWS) $(PART)/logs
+	$(foreach corner,ss tt ff,\
+	  RESULTS=$(PART) VIEWS=$(PART_VIEWS) VIEW_CORNER=$(corner) SDC=$(PART_SDC) \
+	  LIB_FILES="$(VIEW_LIBS_$(corner))" \
+	  $(call LAYOUT,flow/part/views.tcl,$(PART)/logs/views_$(corner).log) > /dev/null \
+	  || { tail -25 $(PART)/logs/views_$(corner).log; exit 1; };)
+
+# Sign-off on the routed partition, every check
+PART_SIGNOFF ?= $(BUILD)/signoff/ed_part
+
+signoff-part: $(PART)/final.gds sram-views-part
+	signoff run signoff/ed_part.toml -D build=$(BUILD) -j $(THREADS) --out $(PART_SIGNOFF)
+
 # Checks on the placed partition
 check-part: $(PART)/5_place.odb
 	RESULTS=$(PART) MACRO_LEFS="$(SRAM_LEFS)" \

@@ -14,9 +14,17 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 0.8888, "target_ns": 0.8888}
+    {
+      "port": "clk",
+      "period_ns": 0.8888,
+      "target_ns": 0.8888
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
   "bench": {
     "top": "allium_ed_tb",
     "files": [
@@ -39,28 +47,36 @@
     "timescale": "1ns/1ps",
     "instance": "dut.u_part_nw",
     "plusargs": [
-      "+test=workload",
-      "+test=reset_core",
-      "+test=reset_ref",
-      "+test=reset_both",
-      "+test=full_width",
-      "+test=three_groups",
-      "+test=smallest",
-      "+test=saturate",
-      "+test=config_in_flight",
-      "+test=backpressure",
-      "+test=malformed",
-      "+test=single_subfield"
+      "+period_ns=20 +test=workload",
+      "+period_ns=20 +test=reset_core",
+      "+period_ns=20 +test=reset_ref",
+      "+period_ns=20 +test=reset_both",
+      "+period_ns=20 +test=full_width",
+      "+period_ns=20 +test=three_groups",
+      "+period_ns=20 +test=smallest",
+      "+period_ns=20 +test=saturate",
+      "+period_ns=20 +test=config_in_flight",
+      "+period_ns=20 +test=backpressure",
+      "+period_ns=20 +test=malformed",
+      "+period_ns=20 +test=single_subfield"
     ]
   },
   "spec": null,
   "model": "model/ed_model.py",
-  "macros": ["fakeram_256x128", "fakeregfile_64x64"],
+  "macros": [
+    "fakeram_256x128",
+    "fakeregfile_64x64"
+  ],
   "platform": "asap7",
   "flow": {
     "config": "Makefile",
-    "sdc": ["constraints/ed_part_func.sdc"]
+    "sdc": [
+      "constraints/ed_part_func.sdc"
+    ]
   },
   "goal": null,
-  "lineage": {"kind": "own", "documents": []}
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -52,9 +52,23 @@ model = ["models/fakeregfile_64x64.sv"]
 lib   = { slow = "$build/ed_part/lib/fakeregfile_64x64.lib", typical = "$build/ed_part/lib/fakeregfile_64x64.lib", fast = "$build/ed_part/lib/fakeregfile_64x64.lib" }
 
 # The top's testbench runs the partition in place, with the PLL's model.
+# The layout checks load every macro's abstract, so the PLL's views are
+# named too, though the partition holds no PLL.
 [[macro]]
 name  = "ed_pll"
+lef   = "views/ed_pll.lef"
+lib   = { slow = "views/ed_pll_ss.lib", typical = "views/ed_pll_tt.lib", fast = "views/ed_pll_ff.lib" }
 model = ["models/ed_pll_model.sv"]
+
+# ============================================================================
+# Power
+# ============================================================================
+# Sign-off appends +period_ns with this level's first clock (0.8888 ns),
+# which the top's testbench takes as the reference clock's period. The
+# workload is given the reference period first, so that the PLL model
+# runs the core clock at 0.8889 ns.
+[power]
+workload = "test=workload +period_ns=20"
 
 # ============================================================================
 # Scan
@@ -72,3 +86,14 @@ reason = "the layout flow swaps every flop for its scan twin and stitches the fo
 what   = "unread_input"
 names  = ["test_mode"]
 reason = "the partition holds no clock mux or reset bypass; the port completes the test interface that every level shares"
+
+[[allow]]
+what   = "unread_input"
+names  = ["in_row[4]", "in_row[5]", "in_row[6]", "in_row[7]", "in_row[8]", "in_row[9]", "in_row[10]", "in_row[11]",
+          "in_col[2]", "in_col[3]", "in_col[4]", "in_col[5]", "in_col[6]", "in_col[7]", "in_col[8]"]
+reason = "the input buffer is addressed by row slot (row mod 16) and column mod 4 alone; the port carries the whole row and column, as the top sends them"
+
+[[allow]]
+what   = "unread_input"
+names  = ["cfg_width[12]"]
+reason = "only W - 1 (12 bits) and W / 32 - 1 (7 bits) are kept, and neither depends on bit 12 for any legal W (at most 4096)"

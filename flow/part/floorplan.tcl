@@ -55,8 +55,12 @@ if {[llength $error_names] != 4} {
 }
 set outer_x $core_margin
 set inner_x [snap [expr {$core_margin + $error_width + $error_channel}] $site_width]
+# The upper SRAM of each column stands two M4 tracks above the lower one.
+# Abutted, the pin rd_out[0], 0.048 um above its bottom edge, can only be
+# reached by a wire that breaks M4 spacing to the lower SRAM.
+set error_gap 0.096
 foreach name $error_names column {outer outer inner inner} level {0 1 0 1} {
-    set y [expr {$core_margin + $level * $error_height}]
+    set y [expr {$core_margin + $level * ($error_height + $error_gap)}]
     if {$column eq "outer"} {
         place_fixed $block $name $outer_x $y MY
     } else {
