@@ -252,6 +252,7 @@ ci-part: place-part check-part equiv-part signoff-early-part
 # The top level's targets are kept in flow/top.mk.
 
 -include flow/top.mk
+include flow/checks.mk
 
 # ============================================================================
 # Continuous integration
@@ -260,3 +261,17 @@ ci-part: place-part check-part equiv-part signoff-early-part
 .PHONY: ci
 ci:
 	THREADS=$(THREADS) BUILD=$(BUILD) scripts/ci.sh
+
+# ============================================================================
+# Sign-off of every level
+# ============================================================================
+
+# Every level is rebuilt to GDS and judged, then the project's own checks
+# run; a failure does not stop the later levels.
+.PHONY: signoff
+signoff:
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-part || status=1; \
+	$(MAKE) --no-print-directory signoff-top || status=1; \
+	$(MAKE) --no-print-directory project-checks || status=1; \
+	exit $$status
