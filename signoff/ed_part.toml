@@ -64,11 +64,12 @@ model = ["models/ed_pll_model.sv"]
 # Power
 # ============================================================================
 # Sign-off appends +period_ns with this level's first clock (0.8888 ns),
-# which the top's testbench takes as the reference clock's period. The
-# workload is given the reference period first, so that the PLL model
-# runs the core clock at 0.8889 ns.
+# which the top's testbench would take as the reference clock's period.
+# Every run of designs/ed_part.json gives the reference period first, so
+# that the PLL model runs the core clock at 0.8889 ns; the workload is
+# named by that run.
 [power]
-workload = "test=workload +period_ns=20"
+workload = "period_ns=20,test=workload"
 
 # ============================================================================
 # Scan
