@@ -5,3 +5,7 @@ run,date,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,note
 005,2026-12-25,ed_part,route,0.0293,0.000,0.0101,0,0,10760,25305,slack from global routes; 0 router violations with a 0.096 um gap between the stacked error-row SRAMs (2 M4 spacing markers when abutted)
 006,2026-12-25,ed_part,views,0.0322,0.000,0.0057,,,10760,25305,extracted; one corner a session; hold read -21 ps until the SPEF was read back
 007,2026-12-25,ed_part,signoff,0.0383,0.000,0.0073,0,0,10760,25305,22 checks pass; reset runs of the testbench fail on the reference period; IR 0.48%; utilization 48.9%
+008,2026-12-25,allium_ed,cts,0.0381,0.000,0.0101,,,99984,29737,hand-built trunk on M6-M7 and five taps; placement estimates; PLL to partition pin 169-176 ps and flat skew 34 ps extracted
+009,2026-12-25,allium_ed,route,0.0455,0.000,0.0108,0,60,100514,,slack from global routes; 60 router violations at the PLL pins with 60 nm halo openings; openings widened to 84 nm
+010,2026-12-25,allium_ed,route,0.0474,0.000,0.0101,0,0,100600,,0 router violations once the PLL abstract keeps 72 nm of M5 beside each pin (30 markers with the committed 48 nm)
+008,2026-12-25,ed_part,signoff,0.0487,0.000,0.0096,0,0,10750,20650,core narrowed to 123.01 um; utilization 51.95%; every check passes but record; power 30.8 mW (SRAMs 18.0 mW); IR 0.67%; insertion 164 ps; skew 16 ps
