@@ -17,12 +17,13 @@ set track_y_offset     0.012
 # Outline
 # ============================================================================
 # Two 84 um error-row SRAMs stacked set the core height: 623 rows, 168.21 um.
-# The width gives 52% on the final layout: 3,281 um2 of synthesized cells,
-# +478 for the scan twins, x1.2 for repair and the tree, +290 for SRAM hold
-# buffers, +93 of taps and 6,554 of macros make 11,450 um2, over 0.52 gives
-# 22,020 um2, or 130.9 um at that height.
+# The first estimate (3,281 um2 of synthesized cells, +478 for the scan
+# twins, x1.2 for repair and the tree, +290 for SRAM hold buffers, +93 of
+# taps and 6,554 of macros, over 0.52) gave 130.9 um, and the routed layout
+# came out at 48.9% (run 007). Its 10,760 um2 over 0.52 at this height is
+# 123.0 um wide.
 set core_rows          623
-set core_sites         2424
+set core_sites         2278
 set core_margin        2.16
 set utilization_target 0.52
 # The tree, hold buffers and repairs after placement add up to this much.
