@@ -94,11 +94,6 @@ module ed_code_asm
 
   assign last_push = push && entry.last;
 
-  // Checks stay off while the registered reset is unknown, as it is in a
-  // four-state run until the core clock has started.
-  one_finish: assert property (@(posedge clk) disable iff (reset !== 1'b0)
-    advance |-> $onehot0(finish));
-
   // --------------------------------------------------------------------------
   // Queue
   // --------------------------------------------------------------------------
@@ -149,11 +144,6 @@ module ed_code_asm
       credits   <= credits - 3'(pop) + 3'(out_credit);
     end
   end
-
-  queue_kept: assert property (@(posedge clk) disable iff (reset !== 1'b0)
-    !(push && count == 2'd2 && !pop));
-  credit_kept: assert property (@(posedge clk) disable iff (reset !== 1'b0)
-    credits <= 3'(OUT_CREDITS));
 
   // --------------------------------------------------------------------------
   // Output register

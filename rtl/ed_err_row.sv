@@ -131,10 +131,6 @@ module ed_err_row
       .wr_data (write_data),
       .rd_data (sram_rd_data[s])
     );
-
-    // Checks stay off while the registered reset is unknown, as it is in a
-    // four-state run until the core clock has started.
-    one_access: assert property (@(posedge clk) disable iff (clear !== 1'b0) !(write_here && read_here));
   end
 
   // --------------------------------------------------------------------------

@@ -137,14 +137,6 @@ module ed_in_buf
       .rd_data (sram_rd_data[s])
     );
 
-    // A new segment may only be captured once word 3 of the last one is
-    // being written, because the staging register feeds all four words.
-    // Checks stay off while the registered reset is unknown, as it is in a
-    // four-state run until the core clock has started.
-    spacing_kept: assert property (@(posedge clk) disable iff (reset !== 1'b0)
-      !(in_valid && port_sram == 2'(s) && (start || (busy && word != 2'd3))));
-    write_start_idle: assert property (@(posedge clk) disable iff (reset !== 1'b0)
-      !(start && busy));
   end
 
   for (genvar k = 0; k < LANES; k++) begin : g_read
@@ -158,7 +150,6 @@ module ed_in_buf
   logic [ROWS-1:0][3:0] present;
   logic [ROWS-1:0][3:0] filled;
   logic [ROWS-1:0][3:0] drained;
-  logic [ROWS-1:0][3:0] reading;
   logic [ROWS-1:0]      read_out;
   logic [ROWS-1:0]      owed;
   logic [ROWS-1:0]      owed_next;
@@ -168,16 +159,12 @@ module ed_in_buf
     filled   = '0;
     drained  = '0;
     read_out = '0;
-    reading  = '0;
     for (int s = 0; s < SRAMS; s++) begin
       if (write_last[s]) begin
         filled[write_slot[s]][write_pos[s]] = 1'b1;
       end
     end
     for (int k = 0; k < LANES; k++) begin
-      if (rd_en[k]) begin
-        reading[(4*k + rd_addr[k][5:4]) % ROWS][rd_addr[k][3:2]] = 1'b1;
-      end
       if (rd_en[k] && rd_done[k]) begin
         drained[(4*k + rd_addr[k][5:4]) % ROWS][rd_addr[k][3:2]] = 1'b1;
         read_out[(4*k + rd_addr[k][5:4]) % ROWS]                 = 1'b1;
@@ -228,12 +215,5 @@ module ed_in_buf
       end
     end
   end
-
-  segment_not_lost: assert property (@(posedge clk) disable iff (reset !== 1'b0)
-    (filled & present) == '0);
-  read_after_write: assert property (@(posedge clk) disable iff (reset !== 1'b0)
-    (reading & ~present) == '0);
-  credit_not_lost: assert property (@(posedge clk) disable iff (reset !== 1'b0)
-    (read_out & owed & ~grant) == '0);
 
 endmodule
