@@ -20,7 +20,7 @@ TRACK_OFFSET = 0.012
 TRACK_PITCH = 0.048
 PIN_WIDTH = 0.024
 PIN_DEPTH = 0.480
-OBS_GAP = 0.048
+OBS_GAP = 0.072
 
 # CFG[0] is westmost: the strap registers and the reference mux sit north-west
 # of the halo, beside the south-edge strap pins. CLK_OUT is at the middle, under
