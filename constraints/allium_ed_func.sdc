@@ -9,8 +9,13 @@
 
 # Functional mode: both clock muxes pass their functional clock.
 set_case_analysis 0 [get_ports test_mode]
-# Functional mode: scan flops take their functional data.
-set_case_analysis 0 [get_ports scan_en]
+# The layout flow sets scan_paths_timed after the clock tree: scan_en then
+# stays free and the scan ports are timed, so that repair also mends the
+# shift paths, which the shift mode signs off.
+if {![info exists ::scan_paths_timed] || !$::scan_paths_timed} {
+    # Functional mode: scan flops take their functional data.
+    set_case_analysis 0 [get_ports scan_en]
+}
 
 # ============================================================================
 # Clocks
@@ -133,8 +138,16 @@ set_input_delay  {*}$core_outside -min 0   $scan_inputs
 set_output_delay {*}$core_outside -max 480 $scan_outputs
 set_output_delay {*}$core_outside -min 0   $scan_outputs
 
-# scan_in is read only while scan_en is high, which the shift mode times
-# against test_clk, so no functional clock captures it.
-set_false_path -from $scan_inputs
-# scan_out carries only shift data, which the shift mode times.
-set_false_path -to $scan_outputs
+if {![info exists ::scan_paths_timed] || !$::scan_paths_timed} {
+    # scan_in is read only while scan_en is high, which the shift mode times
+    # against test_clk, so no functional clock captures it.
+    set_false_path -from $scan_inputs
+    # scan_out carries only shift data, which the shift mode times.
+    set_false_path -to $scan_outputs
+} else {
+    # The layout flow repairs only hold on the scan ports; their setup
+    # belongs to the shift mode, whose clock runs at 100 MHz.
+    set_false_path -setup -from $scan_inputs
+    # Likewise only hold is repaired towards the scan outputs.
+    set_false_path -setup -to $scan_outputs
+}

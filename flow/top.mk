@@ -134,6 +134,87 @@ doc/img/allium_ed_placed.png: $(TOP)/5_place.odb flow/top/picture.tcl
 
 # Sign-off's early run on the placed top, both modes
 signoff-early-top: $(TOP)/5_place.odb
-	signoff run signoff/allium_ed.toml --early $(TOP)/5_place.def
+	signoff run signoff/allium_ed.toml -D build=$(BUILD) -j $(THREADS) --out $(BUILD)/signoff/allium_ed.early --early $(TOP)/5_place.def
 
 ci-top: place-top check-top signoff-early-top
+
+# ============================================================================
+# Clock tree, routing and finish
+# ============================================================================
+# From the tree on, setup is repaired at the slow corner and hold at the
+# fast one, so these stages load both, each with the macros' views of its
+# corner.
+PLL_LIB_FF   := views/ed_pll_ff.lib
+PART_LIB_FF  := $(TOP_PART_VIEWS)/ed_part_ff.lib
+
+TOP_CORNERS_ENV = RESULTS=$(TOP) SDC=$(TOP_SDC) \
+                  SLOW_LIB_FILES="$(SLOW_LIBS) $(PLL_LIB_SS) $(PART_LIB_SS)" \
+                  FAST_LIB_FILES="$(FAST_LIBS) $(PLL_LIB_FF) $(PART_LIB_FF)"
+
+.PHONY: cts-top route-top finish-top gds-top
+
+cts-top: $(TOP)/6_cts.odb
+route-top: $(TOP)/7_route.odb
+finish-top: $(TOP)/final.odb
+gds-top: $(TOP)/final.gds
+
+# $(1) stage, $(2) its script, $(3) its input, $(4) further inputs
+define top_corners_stage
+$(TOP)/stamps/$(1): $(3) flow/top/$(2).tcl flow/top/settings.tcl flow/common/open_corners.tcl $(TOP_SDC) \
+    $(PART_LIB_SS) $(PART_LIB_FF) $(4) FORCE
+	$$(call content_stamp,$$^,$$(TOP_CORNERS_ENV) $$(TOOL_VERSIONS))
+
+$(TOP)/$(1).odb: $(TOP)/stamps/$(1)
+	@mkdir -p $(TOP)/logs $(TOP)/reports
+	$$(TOP_CORNERS_ENV) $$(call LAYOUT,flow/top/$(2).tcl,$(TOP)/logs/$(1).log) > /dev/null \
+	  || { tail -25 $(TOP)/logs/$(1).log; exit 1; }
+	@if $$(call LAYOUT_SDC_FAULTS,$(TOP)/logs/$(1).log); then echo "constraints that match nothing"; exit 1; fi
+endef
+
+$(eval $(call top_corners_stage,6_cts,cts,$(TOP)/5_place.odb,flow/top/clock_report.tcl))
+$(eval $(call top_corners_stage,7_route,route,$(TOP)/6_cts.odb,flow/top/clock_report.tcl))
+$(eval $(call top_corners_stage,final,finish,$(TOP)/7_route.odb,flow/top/clock_report.tcl))
+
+# GDS: the routed DEF streamed with the cells' layouts and the partitions'
+# GDS. The PLL has no layout and stays an empty cell, a black box for
+# sign-off, as do the SRAMs inside the partitions.
+PART_GDS     ?= $(PART)/final.gds
+TOP_CELL_GDS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(TOP)/final.gds: $(TOP)/final.odb flow/top/merge_gds.py $(PART_GDS)
+	klayout -b -zz -r flow/top/merge_gds.py \
+	  -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  -rd lefs="$(TECH_LEF) $(SC_LEFS) $(PLL_LEF) $(PART_LEF)" \
+	  -rd def=$(TOP)/final.def -rd top=allium_ed \
+	  -rd cells="$(TOP_CELL_GDS)" -rd blocks="ed_part=$(PART_GDS)" \
+	  -rd empty='ed_pll|fake.*' \
+	  -rd out=$@ > $(TOP)/logs/gds.log 2>&1 \
+	  || { tail -25 $(TOP)/logs/gds.log; rm -f $@; exit 1; }
+
+# The routed halo: no cell, no foreign wire, and the PLL's own nets only in
+# the openings in front of their pins.
+.PHONY: check-route-top
+check-route-top: $(TOP)/final.odb scripts/check_halo.py
+	python3 scripts/check_halo.py --routed --def $(TOP)/final.def --pll-lef $(PLL_LEF) \
+	  $(foreach lef,$(SC_LEFS) $(PART_LEF),--lef $(lef)) > $(TOP)/reports/final_check_halo.txt \
+	  || { cat $(TOP)/reports/final_check_halo.txt; exit 1; }
+	tail -1 $(TOP)/reports/final_check_halo.txt
+
+# Sign-off on the routed top, every check
+TOP_SIGNOFF ?= $(BUILD)/signoff/allium_ed
+
+.PHONY: signoff-top
+signoff-top: $(TOP)/final.gds check-route-top
+	signoff run signoff/allium_ed.toml -D build=$(BUILD) -j $(THREADS) --out $(TOP_SIGNOFF)
+
+# Picture of the routed top: partitions, spine, PLL with its halo, and the
+# clock trunk on M6 and M7
+.PHONY: picture-routed-top
+picture-routed-top: doc/img/allium_ed_routed.png
+
+doc/img/allium_ed_routed.png: $(TOP)/final.odb flow/top/picture_routed.tcl
+	@mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen DEF=$(TOP)/final.def IMAGE=$(TOP)/reports/final.png \
+	  MACRO_LEFS="$(PLL_LEF) $(PART_LEF)" \
+	  openroad -no_init -no_splash -exit flow/top/picture_routed.tcl > $(TOP)/logs/picture_routed.log 2>&1
+	convert $(TOP)/reports/final.png -colors 64 $@

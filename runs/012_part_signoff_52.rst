@@ -1,10 +1,10 @@
 ..
    ----------------------------------------------------------------------------
-   008_part_signoff_52.rst - partition at 52% through sign-off
+   012_part_signoff_52.rst - partition at 52% through sign-off
    ----------------------------------------------------------------------------
 
 ==============================================
-Run 008: partition at 52% through sign-off
+Run 012: partition at 52% through sign-off
 ==============================================
 
 Run 007 left the routed partition at 48.9% utilization by the project's own
@@ -25,7 +25,7 @@ but three. ``power`` and ``ir`` stopped because the workload was named
 own. ``record`` needs a first run with ``--record``.
 
 ===========================  ============  ============
-Figure                       Run 007       Run 008
+Figure                       Run 007       Run 012
 ===========================  ============  ============
 Core (um)                    130.90 x      123.01 x
                              168.21        168.21

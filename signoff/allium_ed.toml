@@ -4,10 +4,14 @@
 include = "signoff/allium_ed.limits.toml"
 design  = "design.json"
 
+# A run on another build folder: signoff run ... -D build=FOLDER
+[vars]
+build = "build"
+
 [files]
-synth = "build/allium_ed/synth.v"
-def   = "build/allium_ed/final.def"
-gds   = "build/allium_ed/final.gds"
+synth = "$build/allium_ed/synth.v"
+def   = "$build/allium_ed/final.def"
+gds   = "$build/allium_ed/final.gds"
 
 # ------------------------------------------------------------------
 # Modes
@@ -52,9 +56,9 @@ model = ["models/ed_pll_model.sv"]
 
 [[macro]]
 name  = "ed_part"
-lef   = "build/ed_part/views/ed_part.lef"
-gds   = "build/ed_part/final.gds"
-lib   = { SS = "build/ed_part/views/ed_part_ss.lib", TT = "build/ed_part/views/ed_part_tt.lib", FF = "build/ed_part/views/ed_part_ff.lib" }
+lef   = "$build/ed_part/views/ed_part.lef"
+gds   = "$build/ed_part/final.gds"
+lib   = { SS = "$build/ed_part/views/ed_part_ss.lib", TT = "$build/ed_part/views/ed_part_tt.lib", FF = "$build/ed_part/views/ed_part_ff.lib" }
 
 [[macro]]
 name  = "fakeram_256x128"
@@ -80,10 +84,24 @@ modes  = ["func"]
 reason = "outside reset pins, asserted at once and released through ed_sync"
 
 [[crossing]]
+scheme = "static"
+from   = ["scan_in"]
+to     = ["u_part_ne.scan_in", "u_part_nw.scan_in", "u_part_se.scan_in", "u_part_sw.scan_in"]
+reason = "the partitions' chain inputs carry data only in shift, while scan_en holds every scan flop on its functional input in the functional mode"
+
+[[crossing]]
 scheme = "reset"
 from   = ["u_pll.LOCK"]
 modes  = ["func"]
 reason = "the PLL lock output clears the core reset synchronizer"
+
+# ------------------------------------------------------------------
+# Structure
+# ------------------------------------------------------------------
+[[allow]]
+what   = "unread_input"
+names  = ["s_axis_l_tlast", "s_axis_r_tlast"]
+reason = "tlast of an ingress stream is informational, and the block ignores it"
 
 # ------------------------------------------------------------------
 # Power
@@ -91,9 +109,9 @@ reason = "the PLL lock output clears the core reset synchronizer"
 [power]
 # the bumps of the floorplan's 50 um arrays and the PLL's pair
 sources.VDD = [
-    ["M9",  10.0,  10.0], ["M9",  60.0,  10.0], ["M9", 110.0,  10.0], ["M9", 260.0,  10.0],
-    ["M9", 310.0,  10.0], ["M9",  10.0,  60.0], ["M9",  60.0,  60.0], ["M9", 110.0,  60.0],
-    ["M9", 160.0,  60.0], ["M9", 210.0,  60.0], ["M9", 260.0,  60.0], ["M9", 310.0,  60.0],
+    ["M9",  10.0,  10.0], ["M9",  60.0,  10.0], ["M9", 110.0,  10.0], ["M9", 210.0,  10.0],
+    ["M9", 260.0,  10.0], ["M9", 310.0,  10.0], ["M9",  10.0,  60.0], ["M9",  60.0,  60.0],
+    ["M9", 110.0,  60.0], ["M9", 210.0,  60.0], ["M9", 260.0,  60.0], ["M9", 310.0,  60.0],
     ["M9",  10.0, 110.0], ["M9",  60.0, 110.0], ["M9", 110.0, 110.0], ["M9", 160.0, 110.0],
     ["M9", 210.0, 110.0], ["M9", 260.0, 110.0], ["M9", 310.0, 110.0], ["M9",  10.0, 160.0],
     ["M9",  60.0, 160.0], ["M9", 110.0, 160.0], ["M9", 160.0, 160.0], ["M9", 210.0, 160.0],
@@ -106,17 +124,15 @@ sources.VDD = [
 ]
 sources.VSS = [
     ["M9",  35.0,  35.0], ["M9",  85.0,  35.0], ["M9", 235.0,  35.0], ["M9", 285.0,  35.0],
-    ["M9", 335.0,  35.0], ["M9",  35.0,  85.0], ["M9",  85.0,  85.0], ["M9", 135.0,  85.0],
-    ["M9", 185.0,  85.0], ["M9", 235.0,  85.0], ["M9", 285.0,  85.0], ["M9", 335.0,  85.0],
-    ["M9",  35.0, 135.0], ["M9",  85.0, 135.0], ["M9", 135.0, 135.0], ["M9", 185.0, 135.0],
-    ["M9", 235.0, 135.0], ["M9", 285.0, 135.0], ["M9", 335.0, 135.0], ["M9",  35.0, 185.0],
-    ["M9",  85.0, 185.0], ["M9", 135.0, 185.0], ["M9", 185.0, 185.0], ["M9", 235.0, 185.0],
-    ["M9", 285.0, 185.0], ["M9", 335.0, 185.0], ["M9",  35.0, 235.0], ["M9",  85.0, 235.0],
+    ["M9",  35.0,  85.0], ["M9",  85.0,  85.0], ["M9", 135.0,  85.0], ["M9", 185.0,  85.0],
+    ["M9", 235.0,  85.0], ["M9", 285.0,  85.0], ["M9",  35.0, 135.0], ["M9",  85.0, 135.0],
+    ["M9", 135.0, 135.0], ["M9", 185.0, 135.0], ["M9", 235.0, 135.0], ["M9", 285.0, 135.0],
+    ["M9",  35.0, 185.0], ["M9",  85.0, 185.0], ["M9", 135.0, 185.0], ["M9", 185.0, 185.0],
+    ["M9", 235.0, 185.0], ["M9", 285.0, 185.0], ["M9",  35.0, 235.0], ["M9",  85.0, 235.0],
     ["M9", 135.0, 235.0], ["M9", 185.0, 235.0], ["M9", 235.0, 235.0], ["M9", 285.0, 235.0],
-    ["M9", 335.0, 235.0], ["M9",  35.0, 285.0], ["M9",  85.0, 285.0], ["M9", 135.0, 285.0],
-    ["M9", 185.0, 285.0], ["M9", 235.0, 285.0], ["M9", 285.0, 285.0], ["M9", 335.0, 285.0],
-    ["M9",  35.0, 335.0], ["M9",  85.0, 335.0], ["M9", 135.0, 335.0], ["M9", 185.0, 335.0],
-    ["M9", 235.0, 335.0], ["M9", 285.0, 335.0], ["M9", 335.0, 335.0],
+    ["M9",  35.0, 285.0], ["M9",  85.0, 285.0], ["M9", 135.0, 285.0], ["M9", 185.0, 285.0],
+    ["M9", 235.0, 285.0], ["M9", 285.0, 285.0], ["M9",  35.0, 335.0], ["M9",  85.0, 335.0],
+    ["M9", 135.0, 335.0], ["M9", 185.0, 335.0], ["M9", 235.0, 335.0], ["M9", 285.0, 335.0],
 ]
-sources.VDD_PLL = [["M9", 162.3, 20.0]]
-sources.VSS_PLL = [["M9", 182.3, 20.0]]
+sources.VDD_PLL = [["M9", 157.4,  20.0]]
+sources.VSS_PLL = [["M9", 177.4,  20.0]]

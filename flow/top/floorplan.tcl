@@ -69,8 +69,8 @@ set pll_y 0.0
 place_macro -macro_name $pll_instance -location [list $pll_x $pll_y] -orientation R0 -exact
 $pll setPlacementStatus FIRM
 
-# rows stay out of the PLL and its halo
-cut_rows -halo_width_x $pll_halo -halo_width_y $pll_halo
+# rows stay out of the PLL and its halo, and a little further north
+cut_rows -halo_width_x $pll_halo -halo_width_y [expr {$pll_halo + $pll_row_clear}]
 
 # ============================================================================
 # Partitions

@@ -50,7 +50,7 @@ add_pdn_stripe -grid core -nets $core_nets -layer M7 -width $m7_width -pitch $m7
 add_pdn_stripe -grid core -nets $core_nets -layer M8 -width $m8_width -pitch $m8_pitch \
     -spacing [expr {$m8_pitch / 2 - $m8_width}] -offset $vdd_origin
 add_pdn_stripe -grid core -nets $core_nets -layer M9 -width $m9_width -pitch $bump_pitch \
-    -spacing [expr {$vss_origin - $vdd_origin - $m9_width}] -offset $vdd_origin
+    -spacing [expr {$vss_origin - $vdd_origin - $m9_width}] -offset $vdd_origin -extend_to_boundary
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -70,15 +70,16 @@ add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.078 0.078}
 # ============================================================================
 # PLL grid
 # ============================================================================
-# The core grid keeps out of the PLL and its halo. The PLL's own pair comes
-# down from two 16 um M9 bumps through M8 to its M7 stripes; each bump sits
-# on an M9 strap over its M7 stripe.
+# The core grid keeps out of the PLL, its halo and the strip without rows
+# north of it. The PLL's own pair comes down from two M9 bumps through M8 to
+# its M7 stripes; each bump sits on an M9 strap over its M7 stripe, as
+# narrow as the core's, since M9 is at most 2 um wide.
 define_pdn_grid -name pll -voltage_domains CORE -macro -instances $pll_instance \
-    -halo [list $pll_halo $pll_halo $pll_halo $pll_halo]
+    -halo [list $pll_halo $pll_halo $pll_halo [expr {$pll_halo + $pll_row_clear}]]
 add_pdn_stripe -grid pll -layer M8 -width 2.0 -pitch 8.0 -spacing 2.0 -offset 1.0 \
     -nets {VDD_PLL VSS_PLL}
-add_pdn_stripe -grid pll -layer M9 -width 8.0 -pitch 40.0 -spacing 12.0 -offset 10.0 \
-    -nets {VDD_PLL VSS_PLL}
+add_pdn_stripe -grid pll -layer M9 -width $m9_width -pitch 40.0 -spacing [expr {20.0 - $m9_width}] \
+    -offset 10.0 -nets {VDD_PLL VSS_PLL}
 add_pdn_connect -grid pll -layers {M7 M8}
 add_pdn_connect -grid pll -layers {M8 M9} -cut_pitch {0.114 0.114}
 
@@ -87,8 +88,10 @@ pdngen
 # ============================================================================
 # Bumps
 # ============================================================================
-# A 16 um M9 pin on the rail's own M9 strap at every point of its 50 um
-# array that lies inside the die and clear of the PLL halo.
+# An M9 pin on the rail's own M9 strap at every point of its 50 um array
+# that lies inside the die and clear of the PLL halo. The kit's deck allows
+# no M9 metal wider than 2 um, and every pin must be drawn in metal, so a
+# bump's pin is its strap over the bump's 16 um length.
 set die    [$block getDieArea]
 set die_w  [um [$die xMax]]
 set die_h  [um [$die yMax]]
@@ -100,17 +103,29 @@ set keep_y2 [expr {[um [$box yMax]] + $pll_halo}]
 set half   [expr {$bump_size / 2}]
 
 proc add_bump {block net name layer x y half} {
+    global m9_width
     set bterm [odb::dbBTerm_create $net $name]
     $bterm setSigType [$net getSigType]
     $bterm setIoType INOUT
     $bterm setSpecial
     set bpin [odb::dbBPin_create $bterm]
-    odb::dbBox_create $bpin $layer [dbu [expr {$x - $half}]] [dbu [expr {$y - $half}]] \
-        [dbu [expr {$x + $half}]] [dbu [expr {$y + $half}]]
+    odb::dbBox_create $bpin $layer [dbu [expr {$x - $m9_width / 2}]] [dbu [expr {$y - $half}]] \
+        [dbu [expr {$x + $m9_width / 2}]] [dbu [expr {$y + $half}]]
     $bpin setPlacementStatus FIRM
-    set wire [odb::dbSWire_create $net ROUTED]
-    odb::dbSBox_create $wire $layer [dbu [expr {$x - $half}]] [dbu [expr {$y - $half}]] \
-        [dbu [expr {$x + $half}]] [dbu [expr {$y + $half}]] STRIPE
+}
+
+# Whether the net's M9 strap runs under the whole length of a bump.
+proc on_strap {net x y half} {
+    foreach wire [$net getSWires] {
+        foreach sbox [$wire getWires] {
+            if {[$sbox isVia] || [[$sbox getTechLayer] getName] ne "M9"} continue
+            if {[um [$sbox xMin]] <= $x && [um [$sbox xMax]] >= $x
+                && [um [$sbox yMin]] <= $y - $half && [um [$sbox yMax]] >= $y + $half} {
+                return 1
+            }
+        }
+    }
+    return 0
 }
 
 set bumps {}
@@ -120,6 +135,7 @@ foreach {name origin} [list VDD $vdd_origin VSS $vss_origin] {
     for {set y $origin} {$y + $half <= $die_h} {set y [expr {$y + $bump_pitch}]} {
         for {set x $origin} {$x + $half <= $die_w} {set x [expr {$x + $bump_pitch}]} {
             if {$x + $half > $keep_x1 - 2 && $x - $half < $keep_x2 + 2 && $y - $half < $keep_y2 + 2} continue
+            if {![on_strap $net $x $y $half]} continue
             add_bump $block $net "${name}_bump_$count" $m9 $x $y $half
             lappend bumps [format "%s M9 %.1f %.1f" $name $x $y]
             incr count

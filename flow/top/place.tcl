@@ -50,6 +50,15 @@ if {[llength $gaps]} {
 # Placement
 # ============================================================================
 set_dont_use $repair_dont_use
+
+# Every switching port gets a buffer of its own. buffer_ports leaves out the
+# clock inputs, so these get one by hand.
+buffer_ports -inputs -outputs -buffer_cell $port_buffer_cell
+foreach port $clock_ports {
+    insert_buffer -net [get_nets -of_objects [get_ports $port]] -buffer_cell $port_buffer_cell \
+        -buffer_name ${port}_buffer -net_name ${port}_buffered
+}
+
 global_placement -timing_driven -skip_initial_place -density $place_density
 estimate_parasitics -placement
 repair_design

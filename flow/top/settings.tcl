@@ -38,11 +38,16 @@ set partitions {
 # ============================================================================
 set pll_instance u_pll
 set pll_halo     10.0
-# One M5 track in front of each PLL pin stays open through the halo: the
-# opening reaches 60 nm either side of the pin's centre, one pitch plus half
-# a wire, so the neighbouring tracks stay blocked.
-set pll_opening  0.060
+# One M5 track in front of each PLL pin stays open through the halo. M5
+# keeps 72 nm from wide shapes such as the blockage, so the opening reaches
+# 84 nm either side of the pin's centre: the pin's own wire just fits, and a
+# wire on a neighbouring track would stand 24 nm from the blockage, so those
+# tracks stay closed.
+set pll_opening  0.084
 set blocked_layers {M1 M2 M3 M4 M5 M6 M7}
+# Rows and core straps keep this much further north of the halo, where the
+# PLL's nets leave their openings and turn.
+set pll_row_clear 2.0
 
 # ============================================================================
 # Pins
@@ -110,6 +115,42 @@ set scan_exclude {u_clk_rst.u_ref_sync.* u_clk_rst.u_core_sync.*}
 # ============================================================================
 # Placement
 # ============================================================================
-set place_density 0.55
+set place_density    0.55
 # the kit's weakest cells stay out of repair, as out of synthesis
-set repair_dont_use {*x1p*_ASAP7* *xp*_ASAP7*}
+set repair_dont_use  {*x1p*_ASAP7* *xp*_ASAP7*}
+set port_buffer_cell BUFx4_ASAP7_75t_R
+set clock_ports      {ref_clk test_clk}
+
+# ============================================================================
+# Clock tree
+# ============================================================================
+# The trunk and its branches are built by hand and route on M6 and M7; the
+# tree builder adds only the trees below the taps.
+set core_mux       u_clk_rst.u_core_mux.u_mux
+set reference_mux  u_clk_rst.u_ref_mux.u_mux
+set trunk_layers   M6-M7
+set leaf_layers    M2-M7
+# The trunk rule doubles the spacing and keeps the least width. Twice that
+# width breaks the kit's deck (M6.W.3, M7.W.3), and sign-off extracts the
+# next legal width, 160 nm, as a wire of the least width.
+set trunk_spacing  *2
+set root_buffer    BUFx16f_ASAP7_75t_L
+set branch_buffer  BUFx12f_ASAP7_75t_L
+set delay_buffer   BUFx4_ASAP7_75t_L
+set forward_buffer BUFx4f_ASAP7_75t_L
+set clock_buffers  {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set leaf_skew      20
+# Spine registers north of the centre are split at this share of the way
+# to the north edge; the upper band holds the ingress registers.
+set ingress_band   0.5
+
+# ============================================================================
+# Repair
+# ============================================================================
+set setup_margin   15
+set hold_margin    10
+
+# ============================================================================
+# Routing
+# ============================================================================
+set route_threads  8
