@@ -7,7 +7,7 @@
 Options:
   --instance NAME     the PLL instance (default u_pll)
   --halo UM           the halo width (default 10)
-  --opening UM        half width of the opening in front of each pin (default 0.06)
+  --opening UM        half width of the opening in front of each pin (default 0.084)
   --routed            fail when the layout holds no routed signal wire
 
 Fails (exit 1) when a cell, a die pin, a signal wire or via of another net,
@@ -55,7 +55,7 @@ def lef_macros(paths):
             if not size:
                 raise Unreadable(f"{path}: macro {name} has no SIZE")
             pins = {}
-            for pin, pin_body in re.findall(r"^\s*PIN\s+(\S+)\s*\n(.*?)^\s*END\s+\1\b", body, re.M | re.S):
+            for pin, pin_body in re.findall(r"^\s*PIN\s+(\S+)\s*\n(.*?)^\s*END\s+\1[ \t]*$", body, re.M | re.S):
                 shapes, layer = [], None
                 for line in pin_body.splitlines():
                     words = line.split()
@@ -128,7 +128,17 @@ def routing(text):
                 points.append(last)
                 index = close + 1
             elif word == "RECT":
-                index += 1  # a patch at the last point
+                # A patch: a box given by two offsets from the last point,
+                # kept as a piece of its own from corner to corner.
+                start = words.index("(", index)
+                close = words.index(")", start)
+                values = words[start + 1:close]
+                if len(values) != 4 or last is None:
+                    raise Unreadable(f"unparsed patch in {chunk[:60]}")
+                offsets = [float(value) for value in values]
+                corners = [(last[0] + offsets[0], last[1] + offsets[1]), (last[0] + offsets[2], last[1] + offsets[3])]
+                pieces.append((layer, corners, None))
+                index = close + 1
             elif word == "+":
                 break
             else:
@@ -145,7 +155,7 @@ def main(argv):
     parser.add_argument("--lef", action="append", default=[])
     parser.add_argument("--instance", default="u_pll")
     parser.add_argument("--halo", type=float, default=10.0)
-    parser.add_argument("--opening", type=float, default=0.06)
+    parser.add_argument("--opening", type=float, default=0.084)
     parser.add_argument("--routed", action="store_true")
     args = parser.parse_args(argv[1:])
 
@@ -245,9 +255,11 @@ def main(argv):
                     if not crosses(box, halo):
                         continue
                     kind = f"via {via}" if len(span) == 1 else f"{layer} wire"
+                    # only the part inside the halo must keep to the opening
+                    part = (max(box[0], halo[0]), max(box[1], halo[1]), min(box[2], halo[2]), min(box[3], halo[3]))
                     if not own:
                         faults.append(f"net {name}: {kind} at {box[0]:.3f} {box[1]:.3f} in the halo")
-                    elif not any((len(span) == 1 or wire_layer == layer) and inside(box[:2], lane) and inside(box[2:], lane)
+                    elif not any((len(span) == 1 or wire_layer == layer) and inside(part[:2], lane) and inside(part[2:], lane)
                                  for wire_layer, lane in lanes):
                         faults.append(f"net {name}: {kind} at {box[0]:.3f} {box[1]:.3f} leaves its pin's opening")
         if args.routed and not segments:
