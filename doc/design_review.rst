@@ -82,7 +82,8 @@ The findings, their fixes and the runs that cover them are listed below.
        and over 5% with point feeds, above its 2.0% share.
      - medium
      - Each rail has its own 50 um array, the two interleaved about 35 um
-       apart, and every bump is a pad-sized M9 pin.
+       apart, and every bump is a 16 um M9 pin along its rail's strap (the kit
+       allows no M9 wider than 2 um).
      - ``signoff`` ir at the top, ``scripts/check_ir_sum.py`` (summed drop)
    * - R7
      - Sign-off adds the specified macro power to each macro's Liberty power.

@@ -6,7 +6,7 @@
 Allium-ED Integration Notes
 =============================
 
-Allium-ED is delivered as a hard macro of 350.5 x 357.5 um with its own
+Allium-ED is delivered as a hard macro of 334.7 x 357.5 um with its own
 PLL. It needs a 50 MHz reference, two resets, twelve strap inputs held at
 12'h8AD, a core supply pair and a separate PLL supply pair. The port list and
 the stream protocols are given in the interface specification. Figures marked
@@ -93,8 +93,8 @@ Pins                                                        Side
 6. Supplies and bumps
 =====================
 
-The core rails VDD and VSS (0.7 V) are M9 supply pins, each at least 16 um
-wide, in two separate arrays at a 50 um pitch with the rails interleaved about
+The core rails VDD and VSS (0.7 V) are M9 supply pins, each 16 um long on
+a 2 um M9 strap, in two separate arrays at a 50 um pitch with the rails interleaved about
 35 um apart. The PLL has its own pair ``VDD_PLL`` and ``VSS_PLL`` (0.7 V,
 6 mA), fed by two dedicated bumps directly above the PLL at the spine's south
 end. The PLL supply must not be joined to the core rails on the die.

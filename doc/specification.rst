@@ -474,9 +474,11 @@ core area at 52%                                         22,020
 =======================================================  =============
 
 Two error-row SRAMs stacked (2 x 84.0 um) set the core height at 623 rows,
-168.21 um, and 22,020 um² at that height gives a core width of 130.90 um. With
-a 2.16 um margin the partition is 135.22 x 172.53 um. The outline is corrected
-again after the first routed run, so that the final layout is at 52%.
+168.21 um, and 22,020 um² at that height gives a core width of 130.90 um. The
+first routed layout at that width measured 48.9% (run 007), so the core was
+set from its placed area of 10,760 um² to 123.01 x 168.21 um, and with a
+2.16 um margin the partition is 127.33 x 172.53 um. The rebuilt layout
+measured 51.95% (run 012).
 
 Inside a partition the error-row SRAMs stand in two columns on the west
 (outer) side. The outer column is mirrored, so both pin edges face a 14 um
@@ -498,7 +500,7 @@ therefore as given below.
 =========  ===================================  ==========
 Direction  Sum                                  Die (um)
 =========  ===================================  ==========
-width      135.22 + 80.03 + 135.22               350.46
+width      127.33 + 80.03 + 127.33               334.69
 height     172.53 + 11.88 + 172.53 + margins     357.48
 =========  ===================================  ==========
 
@@ -579,7 +581,8 @@ Partitions use M1 and M2 rails with M5 and M6 straps. Their M6 straps are
 their supply pins, and the SRAM supply pins on M4 get a macro grid. The top
 adds M7, M8 and M9 straps, and M8 and M9 carry power only. Each core rail has
 its own bump array at a 50 um pitch, VDD and VSS interleaved about 35 um apart,
-and each bump is an M9 supply pin at least 16 um wide. The PLL has its own
+and each bump is an M9 supply pin 16 um long on its rail's 2 um M9 strap,
+because the kit's rules allow no M9 shape wider than 2 um. The PLL has its own
 supply pair ``VDD_PLL`` and ``VSS_PLL``, fed by two dedicated bumps directly
 above it, and its supply pins are M7 stripes across its top.
 
