@@ -181,12 +181,15 @@ $(eval $(call top_corners_stage,final,finish,$(TOP)/7_route.odb,flow/top/clock_r
 PART_GDS     ?= $(PART)/final.gds
 TOP_CELL_GDS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
+# The reader takes relative LEF paths from the DEF's folder, and without
+# the partition's LEF it places the mirrored partitions by their origin, so
+# every path is made absolute.
 $(TOP)/final.gds: $(TOP)/final.odb flow/top/merge_gds.py $(PART_GDS)
 	klayout -b -zz -r flow/top/merge_gds.py \
 	  -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt \
-	  -rd lefs="$(TECH_LEF) $(SC_LEFS) $(PLL_LEF) $(PART_LEF)" \
+	  -rd lefs="$(abspath $(TECH_LEF) $(SC_LEFS) $(PLL_LEF) $(PART_LEF))" \
 	  -rd def=$(TOP)/final.def -rd top=allium_ed \
-	  -rd cells="$(TOP_CELL_GDS)" -rd blocks="ed_part=$(PART_GDS)" \
+	  -rd cells="$(TOP_CELL_GDS)" -rd blocks="ed_part=$(abspath $(PART_GDS))" \
 	  -rd empty='ed_pll|fake.*' \
 	  -rd out=$@ > $(TOP)/logs/gds.log 2>&1 \
 	  || { tail -25 $(TOP)/logs/gds.log; rm -f $@; exit 1; }
