@@ -40,10 +40,10 @@ taps are balanced to the mean of that: delay buffers go in ahead of a tap
 while each one brings its registers' mean arrival nearer. The reference
 tree gets the same treatment against the core tree, counted from each mux:
 in test mode both trees run on test_clk, and the first top chain crosses
-between them. test_clk reaches the reference mux 61 ps after the core mux,
-so the reference tree is held back that much less. Without the balance,
-shift hold from the strap registers into the core failed by 58 ps; with
-the 61 ps left out, by 47 ps the other way.
+between them. The reference mux stands beside the core mux on the same
+test_clk net (run 013), so that both trees start together in test mode.
+Without the balance, shift hold from the strap registers into the core
+failed by 58 ps.
 
 ``clk_core_out`` is driven by its port buffer from the ingress tree, one
 level above the registers, next to the north edge.
@@ -52,28 +52,28 @@ Results
 =======
 
 Figures at the slow corner with the 5% late derate, from the extracted
-final layout of the build signed off in run 012:
+final layout of the build signed off in run 013:
 
 ==================================  =====================  ========
 Figure                              Value                  Budget
 ==================================  =====================  ========
-PLL output to partition clock pin   183.3 to 193.1 ps      260 ps
-Partition registers                 323.8 to 362.7 ps
-Top registers (min / mean / max)    342.8 / 352.0 / 360.7
-PLL output to any register          362.7 ps               595 ps
-Skew over all registers, flat       38.9 ps                100 ps
-Port registers from the top's mean  -9.0 ps                30 ps
-clk_core_out from the top's mean    -3.2 ps
-Delay buffers (taps, reference)     16, 7
+PLL output to partition clock pin   185.5 to 193.3 ps      260 ps
+Partition registers                 326.0 to 363.0 ps
+Top registers (min / mean / max)    340.2 / 349.4 / 360.5
+PLL output to any register          363.0 ps               595 ps
+Skew over all registers, flat       36.9 ps                100 ps
+Port registers from the top's mean  +11.1 ps               30 ps
+clk_core_out from the top's mean    +0.6 ps
+Delay buffers (taps, reference)     15, 10
 ==================================  =====================  ========
 
-At the fast corner (early arrivals) the insertion is 214.1 ps and the flat
-skew 36.8 ps. The balance is struck on placement estimates, which read the
-taps' mean arrivals 5 to 18 ps later than extraction (the ingress tap, at
-the end of the longest branch, most) and the partition pins 12 ps later.
-After extraction the taps' means lie within 9 ps of each other.
+At the fast corner (early arrivals) the insertion is 214.3 ps and the flat
+skew 38.5 ps. The balance is struck on placement estimates, which read the
+taps' mean arrivals 6 to 20 ps later than extraction (the ingress tap, at
+the end of the longest branch, most) and the partition pins 14 ps later.
+After extraction the taps' means lie within 19 ps of each other.
 
-Hold repair after the tree added 2,662 buffers, nearly all on the ingress
+Hold repair after the tree added 2,853 buffers, nearly all on the ingress
 data inputs: their minimum input delay of 0 is counted from the mean
 arrival, with the 5% early and late derates apart on a 185 ps tree at the
 fast corner.

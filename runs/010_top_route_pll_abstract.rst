@@ -32,10 +32,10 @@ Fix
 The abstract must keep 72 nm of M5 free on each side of a pin: ``OBS_GAP``
 in ``scripts/make_pll_views.py`` goes from 0.048 to 0.072 um, and the views
 are written again. Only the M5 and M7 obstruction rectangles change; the
-pins, the size and the three Liberty views stay as they are. The generator
-and the committed views belong to the PLL views, so the change is left to
-them. It was tested with a build-time copy of the abstract written by the
-generator with that one value changed (make ``PLL_LEF=...``).
+pins, the size and the three Liberty views stay as they are. It was first
+tested with a build-time copy of the abstract written by the generator with
+that one value changed (make ``PLL_LEF=...``), which is now the committed
+abstract.
 
 ==========================  ==============  ==============
 Figure                      gap 48 nm       gap 72 nm
@@ -46,6 +46,3 @@ Setup WNS (global route)    +31.4 ps        +47.4 ps
 Hold WNS (global route)     +10.5 ps        +10.1 ps
 Detailed route              about 1 min     8 s
 ==========================  ==============  ==============
-
-Until the committed abstract carries the wider gap, a build from the
-checkout stops at the end of routing with these 30 markers.

@@ -99,4 +99,4 @@ from the layout.
 An extraction and timing run of our own in OpenROAD, set up as sign-off
 sets it up, on the rebuilt
 layout gave +9.0 ps of hold (functional, fast) and +22.5 ps of setup
-(functional, slow) before the final run (run 012).
+(functional, slow) before the final run (run 013).

@@ -89,7 +89,8 @@ puts [format "spine %.3f to %.3f um, centre %.3f %.3f um" $spine_west $spine_eas
 # ============================================================================
 # Test-clock mux
 # ============================================================================
-# The mux sits on the first row north of the halo, over the PLL's CLK_OUT.
+# The mux sits on the first row north of the halo, over the PLL's CLK_OUT,
+# and the reference mux beside it, so that test_clk reaches both alike.
 set pll     [$block findInst $pll_instance]
 set clk_out [$pll findITerm CLK_OUT]
 lassign [centre_of [$clk_out getBBox]] clk_out_x clk_out_y
@@ -103,6 +104,39 @@ set mux_x [expr {round(($clk_out_x - [um [[$mux getMaster] getWidth]] / 2) / $si
 $mux setLocation [dbu $mux_x] [dbu $mux_y]
 $mux setOrient [expr {round($mux_y / $row_height) % 2 ? "MX" : "R0"}]
 $mux setPlacementStatus PLACED
+
+set ref_mux [$block findInst $reference_mux]
+if {$ref_mux eq "NULL"} {
+    error "no reference clock mux $reference_mux"
+}
+set ref_mux_x [expr {$mux_x - [um [[$ref_mux getMaster] getWidth]] - 2 * $site_width}]
+$ref_mux setLocation [dbu $ref_mux_x] [dbu $mux_y]
+$ref_mux setOrient [expr {round($mux_y / $row_height) % 2 ? "MX" : "R0"}]
+$ref_mux setPlacementStatus PLACED
+
+# test_clk now comes to the reference mux from the core mux's own net, and
+# the buffers that carried it to the mux's old place go.
+set test_net  [[$mux findITerm A2] getNet]
+set ref_input [$ref_mux findITerm A2]
+set old_net   [$ref_input getNet]
+$ref_input disconnect
+$ref_input connect $test_net
+while {$old_net ne $test_net && ![llength [$old_net getBTerms]]} {
+    set driver {}
+    set loads 0
+    foreach iterm [$old_net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        } else {
+            incr loads
+        }
+    }
+    if {$loads || $driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} break
+    set next [[$driver findITerm A] getNet]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $old_net
+    set old_net $next
+}
 
 # The forwarded clock's port buffer, from placement, is taken off the mux
 # too; it is hung on the ingress tree below.
@@ -138,7 +172,7 @@ $mux_net rename clk_core_mux
 set root  [add_buffer clkbuf_root $root_buffer $clk_out_x [expr {$mux_y + $row_height}] $mux_net]
 set trunk [output_net $root clk_trunk]
 set trunk_nets [list clk_core_mux clk_trunk]
-set trunk_insts [list $mux $root]
+set trunk_insts [list $mux $ref_mux $root]
 
 set branches {}
 foreach {branch x y} [list \
@@ -223,7 +257,6 @@ foreach tap [lsort [dict keys $taps]] {
 }
 
 # The reference clock's few registers get a tree of their own below its mux.
-set ref_mux   [$block findInst $reference_mux]
 set ref_net   [[$ref_mux findITerm Y] getNet]
 set ref_sinks {}
 foreach iterm [$ref_net getITerms] {
@@ -349,6 +382,60 @@ foreach iterm [$ref_net getITerms] {
 }
 hold_back reference $ref_root $ref_sinks [expr {$core_insertion - $test_lag}] \
     [pin_name [$ref_mux findITerm Y]] 24
+
+# ============================================================================
+# Scan links between the trees
+# ============================================================================
+# The first chain enters the reference registers from a core register and
+# leaves them into another. Only the shift mode times these two links, as
+# hold between the trees on test_clk, which the balance above meets within
+# the estimates' error; delay buffers on each link cover that error.
+set ref_registers [lmap iterm $ref_sinks {$iterm getInst}]
+
+# the register that drives a scan input, through any buffers
+proc chain_driver {iterm} {
+    while {1} {
+        set driver {}
+        foreach pin [[$iterm getNet] getITerms] {
+            if {[$pin isOutputSignal]} {
+                set driver [$pin getInst]
+            }
+        }
+        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+            return $driver
+        }
+        set iterm [$driver findITerm A]
+    }
+}
+
+set links {}
+foreach inst [$block getInsts] {
+    set scan_input [$inst findITerm SI]
+    if {$scan_input eq "NULL" || [$scan_input getNet] eq "NULL"} continue
+    set driver [chain_driver $scan_input]
+    if {$driver ne "" && (($inst in $ref_registers) != ($driver in $ref_registers))} {
+        lappend links $scan_input
+    }
+}
+if {[llength $links] != 2} {
+    error "[llength $links] scan links between the reference and core registers, where the first chain has two"
+}
+foreach link $links {
+    for {set i 0} {$i < $link_buffers} {incr i} {
+        lassign [centre_of [[$link getInst] getBBox]] x y
+        regsub -all {[^A-Za-z0-9]+} [[$link getInst] getName] _ name
+        insert_buffer -buffer_cell $link_buffer -load_pins [list [pin_name $link]] \
+            -location [list $x [expr {$y + $row_height}]] \
+            -buffer_name scan_link_${name}_$i -net_name scan_link_${name}_$i
+        foreach iterm [[$link getNet] getITerms] {
+            if {[$iterm isOutputSignal]} {
+                lappend trunk_insts [$iterm getInst]
+            }
+        }
+    }
+}
+detailed_placement
+estimate_parasitics -placement
 
 # ============================================================================
 # Forwarded clock

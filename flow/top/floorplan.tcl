@@ -162,6 +162,14 @@ foreach name $blocked_layers {
 }
 puts "PLL at [format %.3f $pll_x] 0, halo [format {%.3f %.3f %.3f %.3f} $halo_x1 0 $halo_x2 $halo_y2], [llength $openings] openings"
 
+# The top row's upper rail would lie on the die's edge, where the grid can
+# drop no via onto it, so that row goes.
+foreach row [$block getRows] {
+    if {[[$row getBBox] yMax] >= [dbu $die_h]} {
+        odb::dbRow_destroy $row
+    }
+}
+
 # ============================================================================
 # Taps
 # ============================================================================

@@ -140,6 +140,9 @@ set delay_buffer   BUFx4_ASAP7_75t_L
 set forward_buffer BUFx4f_ASAP7_75t_L
 set clock_buffers  {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set leaf_skew      20
+# delay on each scan link between the reference and core trees
+set link_buffer    BUFx2_ASAP7_75t_L
+set link_buffers   3
 # Spine registers north of the centre are split at this share of the way
 # to the north edge; the upper band holds the ingress registers.
 set ingress_band   0.5
