@@ -56,7 +56,10 @@ Die                           127.3 x       334.7 x
 The project's own checks on the same build gave partition utilization
 51.95%, channels of 11.88 um, SLVT 8.6% (partition) and 4.4% (top), flat
 insertion from the PLL output 370.9 ps and flat skew 29.7 ps across both
-levels, and a summed VSS drop of 3.53%, over the 3% budget. VDD sums to
+levels, flat setup +24.2 ps (func, slow) and hold +9.1 ps (func, fast) and
++10.2 ps (shift, fast), scan shifts clean through the partition's 4 chains
+and the die's 20, no unknown control output after reset, and a summed VSS
+drop of 3.53%, over the 3% budget (9 of 10 checks pass). VDD sums to
 1.96% and the PLL pins read 1.24% and 0.07%.
 
 The top's VSS drop is the one miss of the layout. A run of the same layout
