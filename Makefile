@@ -183,11 +183,13 @@ $(PART_VIEWS)/ed_part.lef $(foreach corner,ss tt ff,$(PART_VIEWS)/ed_part_$(corn
 	  $(call LAYOUT,flow/part/views.tcl,$(PART)/logs/views_$(corner).log) > /dev/null \
 	  || { tail -25 $(PART)/logs/views_$(corner).log; exit 1; };)
 
-# Sign-off on the routed partition, every check
+# Sign-off on the routed partition, every check. SIGNOFF_FLAGS takes
+# --record or --release for the run that closes the design.
 PART_SIGNOFF ?= $(BUILD)/signoff/ed_part
+SIGNOFF_FLAGS ?=
 
 signoff-part: $(PART)/final.gds sram-views-part
-	signoff run signoff/ed_part.toml -D build=$(BUILD) -j $(THREADS) --out $(PART_SIGNOFF)
+	signoff run signoff/ed_part.toml -D build=$(BUILD) -j $(THREADS) --out $(PART_SIGNOFF) $(SIGNOFF_FLAGS)
 
 # Checks on the placed partition
 check-part: $(PART)/5_place.odb
@@ -253,6 +255,7 @@ ci-part: place-part check-part equiv-part signoff-early-part
 
 -include flow/top.mk
 include flow/checks.mk
+include flow/docs.mk
 
 # ============================================================================
 # Continuous integration

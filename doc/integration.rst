@@ -9,8 +9,12 @@ Allium-ED Integration Notes
 Allium-ED is delivered as a hard macro of 334.7 x 357.5 um with its own
 PLL. It needs a 50 MHz reference, two resets, twelve strap inputs held at
 12'h8AD, a core supply pair and a separate PLL supply pair. The port list and
-the stream protocols are given in the interface specification. Figures marked
-as open below are to be filled from the first routed run.
+the stream protocols are given in the interface specification. The measured
+figures below come from the last complete build of both levels (run 014) and
+are included from tables that the project's generators write from that
+build's layout, sign-off reports and checks. Each generated table names its
+run, and all of them are to be written again (``make docs``) after the next
+sign-off run.
 
 
 1. Clocks
@@ -22,6 +26,12 @@ the sink of both egress streams must be clocked from it. The two eyes share
 that clock. ``ref_clk`` is asynchronous to the core and only feeds the PLL and
 the strap registers. ``test_clk`` (100 MHz) replaces both functional clocks in
 test mode, and ``clk_core_out`` then carries ``test_clk``.
+
+``clk_core_out`` is tapped from the core clock tree so that its edge at the
+pin coincides with the mean clock arrival at the block's port registers. The
+stream budgets of section 4 are taken against that edge, so a neighbour that
+clocks its stream registers from ``clk_core_out`` sees the budgets directly,
+without a correction for the block's insertion delay.
 
 ``clk_core_out`` stops low while the PLL is not locked, so a neighbour that
 uses it must tolerate a stopped clock during reset and relock.
@@ -37,14 +47,17 @@ following order is used:
 1. Hold both resets low and ``test_mode`` at its final value, with ``ref_clk``
    running and ``pll_cfg`` at 12'h8AD.
 2. Release ``rst_ref_n``. LOCK follows about 35 ``ref_clk`` cycles (0.7 us)
-   later.
+   later, and ``clk_core_out`` starts with it.
 3. Release ``rst_core_n`` at any time. The stream ports open 66 to 74 core
    cycles after the later of LOCK and ``rst_core_n``.
 4. Send a configuration beat on each eye before the first sample segment.
 
 ``rst_core_n`` alone restarts the encoder without touching the PLL.
 ``rst_ref_n`` alone also resets the core, because the PLL unlocks. A change
-of ``pll_cfg`` unlocks the PLL and resets the core in the same way.
+of ``pll_cfg`` unlocks the PLL and resets the core in the same way. In every
+case ``s_axis_*_tready`` and ``m_axis_*_tvalid`` fall at once and stay low
+until the ports open again, and the interface specification (section 5)
+gives the effect of each reset on data in flight.
 
 
 3. Straps
@@ -52,7 +65,9 @@ of ``pll_cfg`` unlocks the PLL and resets the core in the same way.
 
 ``pll_cfg`` is registered on ``ref_clk``. The mission value 12'h8AD selects
 N = 45, M = 2 and enable. The straps should be tied, because any change
-unlocks the PLL and resets the core. The value 0 disables the PLL.
+unlocks the PLL and resets the core. The value 0 disables the PLL. The strap
+inputs are timed against ``ref_clk`` with an input delay of 4 ns of its 20 ns
+period.
 
 
 4. Stream timing
@@ -69,8 +84,11 @@ Stream          Neighbour's budget                               Minimum delay
 ``m_axis_*``    outputs needed 480 ps before the next edge       0 ps
 ==============  ===============================================  ==============
 
-The measured insertion delay of ``clk_core_out`` and the clock-to-output time
-of the egress ports are open, to be filled from the first routed run.
+.. include:: generated/streams.rst
+
+Every stream port met its budget in run 014 with the setup and hold slack
+given above. The clock-to-output time that a sink sees is the time used by
+the ``m_axis_*`` outputs, counted from the edge at ``clk_core_out``.
 
 
 5. Pins
@@ -89,19 +107,43 @@ Pins                                                        Side
 ``ref_clk``, ``test_clk``, resets, ``pll_cfg``, scan, mode  south, beside the PLL halo
 ==========================================================  ===============================
 
+.. include:: generated/pins.rst
+
+The north and south pins are on M5. The egress pins alternate between M4 and
+M6, so that all pins of an eye fit the 12 um channel mouth.
+
 
 6. Supplies and bumps
 =====================
 
-The core rails VDD and VSS (0.7 V) are M9 supply pins, each 16 um long on
-a 2 um M9 strap, in two separate arrays at a 50 um pitch with the rails interleaved about
-35 um apart. The PLL has its own pair ``VDD_PLL`` and ``VSS_PLL`` (0.7 V,
-6 mA), fed by two dedicated bumps directly above the PLL at the spine's south
-end. The PLL supply must not be joined to the core rails on the die.
+The core rails VDD and VSS (0.7 V) each have their own array of bumps. Each
+bump is an M9 supply pin on its rail's M9 strap, because the kit allows no M9
+shape wider than 2 um, and no core bump lies over the PLL or its halo. The
+PLL has its own pair ``VDD_PLL`` and ``VSS_PLL`` (0.7 V, 6 mA), fed by
+dedicated bumps directly above the PLL at the spine's south end. The PLL
+supply must not be joined to the core rails on the die.
 
-The static drop allowed in the block is 3% of each core rail and 2% at the PLL
-supply pins. The measured drops and the core power of the workload are open,
-to be filled from the first routed run.
+The bump map of the routed run is shown below, with the bumps coloured by
+rail over the partitions, the PLL and its halo.
+
+.. figure:: img/bump_map.png
+   :alt: die outline with the partitions, the PLL and its halo, and the bumps of each rail
+
+   Bumps of each rail over the die
+
+.. include:: generated/bumps.rst
+
+The supplies and currents follow from the power of the workload run in the
+top's sign-off.
+
+.. include:: generated/supplies.rst
+
+The static drop allowed in the block is 3% of each core rail, summed over the
+partition and the top, and 2% at the PLL supply pins. Run 014 meets this on
+VDD and at the PLL pins but not on VSS, where the top's drop of 2.86% exceeds
+its 2% share and the sum with the partition's drop is 3.53%, with the worst
+point in ``u_part_se``. The VSS figures are therefore open until the next
+sign-off run.
 
 
 7. PLL keep-out
@@ -110,5 +152,76 @@ to be filled from the first routed run.
 The PLL (40 x 40 um) sits on the south edge at the middle of the die, with a
 10 um halo on its three inner sides. The halo is clear of cells and of every
 signal wire on M1 to M7 except the dead-end openings to the PLL's own pins. No
-core supply strap on M7 to M9 crosses the PLL or its halo. Chip-level routing
-above the block should keep the same keep-out over the PLL.
+core supply strap on M7 to M9 crosses the PLL or its halo, and no core bump
+lies over them. Chip-level routing above the block should keep the same
+keep-out over the PLL and its halo, and should reach the PLL's two bumps
+only with the PLL's own supply.
+
+The routed halo check of run 014 found no cell, no foreign wire and no core
+supply shape in the halo, as the sign-off excerpts record.
+
+
+8. Test access
+==============
+
+Test mode is entered with ``test_mode`` high, set while both resets are
+asserted and held for the whole test. Both clock muxes then pass ``test_clk``
+to every scan flop, and ``clk_core_out`` carries ``test_clk``. With
+``scan_en`` high every scan flop takes its scan input, and the clock gates
+are held open. The chains are stitched in the layout, so they exist in the
+netlists only, and ``scan_out`` is low in an RTL simulation.
+
+In the shift mode ``scan_in`` may change up to 3 ns after the ``test_clk``
+edge at the block's registers, and ``scan_out`` must be captured at most
+3 ns before the next one. The minimum delay on both is 0. Only the shift mode
+has constraints of its own and was signed off. Capture cycles, with
+``scan_en`` low, were not timed as a mode of their own.
+
+.. include:: generated/scan_chains.rst
+
+The chains were shifted through in a simulation of the final netlists of both
+levels, the partitions' chains through all four placed partitions. The
+inverting chains must be taken into account by the pattern generator.
+
+
+9. Figures that are estimates
+=============================
+
+The SRAMs of the kit have a typical timing view only, and the PLL is an
+abstract with views written by the project, so several figures rest on
+stated values rather than characterised ones. They are listed below.
+
+===================================  ================================================
+Figure                               Rests on
+===================================  ================================================
+setup and hold of SRAM paths         the SRAMs' typical views, derated by 10%
+power of each rail and its current   3.0 mW for each 256x128 and 1.5 mW for each
+                                     64x64 SRAM, and 4.2 mW for the PLL, as the
+                                     specification states them
+static IR drop of every rail         the same power figures, and ideal supplies at
+                                     the bumps
+PLL pin timing and ``LOCK`` time     the project's own PLL views and model
+===================================  ================================================
+
+Dynamic drop was not analysed, and no current limit was checked at the
+bumps. The current per bump given in section 6 is the rail's average.
+
+
+10. What the PLL layout must provide
+====================================
+
+The top was built and signed off with an abstract of the PLL, and the PLL's
+own layout must match it.
+
+.. include:: generated/pll_pins.rst
+
+The layout must keep every shape of M1 to M4 and M6 inside the abstract's
+obstruction of the whole footprint. On M5 it must leave free the gaps that
+the abstract keeps beside each signal pin, because the top's wires reach the
+pins through those gaps and the halo's openings. On M7 it may use only the
+area that the abstract blocks and its two supply stripes, and M8 and M9 must
+stay empty, because the top's PLL supply grid runs there and drops onto the
+stripes. The PLL draws 6 mA from ``VDD_PLL`` and ``VSS_PLL`` and must accept
+a 2% static drop at its supply pins. Its clock and lock behaviour is the one
+of the Allium-ED Specification, section 7.2, and its ``CLK_OUT`` must be
+stopped low while LOCK is low.

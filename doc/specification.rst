@@ -480,6 +480,18 @@ set from its placed area of 10,760 um² to 123.01 x 168.21 um, and with a
 2.16 um margin the partition is 127.33 x 172.53 um. The rebuilt layout
 measured 51.95% (run 012).
 
+The plan counted on about 26,000 cells for a partition and 13,000 for the
+top's own logic. Synthesis of the current RTL gives 20,650 and 23,272 cells
+(run 014).
+
+.. include:: generated/cells.rst
+
+The partition's standard cells, taps and fill aside, take 4,077 um² against
+the planned 4,801 um² (4,511 um² after repair and the clock tree, plus the
+SRAM hold buffers), so the allowance was not used up. With its taps and SRAMs
+the routed partition places 10,750 um², which fills 51.95% of its core
+(run 014).
+
 Inside a partition the error-row SRAMs stand in two columns on the west
 (outer) side. The outer column is mirrored, so both pin edges face a 14 um
 channel that holds the error-row logic. The four input SRAMs stand near the
@@ -504,8 +516,19 @@ width      127.33 + 80.03 + 127.33               334.69
 height     172.53 + 11.88 + 172.53 + margins     357.48
 =========  ===================================  ==========
 
-The top's cells (23,245 at the first synthesis, against the plan's 13,000)
-lie in the spine beside the PLL and halo and in the channels. The two south
+The plan gave the top's own logic 13,000 cells. Synthesis gives 23,272
+(run 014), 179% of the plan, and after routing the top holds 37,263 standard
+cells, taps and fill aside.
+
+.. include:: generated/cells_top.rst
+
+Most of the growth over the plan lies in the egress, the largest unit, whose
+code buffers of 4 entries for each partition (148 bits an entry) hold 2,368
+of its 3,312 flops, and in the repair of the routed layout. The repair adds
+13,374 cells, most of them slew and hold buffers on the spine's long buses
+(``u_pipe``), at the ingress registers behind the north-edge pins and on the
+egress paths to the channel mouths. The top's cells lie in the spine beside
+the PLL and halo and in the channels. The two south
 partitions' input buses, about 2 x 305 wires, run the spine's length. On M5
 (48 nm pitch) and M7 (64 nm pitch) at half their tracks they need about 34 um
 of the spine's width. Beside the PLL and its halo only 2 x 10 um remain, so the
