@@ -58,5 +58,9 @@ for cell in merged.each_cell():
 if faults:
     sys.exit(f"{faults} faults, no GDS written")
 
-merged.write(out)
+# Without timestamps the file's content follows the layout alone, so a
+# rebuild of the same layout gives the same file.
+options = pya.SaveLayoutOptions()
+options.gds2_write_timestamps = False
+merged.write(out, options)
 print(f"wrote {out}")
