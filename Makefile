@@ -256,6 +256,7 @@ ci-part: place-part check-part equiv-part signoff-early-part
 -include flow/top.mk
 include flow/checks.mk
 include flow/docs.mk
+include flow/handoff.mk
 
 # ============================================================================
 # Continuous integration
@@ -270,11 +271,13 @@ ci:
 # ============================================================================
 
 # Every level is rebuilt to GDS and judged, then the project's own checks
-# run; a failure does not stop the later levels.
+# run and the hand-off views are written and compared with flat timing; a
+# failure does not stop the later steps.
 .PHONY: signoff
 signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-part || status=1; \
 	$(MAKE) --no-print-directory signoff-top || status=1; \
 	$(MAKE) --no-print-directory project-checks || status=1; \
+	$(MAKE) --no-print-directory handoff check-handoff-timing || status=1; \
 	exit $$status

@@ -161,7 +161,8 @@ endef
 .PHONY: check-faults fault-utilization fault-channel fault-vt fault-ir-sum fault-clock-tree \
         fault-flat-timing fault-scan
 
-check-faults: fault-utilization fault-channel fault-vt fault-ir-sum fault-clock-tree fault-flat-timing fault-scan
+check-faults: fault-utilization fault-channel fault-vt fault-ir-sum fault-clock-tree fault-flat-timing fault-scan \
+              check-handoff-timing-fault check-handoff-gds-fault docs-faults
 
 # a partition without its macros
 fault-utilization:

@@ -1,0 +1,173 @@
+# ----------------------------------------------------------------------------
+# handoff.mk - hand-off views of both levels for chip integration
+# ----------------------------------------------------------------------------
+# Included by the root Makefile after flow/checks.mk. The hand-off is made
+# from the signed-off layouts as they stand. No target here depends on a
+# layout stage, since a rebuilt layout would not be the one that sign-off
+# judged, so a missing input stops the hand-off instead.
+
+HANDOFF         := $(BUILD)/handoff
+HANDOFF_WORK    := $(BUILD)/handoff_work
+HANDOFF_CORNERS := ss tt ff
+
+# corner names as sign-off and the reports write them
+corner_name_ss  := SS
+corner_name_tt  := TT
+corner_name_ff  := FF
+
+# The top's core clock starts at the PLL's output pin. In the top's timing
+# views a model pin of this name stands for it, and the chip creates the
+# core clock there.
+PLL_CLOCK_PIN   := u_pll/CLK_OUT
+VIEW_CLOCK_PIN  := clk_core_pll
+
+# ============================================================================
+# Inputs
+# ============================================================================
+PART_SPEFS      := $(foreach corner,$(HANDOFF_CORNERS),$(PART_VIEWS)/ed_part_$(corner).spef)
+PART_VIEW_LIBS  := $(foreach corner,$(HANDOFF_CORNERS),$(PART_VIEWS)/ed_part_$(corner).lib)
+
+HANDOFF_INPUTS   = $(TOP)/final.odb $(TOP)/final.def $(TOP)/final.gds \
+                   $(PART)/final.odb $(PART)/final.def $(PART)/final.gds \
+                   $(PART_VIEWS)/ed_part.lef $(PART_VIEW_LIBS) $(PART_SPEFS) \
+                   $(PLL_LEF) $(PLL_LIBS) $(TOP_SDC) $(TOP_SHIFT_SDC) $(PART_SDC) constraints/ed_part_shift.sdc \
+                   $(TOP_SIGNOFF)/report.json $(PART_SIGNOFF)/report.json
+
+# The top's views of one corner see the partitions and the PLL through
+# their views of that corner.
+TOP_VIEW_LIBS_ss = $(SLOW_LIBS)    views/ed_pll_ss.lib $(PART_VIEWS)/ed_part_ss.lib
+TOP_VIEW_LIBS_tt = $(TYPICAL_LIBS) views/ed_pll_tt.lib $(PART_VIEWS)/ed_part_tt.lib
+TOP_VIEW_LIBS_ff = $(FAST_LIBS)    views/ed_pll_ff.lib $(PART_VIEWS)/ed_part_ff.lib
+
+# ============================================================================
+# Manifest entries: file|stage|made from|sign-off run[|signed-off input]
+# ============================================================================
+TOP_VIEWS_STAGE  = views of the top, $(corner_name_$(1)) session (flow/handoff/views.tcl)
+NETLIST_STAGE    = netlist without physical cells (flow/handoff/netlist.tcl)
+
+HANDOFF_ENTRIES  = --entry "allium_ed.gds|gds-top (flow/top/merge_gds.py)|$(TOP)/final.gds|top" \
+                   --entry "allium_ed.lef|$(call TOP_VIEWS_STAGE,tt)|$(TOP)/final.odb|top|$(TOP)/final.def" \
+                   $(foreach corner,$(HANDOFF_CORNERS), \
+                     --entry "allium_ed_$(corner).lib|$(call TOP_VIEWS_STAGE,$(corner))|$(TOP)/final.odb|top|$(TOP)/final.def" \
+                     --entry "allium_ed_$(corner).spef|$(call TOP_VIEWS_STAGE,$(corner))|$(TOP)/final.odb|top|$(TOP)/final.def") \
+                   --entry "allium_ed.v|$(NETLIST_STAGE)|$(TOP)/final.odb|top|$(TOP)/final.def" \
+                   --entry "allium_ed_func.sdc|constraints|$(TOP_SDC)|top" \
+                   --entry "allium_ed_shift.sdc|constraints|$(TOP_SHIFT_SDC)|top" \
+                   --entry "ed_part.gds|gds-part (flow/common/merge_gds.py)|$(PART)/final.gds|part" \
+                   --entry "ed_part.lef|views-part, TT session (flow/part/views.tcl)|$(PART_VIEWS)/ed_part.lef|top" \
+                   $(foreach corner,$(HANDOFF_CORNERS), \
+                     --entry "ed_part_$(corner).lib|views-part, $(corner_name_$(corner)) session (flow/part/views.tcl)|$(PART_VIEWS)/ed_part_$(corner).lib|top" \
+                     --entry "ed_part_$(corner).spef|views-part, $(corner_name_$(corner)) session (flow/part/views.tcl)|$(PART_VIEWS)/ed_part_$(corner).spef|part|$(PART)/final.def") \
+                   --entry "ed_part.v|$(NETLIST_STAGE)|$(PART)/final.odb|part|$(PART)/final.def" \
+                   --entry "ed_part_func.sdc|constraints|$(PART_SDC)|part" \
+                   --entry "ed_part_shift.sdc|constraints|constraints/ed_part_shift.sdc|part" \
+                   --entry "ed_pll.lef|pll-views (scripts/make_pll_views.py)|$(PLL_LEF)|top" \
+                   $(foreach corner,$(HANDOFF_CORNERS), \
+                     --entry "ed_pll_$(corner).lib|pll-views (scripts/make_pll_views.py)|views/ed_pll_$(corner).lib|top")
+
+# ============================================================================
+# Hand-off
+# ============================================================================
+.PHONY: handoff
+
+HANDOFF_GDS_CHECK = klayout -b -zz -r scripts/check_handoff_gds.py -rd top=allium_ed \
+                    -rd blocks="ed_part=4=$(HANDOFF)/ed_part.gds" -rd placeholders="ed_pll=1"
+
+handoff:
+	@missing=$$(for file in $(HANDOFF_INPUTS); do [ -f $$file ] || echo $$file; done); \
+	 if [ -n "$$missing" ]; then echo "handoff: FAIL, missing" $$missing; exit 1; fi
+	rm -rf $(HANDOFF) $(HANDOFF_WORK)
+	mkdir -p $(HANDOFF) $(HANDOFF_WORK)
+# top: abstract, timing views and parasitics, one session a corner
+	@$(foreach corner,$(HANDOFF_CORNERS),\
+	  echo "views of the top, $(corner_name_$(corner)) session: $(HANDOFF_WORK)/views_$(corner).log"; \
+	  RESULTS=$(TOP) HANDOFF=$(HANDOFF) HANDOFF_WORK=$(HANDOFF_WORK) VIEW_CORNER=$(corner) SDC=$(TOP_SDC) \
+	  PLL_CLOCK_PIN=$(PLL_CLOCK_PIN) VIEW_CLOCK_PIN=$(VIEW_CLOCK_PIN) LIB_FILES="$(TOP_VIEW_LIBS_$(corner))" \
+	  $(call LAYOUT,flow/handoff/views.tcl,$(HANDOFF_WORK)/views_$(corner).log) > /dev/null \
+	  || { tail -25 $(HANDOFF_WORK)/views_$(corner).log; exit 1; }; \
+	  if $(call LAYOUT_SDC_FAULTS,$(HANDOFF_WORK)/views_$(corner).log); then echo "constraints that match nothing"; exit 1; fi;)
+# netlists of both levels
+	RESULTS=$(TOP) NETLIST=$(HANDOFF)/allium_ed.v \
+	  $(call LAYOUT,flow/handoff/netlist.tcl,$(HANDOFF_WORK)/netlist_top.log) > /dev/null \
+	  || { tail -25 $(HANDOFF_WORK)/netlist_top.log; exit 1; }
+	RESULTS=$(PART) NETLIST=$(HANDOFF)/ed_part.v \
+	  $(call LAYOUT,flow/handoff/netlist.tcl,$(HANDOFF_WORK)/netlist_part.log) > /dev/null \
+	  || { tail -25 $(HANDOFF_WORK)/netlist_part.log; exit 1; }
+# layouts, the partition's views and the PLL's, and the constraints
+	cp $(TOP)/final.gds $(HANDOFF)/allium_ed.gds
+	cp $(PART)/final.gds $(HANDOFF)/ed_part.gds
+	cp $(PART_VIEWS)/ed_part.lef $(PART_VIEW_LIBS) $(PART_SPEFS) $(HANDOFF)/
+	cp $(PLL_LEF) $(PLL_LIBS) $(HANDOFF)/
+	cp $(TOP_SDC) $(TOP_SHIFT_SDC) $(PART_SDC) constraints/ed_part_shift.sdc $(HANDOFF)/
+# the top's GDS holds the four partitions and the PLL's placeholder
+	$(HANDOFF_GDS_CHECK) -rd gds=$(HANDOFF)/allium_ed.gds > $(HANDOFF_WORK)/gds.log 2>&1 \
+	  || { cat $(HANDOFF_WORK)/gds.log; exit 1; }
+	cat $(HANDOFF_WORK)/gds.log
+# manifest
+	python3 scripts/handoff_manifest.py --folder $(HANDOFF) --build $(BUILD) \
+	  --run top=$(TOP_SIGNOFF) --run part=$(PART_SIGNOFF) \
+	  $(HANDOFF_ENTRIES)
+
+# The check of the GDS must fail on a top without the PLL's placeholder.
+.PHONY: check-handoff-gds-fault
+check-handoff-gds-fault:
+	@mkdir -p $(FAULTS)
+	$(call expect_failure,no_placeholder,ed_pll placed 0 times,\
+	  $(HANDOFF_GDS_CHECK) -rd gds=$(HANDOFF)/allium_ed.gds -rd plant=ed_pll)
+
+# ============================================================================
+# Timing of the stream ports: the top's views against flat timing
+# ============================================================================
+# Flat timing credits the clock path that clk_core_out shares with the
+# port registers (CRPR), which a view can't hold, so each view is compared
+# with flat timing without that credit, and the credit is reported. The
+# views come from the layout tool's timer and extraction, flat timing from
+# sign-off's parasitics in the static timer: on the routed run the two
+# differ by up to 15.3 ps at SS (extraction on the egress outputs, the
+# timers' early delays through AO32 cells on ingress hold), so 20 ps leaves
+# 5 ps for the next layout.
+HANDOFF_TIMING   := $(HANDOFF_WORK)/timing
+VIEW_TOLERANCE   := 20
+CHECK_LIBS_TT    ?= $(TYPICAL_LIBS) $(SRAM_LIBS) views/ed_pll_tt.lib
+
+# Each session writes the figures of one side. One that stops leaves its
+# file without an END line, which the comparison refuses.
+# $(1) corner, $(2) the view, $(3) work folder
+port_timing = \
+	PORT_SIDE=model PORT_PARAMETERS=$(3)/parameters.tcl PORT_WRAPPER=$(3)/wrapper.v \
+	  PORT_LIBS="$(CHECK_LIBS_$(corner_name_$(1)))" PORT_MODEL=$(2) \
+	  $(FLAT_STA) scripts/handoff_port_timing.tcl > $(3)/model_$(1).txt 2>&1; \
+	$(call FLAT_ENV,$(corner_name_$(1))) PORT_SIDE=flat PORT_PARAMETERS=$(3)/parameters.tcl \
+	  PORT_SDC=$(3)/flat.sdc \
+	  $(FLAT_STA) scripts/handoff_port_timing.tcl > $(3)/flat_$(1).txt 2>&1;
+
+# $(1) work folder
+handoff_timing_prepare = \
+	rm -rf $(1) && mkdir -p $(1) && \
+	python3 scripts/check_handoff_timing.py prepare --sdc $(TOP_SDC) --netlist $(HANDOFF)/allium_ed.v \
+	  --work $(1) --clock-pin $(VIEW_CLOCK_PIN)
+
+# $(1) corners, $(2) work folder
+handoff_timing_compare = \
+	python3 scripts/check_handoff_timing.py compare --work $(2) --corners $(1) --tolerance $(VIEW_TOLERANCE)
+
+.PHONY: check-handoff-timing check-handoff-timing-fault
+
+check-handoff-timing:
+	$(call handoff_timing_prepare,$(HANDOFF_TIMING))
+	$(foreach corner,$(HANDOFF_CORNERS),\
+	  $(call port_timing,$(corner),$(HANDOFF)/allium_ed_$(corner).lib,$(HANDOFF_TIMING)))
+	$(call handoff_timing_compare,$(HANDOFF_CORNERS),$(HANDOFF_TIMING)) | tee $(HANDOFF_WORK)/check_timing.txt
+
+# The typical view with the left eye's data setup made 50 ps smaller, which
+# the check must refuse
+HANDOFF_FAULT := $(FAULTS)/setup_short
+
+check-handoff-timing-fault:
+	$(call handoff_timing_prepare,$(HANDOFF_FAULT))
+	python3 scripts/check_handoff_timing.py plant --liberty $(HANDOFF)/allium_ed_tt.lib \
+	  --out $(HANDOFF_FAULT)/allium_ed_tt.lib --pins 's_axis_l_t*' --shift -50
+	$(call port_timing,tt,$(HANDOFF_FAULT)/allium_ed_tt.lib,$(HANDOFF_FAULT))
+	$(call expect_failure,setup_short,HANDOFF TIMING FAIL: .*tt s_axis_l data setup,\
+	  $(call handoff_timing_compare,tt,$(HANDOFF_FAULT)))
+	@grep -E "s_axis_l data|HANDOFF TIMING" $(FAULTS)/setup_short.log
