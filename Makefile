@@ -257,6 +257,7 @@ ci-part: place-part check-part equiv-part signoff-early-part
 include flow/checks.mk
 include flow/docs.mk
 include flow/handoff.mk
+include flow/checkers.mk
 
 # ============================================================================
 # Continuous integration

@@ -48,6 +48,7 @@ signoff_early() {
 
 # function
 step model      python3 model/test_model.py
+step checkers   make BUILD="$build" THREADS="$threads" check-checkers
 step function   signoff_only signoff/allium_ed.toml lock,design,bench,coverage,mutants "$build/ci/signoff_function"
 
 # partition through placement
@@ -60,6 +61,7 @@ step part_early make BUILD="$build" THREADS="$threads" signoff-early-part
 step top_flow   make BUILD="$build" THREADS="$threads" place-top
 step top_check  make BUILD="$build" THREADS="$threads" check-top
 step top_early  make BUILD="$build" THREADS="$threads" signoff-early-top
+step top_bumps  make BUILD="$build" THREADS="$threads" check-bump-sources
 
 echo
 if [ "$failed" -ne 0 ]; then

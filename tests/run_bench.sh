@@ -29,6 +29,11 @@ read_design() {
 top=$(read_design "print(design['bench']['top'])")
 period=$(read_design "print(design['clocks'][0]['period_ns'])")
 mapfile -t bench < <(read_design "print('\n'.join(design['bench']['files']))")
+
+# The partition checkers are bound into the RTL. Sign-off's bench may not
+# reach inside the design, so they are added here and not in design.json.
+bench+=(tb/ed_part_checkers.sv)
+
 if [ $# -gt 0 ]; then
   runs=("$@")
 else

@@ -8,6 +8,7 @@ set -euo pipefail
 root=$(cd "$(dirname "$0")/../.." && pwd)
 build=${BUILD_DIR:-$root/build/part_tb}
 threads=${THREADS:-4}
+files=${FILE_LIST:-tests/unit/part_tb.f}
 
 command -v verilator >/dev/null || { echo "run_part_tb: verilator not found" >&2; exit 1; }
 mkdir -p "$build"
@@ -15,7 +16,7 @@ cd "$root"
 
 verilator --binary --timing --assert -j "$threads" \
   -Wno-fatal -Wno-WIDTH -Wno-DECLFILENAME -Wno-TIMESCALEMOD -Wno-INITIALDLY \
-  -f tests/unit/part_tb.f --top-module part_tb \
+  -f "$files" --top-module part_tb \
   -Mdir "$build/obj" -o part_tb > "$build/build.log" 2>&1 \
   || { tail -20 "$build/build.log" >&2; echo "run_part_tb: build failed" >&2; exit 1; }
 
