@@ -136,7 +136,7 @@ doc/img/allium_ed_placed.png: $(TOP)/5_place.odb flow/top/picture.tcl
 signoff-early-top: $(TOP)/5_place.odb
 	signoff run signoff/allium_ed.toml -D build=$(BUILD) -j $(THREADS) --out $(BUILD)/signoff/allium_ed.early --early $(TOP)/5_place.def
 
-ci-top: place-top check-top signoff-early-top
+ci-top: place-top check-top signoff-early-top check-bump-sources
 
 # ============================================================================
 # Clock tree, routing and finish
@@ -206,9 +206,23 @@ check-route-top: $(TOP)/final.odb scripts/check_halo.py
 # Sign-off on the routed top, every check
 TOP_SIGNOFF ?= $(BUILD)/signoff/allium_ed
 
+# Sign-off feeds the IR analysis at the bumps listed in its configuration,
+# which must be the ones that the power-grid stage drew.
+.PHONY: check-bump-sources
+check-bump-sources: $(TOP)/3_pdn.odb scripts/bump_sources.py
+	python3 scripts/bump_sources.py --check $(TOP)/bumps.txt signoff/allium_ed.toml
+
+# Drop maps of the core rails from sign-off's IR analysis
+.PHONY: ir-maps
+ir-maps:
+	python3 scripts/ir_map.py $(TOP_SIGNOFF)/ir/VDD.voltage.csv $(TOP)/reports/ir_vdd.png \
+	  --script $(TOP_SIGNOFF)/ir/VDD.tcl
+	python3 scripts/ir_map.py $(TOP_SIGNOFF)/ir/VSS.voltage.csv $(TOP)/reports/ir_vss.png \
+	  --script $(TOP_SIGNOFF)/ir/VSS.tcl --ground
+
 .PHONY: signoff-top
-signoff-top: $(TOP)/final.gds check-route-top
-	signoff run signoff/allium_ed.toml -D build=$(BUILD) -j $(THREADS) --out $(TOP_SIGNOFF)
+signoff-top: $(TOP)/final.gds check-route-top check-bump-sources
+	signoff run signoff/allium_ed.toml -D build=$(BUILD) -j $(THREADS) --out $(TOP_SIGNOFF) $(SIGNOFF_FLAGS)
 
 # Picture of the routed top: partitions, spine, PLL with its halo, and the
 # clock trunk on M6 and M7

@@ -12,3 +12,4 @@ run,date,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,note
 012,2026-12-25,ed_part,signoff,0.0487,0.000,0.0096,0,0,10750,20650,core narrowed to 123.01 um; utilization 51.95%; every check passes but record; power 30.8 mW (SRAMs 18.0 mW); IR 0.67%; insertion 164 ps; skew 16 ps
 013,2026-12-25,allium_ed,signoff,0.0236,0.000,0.0026,0,0,95155,37361,52% partition; 28 checks pass; levels and record open; IR 1.24%; flat insertion 363 ps; skew 37 ps; reference mux beside the core mux
 014,2026-12-25,both,signoff,0.0242,0.000,0.0091,0,0,,,clean make signoff; ed_part SIGNOFF PASS; allium_ed fails ir (VSS 2.86%) and record; flat insertion 371 ps; skew 30 ps; summed VSS 3.53%
+015,2026-12-25,allium_ed,ir,,,,,,,,M8 straps under every bump centre and arrays set from the die's centre; VSS 2.86% to 1.10%; VDD 1.42% to 1.65%; levels and ir only

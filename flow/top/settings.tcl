@@ -81,14 +81,19 @@ set part_halo     1.08
 # Power
 # ============================================================================
 # Each core rail has its own bump array at a 50 um pitch, VDD and VSS offset
-# by half a pitch in both directions (35 um apart). The M9 straps run under
-# each column of bumps of their own rail.
+# by half a pitch in both directions (35 um apart). Both arrays are
+# symmetric about the die's centre lines, so mirrored partitions see the
+# same bumps: VSS columns and VDD rows lie on the centre lines, VDD columns
+# and VSS rows half a pitch off them (phases in pitches, x then y). The M9
+# straps run under each column of bumps of their own rail.
 set bump_pitch   50.0
 set bump_size    16.0
-set vdd_origin   10.0
-set vss_origin   35.0
+set bump_phase   {VDD {0.5 -0.25} VSS {0.0 0.25}}
 set strap_m7     {0.544 5.4}
-set strap_m8     {1.6 12.5}
+# Sign-off feeds each bump at its centre. The M8 pitch is a fifth of the
+# bump pitch, so that the rails' bumps, 2.5 pitches apart, each sit on an
+# M8 strap of their own rail; at 12.5 um every VSS bump fell between two.
+set strap_m8     {1.6 10.0}
 set strap_m9     {1.6 25.0}
 
 # ============================================================================
