@@ -258,6 +258,7 @@ include flow/checks.mk
 include flow/docs.mk
 include flow/handoff.mk
 include flow/checkers.mk
+include flow/formal.mk
 
 # ============================================================================
 # Continuous integration
