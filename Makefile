@@ -272,13 +272,14 @@ ci:
 # Sign-off of every level
 # ============================================================================
 
-# Every level is rebuilt to GDS and judged, then the project's own checks
+# Every level is rebuilt to GDS and judged, the partition's views written
+# before the top is built, then the project's own checks
 # run and the hand-off views are written and compared with flat timing; a
 # failure does not stop the later steps.
 .PHONY: signoff
 signoff:
 	@status=0; \
-	$(MAKE) --no-print-directory signoff-part || status=1; \
+	$(MAKE) --no-print-directory signoff-part views-part || status=1; \
 	$(MAKE) --no-print-directory signoff-top || status=1; \
 	$(MAKE) --no-print-directory project-checks || status=1; \
 	$(MAKE) --no-print-directory handoff check-handoff-timing || status=1; \

@@ -59,6 +59,12 @@ foreach port $clock_ports {
         -buffer_name ${port}_buffer -net_name ${port}_buffered
 }
 
+# Repair may otherwise split a clock port's own net and leave a load on it
+# beside the port buffer, as it once did with the test clock mux.
+foreach port $clock_ports {
+    set_dont_touch [get_nets -of_objects [get_ports $port]]
+}
+
 global_placement -timing_driven -skip_initial_place -density $place_density
 estimate_parasitics -placement
 repair_design
