@@ -112,9 +112,9 @@ the partition's abstract. They must be regenerated after every sign-off run.
 
 .. include:: generated/budgets.rst
 
-In run 014 each port group met its budget with positive slack on both sides
+In run 016 each port group met its budget with positive slack on both sides
 of the boundary in both modes, and the partition's clock, IR and layer figures are
-within their shares. The partition's IR drop on VSS fits its 1.0%, but the
-sum with the top's VSS drop exceeds the 3% core budget, as the sign-off
+within their shares. The sums of each rail's drop at both levels, 2.19% on
+VDD and 1.77% on VSS, are within the 3% core budget, as the sign-off
 excerpts record. Figures of paths that touch the SRAMs rest on their
 typical-only views and are estimates.

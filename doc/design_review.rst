@@ -10,7 +10,8 @@ The architecture was reviewed before design work by working concrete cases
 through it: area and pin counts against the floorplan, timing budgets across
 the boundary and the corners, the clock and power plans, and the design's own
 hazards. Every finding but R12 changed the design. Later changes to the
-architecture were reviewed the same way (L1 to L5). Testbench runs are named
+architecture were reviewed the same way (L1 to L5), and the findings on what
+had landed after the first full sign-off are C1 to C5. Testbench runs are named
 as ``+test=NAME``, the project's own flow checks by their script, and sign-off
 checks by their name.
 
@@ -167,3 +168,59 @@ The findings, their fixes and the runs that cover them are listed below.
      - Handled: ``cfg_width`` and ``cfg_height`` are held until the
        partition's last code segment has left.
      - ``+test=config_in_flight``
+   * - C1
+     - The nine development assertions were taken out of the partition RTL
+       because sign-off's simulation from random start states fired them
+       before reset, which left the partition units with no internal checks.
+     - medium
+     - The checks stand as testbench checkers bound into ``ed_in_buf``,
+       ``ed_err_row`` and ``ed_code_asm``, each armed by its own flag once
+       its unit's reset has been held for four edges, and the frozen RTL is
+       unchanged. Sign-off's bench does not compile them, since its design
+       check refuses a bench that reaches inside the design, so only the
+       project's bench runs and the unit testbench carry them.
+     - ``make check-checkers`` (each checker stops a copy with its planted
+       fault, a clean copy passes), ``tests/run_bench.sh`` (12 runs, no
+       checker fires)
+   * - C2
+     - The testbench notes said that two surviving mutants were proved
+       equivalent, by runs whose scripts were not kept.
+     - medium
+     - The proofs are kept: mutant 18 of the top level's draw from reset with
+       free inputs (k-step induction and PDR), mutant 27 from any common
+       state, each beside a control mutant that must give a counterexample.
+     - ``make formal-mutants`` (outside CI, about 4 minutes)
+   * - C3
+     - The size of the mission is about 117,000 placed cells, but only
+       synthesized counts were reported, and the specification's planned
+       sizes (13,000 cells for the top) no longer held.
+     - medium
+     - Placed standard cells after routing are reported for each level, with
+       taps and fill apart and repair and clock-tree buffers included, the
+       top's cells by unit, and the die's total. The specification's planned
+       sizes give the measured ones beside them.
+     - ``make cell-report`` on the signed-off build (run 016), Allium-ED
+       Specification, section 9
+   * - C4
+     - Two margins are thin and must not be traded away by later changes:
+       shift-mode hold at the typical corner, and the spread of the stream
+       port registers' clock arrival about its mean against sign-off's 30 ps.
+     - low
+     - Kept as they are and reported in each sign-off run: in run 016 shift
+       hold at TT is +2.0 ps (+2.6 ps in run 013) and the port registers lie
+       within 21.5 ps of the mean (28.6 ps in run 014).
+     - ``signoff`` slack and clocks, run 016
+   * - C5
+     - The top's VSS drop read 2.86% against its 2.0% share (3.53% summed
+       against 3%), twice VDD's. Sign-off feeds each bump at its centre, and
+       with M8 at a 12.5 um pitch every VSS bump centre lay midway between
+       two VSS M8 straps, so its current ran 6 um along the thin M9 strap.
+       The missing east VSS column made only 1.3 mV of difference.
+     - high
+     - M8 at 10 um, a fifth of the bump pitch, puts every bump centre of
+       either rail on its own M8 strap, and the grid stage stops if one is
+       not. Each rail's columns are symmetric about the die's vertical centre
+       line, and the rails' rows mirror each other about the horizontal one.
+       VSS reads 1.10% and VDD 1.65% (summed 1.77% and 2.19%).
+     - ``signoff`` ir at the top and ``check-ir-sum`` (runs 015 and 016),
+       ``make check-bump-sources``

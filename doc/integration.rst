@@ -10,7 +10,7 @@ Allium-ED is delivered as a hard macro of 334.7 x 357.5 um with its own
 PLL. It needs a 50 MHz reference, two resets, twelve strap inputs held at
 12'h8AD, a core supply pair and a separate PLL supply pair. The port list and
 the stream protocols are given in the interface specification. The measured
-figures below come from the last complete build of both levels (run 014) and
+figures below come from the clean sign-off build of both levels (run 016) and
 are included from tables that the project's generators write from that
 build's layout, sign-off reports and checks. Each generated table names its
 run, and all of them are to be written again (``make docs``) after the next
@@ -86,9 +86,20 @@ Stream          Neighbour's budget                               Minimum delay
 
 .. include:: generated/streams.rst
 
-Every stream port met its budget in run 014 with the setup and hold slack
+Every stream port met its budget in run 016 with the setup and hold slack
 given above. The clock-to-output time that a sink sees is the time used by
 the ``m_axis_*`` outputs, counted from the edge at ``clk_core_out``.
+
+The block's own timing views (``allium_ed_ss.lib``, ``_tt`` and ``_ff`` of the
+hand-off) model the core clock at an internal pin, ``clk_core_pll``, on which
+the chip creates the clock, and ``clk_core_out`` follows it through a model
+arc. The views are written for the functional mode only. Their stream-port
+arcs are compared with flat timing of the routed layout by
+``make check-handoff-timing``, which requires them to agree within 20 ps at
+each corner once flat timing's clock reconvergence credit is left out. That
+credit, which a view cannot hold, makes the views pessimistic by a further
+7 to 49 ps, most at the slow corner. The ``s_axis_*_tlast`` inputs have no
+load inside the block and are untimed.
 
 
 5. Pins
@@ -139,11 +150,13 @@ top's sign-off.
 .. include:: generated/supplies.rst
 
 The static drop allowed in the block is 3% of each core rail, summed over the
-partition and the top, and 2% at the PLL supply pins. Run 014 meets this on
-VDD and at the PLL pins but not on VSS, where the top's drop of 2.86% exceeds
-its 2% share and the sum with the partition's drop is 3.53%, with the worst
-point in ``u_part_se``. The VSS figures are therefore open until the next
-sign-off run.
+partition and the top, and 2% at the PLL supply pins. In run 016 the top
+drops 1.65% on VDD (worst at ``u_part_nw``) and 1.10% on VSS (at
+``u_part_se``) against its 2% share, and the sums with the partition are
+2.19% and 1.77%. The PLL pins drop 1.24% and 0.07%. Sign-off feeds each bump
+at its centre, and the centre of every bump lies on an M8 strap of its own
+rail. A chip that feeds the bumps through a package with resistance of its
+own must add that drop.
 
 
 7. PLL keep-out
@@ -157,7 +170,7 @@ lies over them. Chip-level routing above the block should keep the same
 keep-out over the PLL and its halo, and should reach the PLL's two bumps
 only with the PLL's own supply.
 
-The routed halo check of run 014 found no cell, no foreign wire and no core
+The routed halo check of run 016 found no cell, no foreign wire and no core
 supply shape in the halo, as the sign-off excerpts record.
 
 

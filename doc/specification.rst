@@ -482,7 +482,7 @@ measured 51.95% (run 012).
 
 The plan counted on about 26,000 cells for a partition and 13,000 for the
 top's own logic. Synthesis of the current RTL gives 20,650 and 23,272 cells
-(run 014).
+(run 016).
 
 .. include:: generated/cells.rst
 
@@ -490,7 +490,7 @@ The partition's standard cells, taps and fill aside, take 4,077 um² against
 the planned 4,801 um² (4,511 um² after repair and the clock tree, plus the
 SRAM hold buffers), so the allowance was not used up. With its taps and SRAMs
 the routed partition places 10,750 um², which fills 51.95% of its core
-(run 014).
+(run 016).
 
 Inside a partition the error-row SRAMs stand in two columns on the west
 (outer) side. The outer column is mirrored, so both pin edges face a 14 um
@@ -517,15 +517,17 @@ height     172.53 + 11.88 + 172.53 + margins     357.48
 =========  ===================================  ==========
 
 The plan gave the top's own logic 13,000 cells. Synthesis gives 23,272
-(run 014), 179% of the plan, and after routing the top holds 37,263 standard
-cells, taps and fill aside.
+(run 016), 179% of the plan, and after routing the top holds 36,974 standard
+cells, taps and fill aside. With the four partitions' 25,597 each the die
+places 139,362 standard cells, taps and fill aside, against the statement of
+work's estimate of about 117,000.
 
 .. include:: generated/cells_top.rst
 
 Most of the growth over the plan lies in the egress, the largest unit, whose
 code buffers of 4 entries for each partition (148 bits an entry) hold 2,368
 of its 3,312 flops, and in the repair of the routed layout. The repair adds
-13,374 cells, most of them slew and hold buffers on the spine's long buses
+12,936 cells, most of them slew and hold buffers on the spine's long buses
 (``u_pipe``), at the ingress registers behind the north-edge pins and on the
 egress paths to the channel mouths. The top's cells lie in the spine beside
 the PLL and halo and in the channels. The two south
@@ -604,8 +606,20 @@ Partitions use M1 and M2 rails with M5 and M6 straps. Their M6 straps are
 their supply pins, and the SRAM supply pins on M4 get a macro grid. The top
 adds M7, M8 and M9 straps, and M8 and M9 carry power only. Each core rail has
 its own bump array at a 50 um pitch, VDD and VSS interleaved about 35 um apart,
-and each bump is an M9 supply pin 16 um long on its rail's 2 um M9 strap,
-because the kit's rules allow no M9 shape wider than 2 um. The PLL has its own
+and each bump is an M9 supply pin 16 um long on its rail's M9 strap, because
+the kit's rules allow no M9 shape wider than 2 um.
+
+The arrays are set from the die's centre. VSS columns lie on the vertical
+centre line and VDD columns 25 um off it, so each rail's columns are
+symmetric and the mirrored east and west partitions see the same bumps. The
+two rails' rows lie 12.5 um either side of the horizontal centre line and
+mirror each other, so each rail has one edge row 16 um and the other 41 um
+from the die's edge. Bumps that fall in the PLL keep-out are dropped where
+no place half a pitch from every other bump remains, which leaves 40 VDD and
+48 VSS bumps. The M8 straps run at 10 um, a fifth of the bump pitch, so the
+centre of every bump lies on an M8 strap of its own rail. Sign-off feeds a
+bump at its centre, and at a 12.5 um M8 pitch every VSS bump's current had
+to run 6 um along its M9 strap first, which doubled the VSS drop. The PLL has its own
 supply pair ``VDD_PLL`` and ``VSS_PLL``, fed by two dedicated bumps directly
 above it, and its supply pins are M7 stripes across its top.
 
@@ -636,8 +650,8 @@ Macro                  Count  Each             Total
 =====================  =====  ===============  ===========
 
 At an expected 1.5 to 1.8 W/mm² over the 0.116 mm² die the core draws 175 to
-210 mW, or up to 300 mA per rail, which is about 7 mA per bump for the 42
-bumps of a rail (estimate).
+210 mW, or up to 300 mA per rail, which is about 7 mA per bump for the 40
+VDD bumps (estimate).
 
 
 12. Timing budgets

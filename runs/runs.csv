@@ -13,3 +13,4 @@ run,date,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,note
 013,2026-12-25,allium_ed,signoff,0.0236,0.000,0.0026,0,0,95155,37361,52% partition; 28 checks pass; levels and record open; IR 1.24%; flat insertion 363 ps; skew 37 ps; reference mux beside the core mux
 014,2026-12-25,both,signoff,0.0242,0.000,0.0091,0,0,,,clean make signoff; ed_part SIGNOFF PASS; allium_ed fails ir (VSS 2.86%) and record; flat insertion 371 ps; skew 30 ps; summed VSS 3.53%
 015,2026-12-25,allium_ed,ir,,,,,,,,M8 straps under every bump centre and arrays set from the die's centre; VSS 2.86% to 1.10%; VDD 1.42% to 1.65%; levels and ir only
+016,2026-12-25,both,signoff,0.0334,0.000,0.0020,0,0,,139362,clean make signoff of 67dd112 with --record; SIGNOFF PASS at both levels; IR VDD 1.65% VSS 1.10%; port registers 21.5 ps from the mean

@@ -1,4 +1,20 @@
 name,figure,value
+allium_ed,bench_cycles,4250
+allium_ed,bench_pixels_per_cycle,15.42
+allium_ed,cell_area_um2,5502.35
+allium_ed,core_area_um2,119555
+allium_ed,die_area_um2,119646
+allium_ed,excepted_endpoints,88
+allium_ed,exceptions,22
+allium_ed,hold_slack_ns,0.001972
+allium_ed,max_delays_ns,3.8888
+allium_ed,period_ns,20
+allium_ed,power_mw,149.517
+allium_ed,setup_slack_ns,0.035627
+allium_ed,synth_cells,23272
+allium_ed,throughput_gpx_s,17.3475
+allium_ed,timed_endpoints,31488
+allium_ed,wire_length_um,438003
 ed_part,bench_cycles,4250
 ed_part,bench_pixels_per_cycle,15.42
 ed_part,cell_area_um2,4076.63

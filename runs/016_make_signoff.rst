@@ -1,0 +1,89 @@
+..
+   ----------------------------------------------------------------------------
+   016_make_signoff.rst - both levels signed off from a clean checkout
+   ----------------------------------------------------------------------------
+
+=============================================
+Run 016: make signoff from a clean checkout
+=============================================
+
+Commit ``67dd112`` was cloned into an empty folder with an empty build
+folder, and ``make signoff THREADS=6 SIGNOFF_FLAGS=--record`` built both
+levels from RTL to GDS, signed off each, wrote the partition's views, ran
+the project's own checks and wrote and checked the hand-off views. It took
+1 hour 15 minutes and ended with exit status 0. Both levels' figures were
+recorded in ``runs/signoff.csv``.
+
+A first attempt from commit ``d7cbcf5`` stopped in the top's clock tree
+stage: ``make signoff`` had not written the partition's views, so the top
+was built on the interim abstract, which has no clock-tree arcs. A separate
+sign-off of the rebuilt top on the working build failed ``electrical``,
+because placement repair had split the test clock port's net and left the
+core clock mux beside the port buffer. Commit ``67dd112`` fixed both.
+
+Verdicts
+========
+
+.. code-block:: text
+
+   SIGNOFF PASS ed_part: 27 passed; not applicable: lock, frozen, antenna,
+                rebuilt, levels, faults, record
+   SIGNOFF PASS allium_ed: 28 passed; not applicable: lock, frozen, antenna,
+                rebuilt, faults, record
+   project-checks: 10 passed, 0 failed
+   HANDOFF TIMING PASS: 880 stream ports at SS, TT, FF, the view within -10.1
+                to +15.6 ps of flat timing without CRPR (bound +/-20 ps)
+
+The lock check has nothing to judge in a clone that has no lock beside it,
+and record nothing to compare in a run that writes the record. The locked
+files equal the lock in the working checkout (``signoff lock``: LOCK PASS).
+
+Figures
+=======
+
+The main figures are given below. Paths that touch the SRAMs rest on their
+typical-only views, and power and IR on the macros' stated power, so those
+figures are estimates.
+
+==================================  ============  ============
+Figure                              ed_part       allium_ed
+==================================  ============  ============
+Setup WNS, func, SS                 +48.7 ps      +35.6 ps
+Hold WNS, func, FF                  +9.6 ps       +8.9 ps
+Hold WNS, shift, TT                 +15.1 ps      +2.0 ps
+Hold WNS, shift, FF                 +9.6 ps       +6.1 ps
+Clock latency (own tree)            164 ps        443 ps
+Clock skew (own registers)          16 ps         29 ps
+Port registers from the mean        5.6 ps        21.5 ps
+Power (workload)                    30.8 mW       149.5 mW
+Static IR drop, VDD                 0.54%         1.65%
+Static IR drop, VSS                 0.67%         1.10%
+Placed cells, taps and fill aside   25,597        36,974
+Die                                 21,969 um2    119,646 um2
+Router violations, DRC              0, 0          0, 0
+==================================  ============  ============
+
+The project's checks on the same build gave flat setup +33.4 ps (func, SS)
+and hold +8.9 ps (func, FF) and +5.5 ps (shift, FF), flat insertion from the
+PLL output 373.6 ps and skew 31.0 ps, summed drops of 2.19% (VDD) and 1.77%
+(VSS), utilization 51.95%, channels of 11.88 um, SLVT 8.6% and 4.2%, scan
+shift through the partition's 4 chains and the die's 20, and no unknown
+control output after reset. Short excerpts are in ``runs/excerpts.rst``,
+and the drop maps in ``doc/img/allium_ed_ir_vdd_run016.png`` and
+``doc/img/allium_ed_ir_vss_run016.png``.
+
+Thin margins
+============
+
+Shift-mode hold at the typical corner is +2.0 ps at the top (+2.6 ps in run
+013), on the scan links between the reference and core trees. The stream
+port registers lie within 21.5 ps of their mean clock arrival against
+sign-off's 30 ps (28.6 ps in run 014). Both pass and are kept as they are.
+
+What was not run
+================
+
+The release bars (``--release``) were applied in separate runs on the same
+build, recorded below. The formal proofs of the two equivalent mutants
+(``make formal-mutants``) and the planted faults of the project's checks
+(``make check-faults``) are not part of ``make signoff``.
