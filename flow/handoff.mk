@@ -99,13 +99,21 @@ handoff:
 	cp $(PART_VIEWS)/ed_part.lef $(PART_VIEW_LIBS) $(PART_SPEFS) $(HANDOFF)/
 	cp $(PLL_LEF) $(PLL_LIBS) $(HANDOFF)/
 	cp $(TOP_SDC) $(TOP_SHIFT_SDC) $(PART_SDC) constraints/ed_part_shift.sdc $(HANDOFF)/
+# sign-off reports of both levels and the project's flat checks
+	$(foreach level,ed_part allium_ed,\
+	  mkdir -p $(HANDOFF)/reports/$(level)/ir && \
+	  cp $(BUILD)/signoff/$(level)/report.json $(HANDOFF)/reports/$(level)/ && \
+	  cp -r $(BUILD)/signoff/$(level)/timing $(HANDOFF)/reports/$(level)/ && \
+	  cp $(BUILD)/signoff/$(level)/ir/*.log $(HANDOFF)/reports/$(level)/ir/ &&) true
+	mkdir -p $(HANDOFF)/reports/checks
+	cp $(CHECKS)/*.log $(CHECKS)/*.txt $(TOP)/reports/final_check_halo.txt $(HANDOFF)/reports/checks/
 # the top's GDS holds the four partitions and the PLL's placeholder
 	$(HANDOFF_GDS_CHECK) -rd gds=$(HANDOFF)/allium_ed.gds > $(HANDOFF_WORK)/gds.log 2>&1 \
 	  || { cat $(HANDOFF_WORK)/gds.log; exit 1; }
 	cat $(HANDOFF_WORK)/gds.log
 # manifest
 	python3 scripts/handoff_manifest.py --folder $(HANDOFF) --build $(BUILD) \
-	  --run top=$(TOP_SIGNOFF) --run part=$(PART_SIGNOFF) \
+	  --run top=$(TOP_SIGNOFF) --run part=$(PART_SIGNOFF) --reports reports \
 	  $(HANDOFF_ENTRIES)
 
 # The check of the GDS must fail on a top without the PLL's placeholder.

@@ -69,6 +69,7 @@ def main(argv):
     parser.add_argument("--build", required=True)
     parser.add_argument("--run", action="append", required=True)
     parser.add_argument("--entry", action="append", required=True)
+    parser.add_argument("--reports", help="subfolder of copied sign-off and check reports")
     args = parser.parse_args(argv)
 
     folder = Path(args.folder)
@@ -100,7 +101,16 @@ def main(argv):
             faults.append(f"{name}: {signed} differs from what {run['folder']} judged")
         rows.append((name, str(path.stat().st_size), stage, source, run_name, check, digest(path)))
 
-    listed = {row[0] for row in rows} | {"MANIFEST.txt"}
+    if args.reports:
+        reports = folder / args.reports
+        files = sorted(path for path in reports.rglob("*") if path.is_file()) if reports.is_dir() else []
+        if not files:
+            faults.append(f"{args.reports} holds no report")
+        for path in files:
+            rows.append((str(path.relative_to(folder)), str(path.stat().st_size), "report, copied",
+                         "sign-off and check folders", "-", "-", digest(path)))
+
+    listed = {row[0] for row in rows} | {"MANIFEST.txt", args.reports}
     for path in sorted(folder.iterdir()):
         if path.name not in listed:
             faults.append(f"{path.name} is in the folder but has no entry")
