@@ -72,6 +72,20 @@ control output after reset. Short excerpts are in ``runs/excerpts.rst``,
 and the drop maps in ``doc/img/allium_ed_ir_vdd_run016.png`` and
 ``doc/img/allium_ed_ir_vss_run016.png``.
 
+Release bars
+============
+
+``signoff run --release`` was then run at each level on the same build, each
+with its own output folder. With the figures recorded, the record check
+compared them too.
+
+.. code-block:: text
+
+   SIGNOFF PASS ed_part: 28 passed; not applicable: lock, frozen, antenna,
+                rebuilt, levels, faults
+   SIGNOFF PASS allium_ed: 29 passed; not applicable: lock, frozen, antenna,
+                rebuilt, faults
+
 Thin margins
 ============
 
@@ -83,7 +97,6 @@ sign-off's 30 ps (28.6 ps in run 014). Both pass and are kept as they are.
 What was not run
 ================
 
-The release bars (``--release``) were applied in separate runs on the same
-build, recorded below. The formal proofs of the two equivalent mutants
+The formal proofs of the two equivalent mutants
 (``make formal-mutants``) and the planted faults of the project's checks
 (``make check-faults``) are not part of ``make signoff``.

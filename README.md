@@ -21,8 +21,9 @@ Both levels are **signed off**. One `make signoff` from a clean checkout of
 commit `67dd112` (run 016) gave SIGNOFF PASS on the partition `ed_part` and
 on the top `allium_ed`, and every one of the project's own checks and the
 hand-off timing check passed. Both levels' figures are recorded in
-`runs/signoff.csv`, and `signoff/pending` is empty. The figures below come
-from run 016. Release 1.0 is described in `doc/release_notes.rst`.
+`runs/signoff.csv`, and `signoff/pending` is empty. `signoff run --release`
+on the same build then passed at both levels, and that build is **release
+1.0** (`doc/release_notes.rst`). The figures below come from run 016.
 
 RTL freeze is at commit `7f253a3`. Later RTL changes need a reason from a
 report, a review or a failing test.
@@ -125,7 +126,9 @@ from the signed-off layouts, with a manifest of each file's stage, sign-off
 run, commit and hash: the top's GDS with the partitions merged and the PLL
 as a placeholder cell, the top's LEF and its Liberty and SPEF at SS, TT and
 FF, both levels' netlists and SDCs, and the partition's and PLL's views.
-`make check-handoff-timing` compares the top's views with flat timing. The
+The full sign-off reports and the project's flat checks are copied under
+`build/handoff/reports`. `make check-handoff-timing` compares the top's views
+with flat timing. The
 integration notes are `doc/integration.rst` and the partition budgets
 `doc/budgets.rst`.
 
