@@ -237,6 +237,30 @@ equiv-part: $(PART)/5_place.odb
 	printenv PART_EQ_JOB > $(PART_EQ)/job.yaml
 	$(call EQUIV_CHECK,$(PART_EQ))
 
+# Equivalence of the routed netlist with the RTL, with the job of the placed
+# one. Sign-off's RTL check leaves eight of the lanes' registers to random
+# runs, and this proof reaches them through the outputs and SRAM pins. Fill
+# and taps hold no logic and stay in. scan_out is taken off a copy.
+PART_EQ_FINAL      ?= $(PART)/eq_final
+PART_FINAL_NETLIST ?= $(PART)/final.v
+
+.PHONY: equiv-part-final
+equiv-part-final: $(PART)/final.odb
+	rm -rf $(PART_EQ_FINAL) && mkdir -p $(PART_EQ_FINAL)/in $(PART_EQ_FINAL)/logs
+	$(call WRITE_REF,ed_part,$(PART_EQ_LIBS),$(PART_EQ_FINAL)/in/ref.v,$(REMOVE_PORT) scan_out $(PART_RTL)) \
+	  > $(PART_EQ_FINAL)/logs/ref.log 2>&1
+	sed -z -e 's/,\n *scan_out);/);/' -e 's/\n output \[3:0\] scan_out;/\n wire [3:0] scan_out;/' \
+	  $(PART_FINAL_NETLIST) > $(PART_EQ_FINAL)/in/net.v
+	@if grep -q 'output \[3:0\] scan_out' $(PART_EQ_FINAL)/in/net.v \
+	    || ! grep -q '^ wire \[3:0\] scan_out;' $(PART_EQ_FINAL)/in/net.v; then \
+	  echo "scan_out not taken off $(PART_FINAL_NETLIST)"; exit 1; fi
+	cp -r $(PART)/synth/stages $(PART_EQ_FINAL)/in/stages
+	for lib in $(PART_EQ_LIBS); do \
+	  case $$lib in *.gz) zcat $$lib > $(PART_EQ_FINAL)/in/$$(basename $$lib .gz) ;; *) cp $$lib $(PART_EQ_FINAL)/in/ ;; esac; \
+	done
+	printenv PART_EQ_JOB > $(PART_EQ_FINAL)/job.yaml
+	$(call EQUIV_CHECK,$(PART_EQ_FINAL))
+
 # Sign-off on the placed partition, without routing
 signoff-early-part: $(PART)/5_place.odb sram-views-part
 	signoff run signoff/ed_part.toml -D build=$(BUILD) -j $(THREADS) --out $(BUILD)/signoff/ed_part.early \

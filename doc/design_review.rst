@@ -11,9 +11,11 @@ through it: area and pin counts against the floorplan, timing budgets across
 the boundary and the corners, the clock and power plans, and the design's own
 hazards. Every finding but R12 changed the design. Later changes to the
 architecture were reviewed the same way (L1 to L5), and the findings on what
-had landed after the first full sign-off are C1 to C5. Testbench runs are named
-as ``+test=NAME``, the project's own flow checks by their script, and sign-off
-checks by their name.
+had landed after the first full sign-off are C1 to C5. The mirror of release
+1.1 was reviewed before its ECO ran (E1 to E5), and E2 needs no change.
+Testbench runs are named as ``+test=NAME``, the project's own flow checks by
+their script, and sign-off checks by their name. The runs that cover E1 to E5
+are named by what they test until the ECO has run.
 
 1. Findings
 ===========
@@ -224,3 +226,53 @@ The findings, their fixes and the runs that cover them are listed below.
        VSS reads 1.10% and VDD 1.65% (summed 1.77% and 2.19%).
      - ``signoff`` ir at the top and ``check-ir-sum`` (runs 015 and 016),
        ``make check-bump-sources``
+   * - E1
+     - The mirror is put at a register that holds through a multiplexer on
+       D. The top has no clock gates, so the egress port register and the
+       code-buffer entries hold that way. With W = 64 and M = 1 the sink
+       holds tready low for one cycle on the first segment. The held segment
+       is reversed again and its column becomes 1 - 1 = 0, so column 0 leaves
+       unreversed.
+     - high
+     - The codes are reversed and the column replaced where a segment is
+       written from ``in_entry_q``, which is loaded in every cycle, into its
+       partition's code buffer, selected by that partition's snapshot. The
+       RTL patch puts the logic in the same place, so that the registers
+       pair one to one.
+     - bench runs with M = 1 and sink stalls of 1 and 2 cycles on both
+       partitions
+   * - E2
+     - The ECO is signed off by a configuration of its own name
+       (``allium_ed_mirror``), which could escape the lock on the top's
+       limits.
+     - medium, not a fault
+     - None needed. The configuration includes the top's locked limits, and
+       sign-off's lock check passes for it.
+     - sign-off's lock check on the ECO's configuration in CI
+   * - E3
+     - The released top is filled to every site, so each added cell removes
+       fill, and sign-off's frozen check fails when a cell of the start is
+       removed.
+     - medium
+     - The ECO runs on the routed database before fill, and the frozen start
+       is taken from that database. The layout is then filled again by the
+       same finish step.
+     - the frozen check of the ECO's sign-off
+   * - E4
+     - The interface promised that ``tdata[15:13]`` of a configuration is
+       ignored, so a source written for release 1.0 that sets bit 13 gets
+       mirrored codes from release 1.1.
+     - low
+     - Bit 13 is defined in the interface specification (section 2.2), the
+       ignored field is narrowed to [15:14], and the release notes tell such
+       sources to clear bit 13.
+     - a bench run with configuration bits 13 to 15 set
+   * - E5
+     - The top module carried only the configuration fields that release 1.0
+       uses, and the egress had no port for the mirror state, so a patch of
+       ``ed_cfg`` and ``ed_egress`` alone could not build the function.
+     - low
+     - The top module is in the patch, and the ECO script rewires the same
+       nets.
+     - the equivalence checks of the ECO's sign-off (netlist against the
+       patched RTL)

@@ -196,6 +196,10 @@ The chains were shifted through in a simulation of the final netlists of both
 levels, the partitions' chains through all four placed partitions. The
 inverting chains must be taken into account by the pattern generator.
 
+The table holds for release 1.0. The mirror ECO of release 1.1 adds six scan
+flops to the top's chains (16 to 19). The chain lengths of release 1.1 are to
+be filled from the ECO's netlist.
+
 
 9. Figures that are estimates
 =============================
@@ -238,3 +242,24 @@ stripes. The PLL draws 6 mA from ``VDD_PLL`` and ``VSS_PLL`` and must accept
 a 2% static drop at its supply pins. Its clock and lock behaviour is the one
 of the Allium-ED Specification, section 7.2, and its ``CLK_OUT`` must be
 stopped low while LOCK is low.
+
+
+11. Mirror flag (new in release 1.1)
+====================================
+
+Release 1.1 defines bit 13 of a configuration beat's tdata as the mirror flag
+M of its eye (Allium-ED Interface Specification, section 2.2). With M = 0 the
+codes leave as in release 1.0. With M = 1 each row leaves mirrored, its
+segments in decreasing column with their codes reversed, and tlast comes on
+column 0 of the last row. M is set only by a legal configuration, so after a
+core reset it takes effect from the next one. Release 1.0 ignored bit 13, so
+a source written for release 1.0 that sets it must clear it. Bits 14 and 15
+stay ignored. The port list and the pins are unchanged.
+
+
+12. Weaknesses
+==============
+
+Neither level has spare cells, and every free site of both holds plain fill.
+A later change that should touch the metal layers only therefore needs new
+base layers as well.

@@ -12,7 +12,8 @@ synchronous to the core clock ``clk_core``, which the block drives out on
 ``clk_core_out`` for the source and the sink. A transfer takes place at a
 rising edge of the core clock at which tvalid and tready are both high. The
 number formats, the geometry limits and the encoding itself are given in the
-specification, sections 2 and 3.
+specification, sections 2 and 3, and the mirror of release 1.1 in its section
+15.
 
 
 1. Top-level ports
@@ -96,18 +97,23 @@ and its tdata holds the fields given below.
 Bits of tdata        Field
 ===================  ==================================================
 [12:0]               width W
-[15:13]              0, ignored
+[13]                 mirror flag M (new in release 1.1)
+[15:14]              0, ignored
 [27:16]              height H
 [63:28]              0, ignored
 [64+64c+4k +: 4]     code of level k for color c (c = 0 to 2)
 ===================  ==================================================
 
 A configuration with an illegal W or H (specification, section 3) is
-discarded and leaves the registers as they were. A legal one replaces the
-geometry and all three tables of its eye. It applies to every sub-field whose
-first segment is accepted after it. A sub-field keeps the geometry and table
-that were in force when its first segment was accepted, until its last code
-segment has left on ``m_axis``. The two eyes have separate configurations.
+discarded and leaves the registers as they were, M among them. A legal one
+replaces the geometry, M and all three tables of its eye. It applies to every
+sub-field whose first segment is accepted after it. A sub-field keeps the
+geometry, table and M that were in force when its first segment was
+accepted, until its last code segment has left on ``m_axis``. The two eyes
+have separate configurations.
+
+Release 1.0 ignored bit 13. A source written for release 1.0 that sets it
+gets mirrored codes from release 1.1 and must clear it.
 
 2.3 Sub-fields and acceptance
 -----------------------------
@@ -178,9 +184,15 @@ Bits      Field   Meaning
 [22:16]   col     code segment column, 0 to 127
 ========  ======  ==============================================
 
-``tdata[4j +: 4]`` holds TABLE[color][k] of pixel 32·col+j, using the table
-of the sub-field's snapshot. tlast is 1 on the last code segment of the
-sub-field (row H-1, col W/32-1) and 0 on every other.
+With M = 0 in the sub-field's snapshot, ``tdata[4j +: 4]`` holds
+TABLE[color][k] of pixel 32·col+j, using the table of the snapshot, and tlast
+is 1 on the last code segment of the sub-field (row H-1, col W/32-1) and 0 on
+every other.
+
+With M = 1 (new in release 1.1) each row is mirrored. The segment that M = 0
+would send as column c is sent as column W/32-1-c with its 32 codes in reverse
+order, so ``tdata[4j +: 4]`` holds the code of pixel W-1-(32·col+j). tlast is
+then 1 on the segment of row H-1, col 0.
 
 3.2 Merge and order
 -------------------
@@ -191,7 +203,8 @@ previous segment goes first. When only one holds a segment, it goes.
 
 Within one partition the segments leave in the order in which they complete.
 A checker may rely on two properties of that order: the segments of one row
-leave in increasing col, and the segment with tlast is the last segment of its
+leave in increasing col with M = 0 and in decreasing col with M = 1 (new in
+release 1.1), and the segment with tlast is the last segment of its
 sub-field. Any other order between rows is free. The reference model lists the
 segments in raster order, and ``model/ed_model.py compare`` compares by tag,
 row and col under exactly these two rules.
@@ -406,7 +419,11 @@ Beat                                                             Outcome
 ===============================================================  =========================================
 any segment before the first legal configuration after reset      discarded
 configuration with W or H illegal                                discarded, registers unchanged
-configuration with nonzero bits in tdata[15:13] or [63:28]       accepted, those bits ignored
+configuration with nonzero bits in tdata[15:14] or [63:28]       accepted, those bits ignored
+configuration with tdata bits 13 to 15 set, W and H legal        accepted, M = 1, bits 14 and 15
+(new in release 1.1)                                             ignored
+configuration with tdata bit 13 set and W illegal (new in        discarded, M and every other register
+release 1.1)                                                     unchanged
 first = 1 with row ≠ 0 or col ≠ 0                                discarded
 first = 1 with color = 3                                         discarded
 first = 1 with an open tag                                       discarded

@@ -16,7 +16,8 @@ block is built in ASAP7 and runs at 1.125 GHz from its own PLL. Each eye has a
 256-bit ingress stream of complex samples and a 128-bit egress stream of codes.
 The port-level behaviour, the stream formats and the reset timing are given in
 the Allium-ED Interface Specification. The reference model in
-``model/ed_model.py`` implements section 2 bit for bit.
+``model/ed_model.py`` implements section 2 bit for bit. Release 1.1 adds a
+horizontal mirror of each eye's codes, which section 15 describes.
 
 
 1. Function
@@ -760,3 +761,132 @@ File              Content, one hex word per line
 
 An egress dump for ``compare`` has the format of ``egress.hex``, one line per
 transferred beat in the order seen.
+
+
+15. Horizontal mirror (new in release 1.1)
+==========================================
+
+Release 1.1 can mirror the codes of each eye horizontally. The encoding of
+section 2, the partitions and the port list are those of release 1.0, and the
+change is made as a functional ECO on the routed top of release 1.0.
+
+15.1 Function
+-------------
+
+Bit 13 of a configuration beat's tdata is the mirror flag M of its eye
+(interface specification, section 2.2). Bits 15 and 14 stay ignored. A legal
+configuration sets M together with the geometry and the tables, and a
+discarded one leaves it unchanged. The snapshot of a sub-field holds M as it
+holds the code table.
+
+With M = 0 every code segment leaves exactly as in release 1.0. With M = 1
+the segment that release 1.0 sends as column c leaves as column
+W/32 - 1 - c with its 32 codes reversed, so ``tdata[4j +: 4]`` holds the code
+of pixel 32c + 31 - j, and pixel x appears at W - 1 - x. The segments of one
+row then leave in decreasing column, and tlast stays on the sub-field's last
+segment, which is now row H - 1, column 0. Rows, tags, colors, the merge, the
+credits, the release of a partition and the throughput of section 6 are
+unchanged. After a core reset no configuration is in force, as in release
+1.0, so M takes effect only from the next legal configuration.
+
+15.2 Registers
+--------------
+
+The mirror adds the registers given below. Both are in ``ed_cfg`` and on the
+top's scan chains.
+
+===================  =================  =====  ==================================================
+Register             Copies             Flops  Loaded
+===================  =================  =====  ==================================================
+``mirror_q``         one per eye        2      with ``width_q`` and ``tables_q``, by a legal
+                                               configuration
+``snap_mirror[p]``   one per partition  4      with ``snap_tag[p]``, when a sub-field opens on
+                                               partition p
+===================  =================  =====  ==================================================
+
+The egress also needs the last code column, W/32 - 1. It is bits [8:2] of the
+existing snapshot register ``snap_last_col``, which holds W/8 - 1, so no
+register is added for it. At W = 4096 the 7-bit decrement that forms it wraps
+to 127, which is the right value.
+
+15.3 Where the mirror is applied
+--------------------------------
+
+The codes are reversed and the column is replaced where a segment is written
+from the egress input register ``in_entry_q`` into its partition's code
+buffer. The snapshot of that partition selects the mirror, and the new column
+is the last code column minus the column, in 7 bits.
+
+The top has no clock gates (those of section 8 are all in the partition), so
+the code-buffer entries and the egress port register hold their value through
+a multiplexer on D. A mirror in front of either would act again in every
+cycle of a hold, and a segment held for one cycle by backpressure would be
+mirrored twice and leave as in release 1.0 (Allium-ED Design Review, E1).
+``in_entry_q`` is loaded in every cycle, so the mirror acts exactly once on
+each segment. The snapshot of a partition is fixed from the opening of its
+sub-field until the sub-field's last code segment has left, so it is the
+right one for every segment in flight. The egress port registers are not
+touched.
+
+The top module changes as well, because in release 1.0 it passed on only the
+configuration fields that 1.0 uses, and the egress had no port for the mirror
+state. The RTL patch puts the logic in the same place as the ECO, so that the
+registers of the patched RTL and of the changed netlist pair one to one.
+
+15.4 ECO method
+---------------
+
+The RTL, testbench, reference model and scripts of release 1.0 stay as
+committed. The patches in ``eco/mirror/`` (for ``ed_cfg``, ``ed_egress`` and
+``allium_ed``) are applied by make to a copy in the build folder, and the
+synthesis of the patched RTL, the sign-off bench and the checks of release
+1.1 read that copy.
+
+The ECO stage is a script that runs on the routed database of the 1.0 top
+before fill, the output of the routing stage. Its steps are the following:
+
+1. The configuration and code-buffer registers are found by query.
+2. Six scan flops are added, ``mirror_q`` for each eye and ``snap_mirror``
+   for each partition. Their load enables are copied from the existing enable
+   structure of the width and tag registers, and the flops are stitched into
+   the top's scan chains.
+3. For each partition 128 two-input select gates (AO22) reverse the codes,
+   and a 7-bit subtractor with its select replaces the column. An inverter
+   gives the select's inverse.
+4. The new cells are placed near the cells they drive, and every cell of the
+   start is fixed.
+5. The touched nets are routed incrementally, and repair mends only what the
+   change breaks, mainly with buffers on the select nets.
+6. The layout is filled again by the finish step of release 1.0, and the
+   database, DEF, netlist and GDS are written.
+
+Release 1.1 is signed off with its own configuration, ``allium_ed_mirror``,
+which includes the top's locked limits. Its frozen check takes the routed
+database before fill as the start, and its equivalence checks compare the
+ECO's netlist with the patched RTL.
+
+15.5 ECO estimate
+-----------------
+
+The size of the change was estimated before the first ECO run, as given
+below. The nets rerouted are the outputs of ``in_entry_q`` whose loads move
+to the new gates, the new nets and the select trees. The ECO's sign-off
+bounds the cells added and the nets rerouted at a quarter over the estimate,
+for the repair and for the neighbouring nets that the router rewires, and
+allows no start cell to be moved, resized or removed. The measured figures
+are given in the release notes.
+
+==============================================  ===========================
+Item                                            Estimate
+==============================================  ===========================
+code reversal, AO22                             4 x 128 = 512
+column select                                   4 x 7 = 28
+column subtractor and select inverter           4 x about 20 = about 80
+flops, ``mirror_q`` and ``snap_mirror``         6
+load enable gates                               6
+buffers added by repair on the select nets      about 40
+cells added                                     about 670
+nets rerouted                                   about 1,300
+start cells moved or removed                    none
+fill cells                                      re-added by the finish step
+==============================================  ===========================

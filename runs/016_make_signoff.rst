@@ -100,3 +100,59 @@ What was not run
 The formal proofs of the two equivalent mutants
 (``make formal-mutants``) and the planted faults of the project's checks
 (``make check-faults``) are not part of ``make signoff``.
+
+Routed partition against the RTL
+================================
+
+Sign-off's RTL check of the partition passed, but its note says that it is
+not a full proof. It proved 20,949 of its 20,957 compare points (154 outputs,
+the next state, clock and reset of each of 6,557 registers, and 1,132 SRAM
+input pins) and left eight to random runs.
+
+.. code-block:: text
+
+   registers  6549 of 6557 registers' next states proved equal to the RTL
+   random     0 differences from the RTL in 64 random runs of 20000 cycles
+   note       not a full proof: 8 of 20957 compare points rest on 20000 random
+              cycles (g_lane[0].u_lane.u_quant.s2_within_mid,
+              g_lane[0].u_lane.u_quant.s2_within_near,
+              g_lane[1].u_lane.u_quant.s2_within_mid and 5 more)
+
+The eight are ``s2_within_mid`` and ``s2_within_near`` of the quantizer in
+each of the four lanes. They hold its two compares against tan 11.25° and
+tan 33.75° (Allium-ED Specification, section 2.3), and the check could not
+decide their next states within its limits. Nothing else in run 016 proved
+the routed netlist against the RTL. The equivalence proof in CI reads the
+placed netlist, and sign-off's ``equiv`` check compares the routed netlist
+with the synthesized one.
+
+After the release, ``make equiv-part-final`` was added. It runs the proof of
+``equiv-part`` on the finish stage's netlist, with ``scan_out`` taken off a
+copy, and was run with ``THREADS=4`` on the build of run 016. That build's
+final DEF is the file that sign-off judged (same checksum), and a second run
+on sign-off's own netlist export gave the same result. The two checks are
+compared below.
+
+=============================  ==============================  ==============================
+Compare points                 Sign-off ``rtl``, run 016       ``make equiv-part-final``
+=============================  ==============================  ==============================
+outputs                        154 of 154 proved               154 of 154 proved
+SRAM input pins                1,132 of 1,132 proved           1,132 of 1,132 proved
+register next states           6,549 of 6,557 proved, 8 on     not compared one to one
+                               random runs
+the eight ``s2_within``        64 random runs of 20,000        proved through every output
+registers                      cycles                          and SRAM pin they reach
+time                           497 s                           12 s
+=============================  ==============================  ==============================
+
+With ``scan_en`` held at 0, the proof shows that a difference in the eight
+registers reaches no output and no SRAM in the functional mode. A
+register-by-register proof of the same netlist by the same tool leaves the
+same eight points undecided. It also finds 24 flag bits of the lanes that the
+RTL holds and the netlist does not, since no port depends on them.
+
+The target was seen to fail once. In a copy of the netlist the gate that
+drives the input of ``g_lane[0].u_lane.u_quant.s2_within_mid`` was changed
+from AO221x1 to OA221x2, which has the same pins. The proof then found a
+difference at ``wd_in[88]`` of the first error-row SRAM and stopped with an
+error. Neither ``make signoff`` nor CI runs the target.

@@ -75,6 +75,18 @@ figures are from run 016.
 Placed counts leave out taps and fill, and include the clock tree and every
 repair buffer (`doc/generated/cells.rst`).
 
+Sign-off's RTL check of the partition proves 20,949 of its 20,957 compare
+points. The other eight, the next states of the quantizer's `s2_within_mid`
+and `s2_within_near` registers in the four lanes, rest on 64 random runs of
+20,000 cycles without a difference. `make equiv-part-final`, run on the build
+of run 016 after the release, proves the routed partition equal to the RTL at
+its 154 outputs and the 1,132 input pins of its SRAMs, with the registers not
+paired one to one, so no difference in those eight registers reaches an output
+or an SRAM. A register-by-register proof leaves the same eight points
+undecided. On a copy of the netlist whose gate in front of lane 0's
+`s2_within_mid` register was changed from AO221 to OA221, the same target
+fails at a write-data pin of an error-row SRAM (`runs/016_make_signoff.rst`).
+
 ## Open items and weaknesses
 
 Nothing is open in sign-off. These are known weaknesses, each written down
@@ -87,6 +99,8 @@ where it is handled.
 | Four surviving mutants | 26 of 30 caught, at the bar; each shown to change no output, two by kept formal proofs (`make formal-mutants`, outside CI) |
 | Partition checkers | run in the project's bench runs and unit testbench only, since sign-off's bench may not reach inside the design |
 | PLL | a behavioural model and abstract; its own layout must replace the placeholder cell (`doc/integration.rst`, section 10) |
+| Quantizer registers of the partition | eight are proved only through the outputs and SRAM pins they reach, by `make equiv-part-final`, which neither `make signoff` nor CI runs |
+| Spare cells | none at either level, and every free site holds plain fill, so any later metal-only change needs new base layers as well |
 
 ## Building and testing
 
