@@ -283,6 +283,8 @@ include flow/docs.mk
 include flow/handoff.mk
 include flow/checkers.mk
 include flow/formal.mk
+include flow/eco.mk
+include flow/eco_checks.mk
 
 # ============================================================================
 # Continuous integration
@@ -297,14 +299,17 @@ ci:
 # ============================================================================
 
 # Every level is rebuilt to GDS and judged, the partition's views written
-# before the top is built, then the project's own checks
-# run and the hand-off views are written and compared with flat timing; a
-# failure does not stop the later steps.
+# before the top is built, then the project's own checks run. The mirror ECO
+# of release 1.1 follows on the routed 1.0 top, with its own sign-off and
+# checks, and the hand-off views of 1.1 are written and compared with flat
+# timing. A failure does not stop the later steps.
 .PHONY: signoff
 signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-part views-part || status=1; \
 	$(MAKE) --no-print-directory signoff-top || status=1; \
 	$(MAKE) --no-print-directory project-checks || status=1; \
+	$(MAKE) --no-print-directory signoff-mirror || status=1; \
+	$(MAKE) --no-print-directory mirror-checks || status=1; \
 	$(MAKE) --no-print-directory handoff check-handoff-timing || status=1; \
 	exit $$status

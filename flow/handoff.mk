@@ -1,13 +1,43 @@
 # ----------------------------------------------------------------------------
-# handoff.mk - hand-off views of both levels for chip integration
+# handoff.mk - hand-off views of a release for chip integration
 # ----------------------------------------------------------------------------
 # Included by the root Makefile after flow/checks.mk. The hand-off is made
 # from the signed-off layouts as they stand. No target here depends on a
 # layout stage, since a rebuilt layout would not be the one that sign-off
 # judged, so a missing input stops the hand-off instead.
 
-HANDOFF         := $(BUILD)/handoff
-HANDOFF_WORK    := $(BUILD)/handoff_work
+# ============================================================================
+# Releases
+# ============================================================================
+# RELEASE picks the top's layout folder, its sign-off run and checks, and the
+# hand-off folder. Release 1.1 is the mirror ECO on the routed 1.0 top, with
+# the partitions and the PLL of 1.0. Release 1.0 keeps the folders that it
+# was first handed off in.
+RELEASE ?= 1.1
+
+release_layout_1.0  = $(TOP)
+release_signoff_1.0 = $(TOP_SIGNOFF)
+release_checks_1.0  = $(CHECKS)/*.log $(CHECKS)/*.txt $(TOP)/reports/final_check_halo.txt
+release_gds_1.0     = gds-top (flow/top/merge_gds.py)
+release_folder_1.0  = $(BUILD)/handoff
+
+release_layout_1.1  = $(MIRROR)
+release_signoff_1.1 = $(MIRROR_SIGNOFF)
+release_checks_1.1  = $(MIRROR_CHECKS)/*.log $(MIRROR_CHECKS)/*.txt
+release_gds_1.1     = gds-mirror (flow/top/merge_gds.py)
+release_folder_1.1  = $(BUILD)/handoff_1.1
+
+ifeq ($(release_folder_$(RELEASE)),)
+$(error RELEASE=$(RELEASE): the hand-off knows releases 1.0 and 1.1)
+endif
+
+HANDOFF_LAYOUT        ?= $(release_layout_$(RELEASE))
+HANDOFF_SIGNOFF       ?= $(release_signoff_$(RELEASE))
+HANDOFF_CHECK_REPORTS ?= $(release_checks_$(RELEASE))
+HANDOFF_GDS_STAGE     ?= $(release_gds_$(RELEASE))
+
+HANDOFF         := $(release_folder_$(RELEASE))
+HANDOFF_WORK    := $(HANDOFF)_work
 HANDOFF_CORNERS := ss tt ff
 
 # corner names as sign-off and the reports write them
@@ -27,11 +57,11 @@ VIEW_CLOCK_PIN  := clk_core_pll
 PART_SPEFS      := $(foreach corner,$(HANDOFF_CORNERS),$(PART_VIEWS)/ed_part_$(corner).spef)
 PART_VIEW_LIBS  := $(foreach corner,$(HANDOFF_CORNERS),$(PART_VIEWS)/ed_part_$(corner).lib)
 
-HANDOFF_INPUTS   = $(TOP)/final.odb $(TOP)/final.def $(TOP)/final.gds \
+HANDOFF_INPUTS   = $(HANDOFF_LAYOUT)/final.odb $(HANDOFF_LAYOUT)/final.def $(HANDOFF_LAYOUT)/final.gds \
                    $(PART)/final.odb $(PART)/final.def $(PART)/final.gds \
                    $(PART_VIEWS)/ed_part.lef $(PART_VIEW_LIBS) $(PART_SPEFS) \
                    $(PLL_LEF) $(PLL_LIBS) $(TOP_SDC) $(TOP_SHIFT_SDC) $(PART_SDC) constraints/ed_part_shift.sdc \
-                   $(TOP_SIGNOFF)/report.json $(PART_SIGNOFF)/report.json
+                   $(HANDOFF_SIGNOFF)/report.json $(PART_SIGNOFF)/report.json
 
 # The top's views of one corner see the partitions and the PLL through
 # their views of that corner.
@@ -45,12 +75,12 @@ TOP_VIEW_LIBS_ff = $(FAST_LIBS)    views/ed_pll_ff.lib $(PART_VIEWS)/ed_part_ff.
 TOP_VIEWS_STAGE  = views of the top, $(corner_name_$(1)) session (flow/handoff/views.tcl)
 NETLIST_STAGE    = netlist without physical cells (flow/handoff/netlist.tcl)
 
-HANDOFF_ENTRIES  = --entry "allium_ed.gds|gds-top (flow/top/merge_gds.py)|$(TOP)/final.gds|top" \
-                   --entry "allium_ed.lef|$(call TOP_VIEWS_STAGE,tt)|$(TOP)/final.odb|top|$(TOP)/final.def" \
+HANDOFF_ENTRIES  = --entry "allium_ed.gds|$(HANDOFF_GDS_STAGE)|$(HANDOFF_LAYOUT)/final.gds|top" \
+                   --entry "allium_ed.lef|$(call TOP_VIEWS_STAGE,tt)|$(HANDOFF_LAYOUT)/final.odb|top|$(HANDOFF_LAYOUT)/final.def" \
                    $(foreach corner,$(HANDOFF_CORNERS), \
-                     --entry "allium_ed_$(corner).lib|$(call TOP_VIEWS_STAGE,$(corner))|$(TOP)/final.odb|top|$(TOP)/final.def" \
-                     --entry "allium_ed_$(corner).spef|$(call TOP_VIEWS_STAGE,$(corner))|$(TOP)/final.odb|top|$(TOP)/final.def") \
-                   --entry "allium_ed.v|$(NETLIST_STAGE)|$(TOP)/final.odb|top|$(TOP)/final.def" \
+                     --entry "allium_ed_$(corner).lib|$(call TOP_VIEWS_STAGE,$(corner))|$(HANDOFF_LAYOUT)/final.odb|top|$(HANDOFF_LAYOUT)/final.def" \
+                     --entry "allium_ed_$(corner).spef|$(call TOP_VIEWS_STAGE,$(corner))|$(HANDOFF_LAYOUT)/final.odb|top|$(HANDOFF_LAYOUT)/final.def") \
+                   --entry "allium_ed.v|$(NETLIST_STAGE)|$(HANDOFF_LAYOUT)/final.odb|top|$(HANDOFF_LAYOUT)/final.def" \
                    --entry "allium_ed_func.sdc|constraints|$(TOP_SDC)|top" \
                    --entry "allium_ed_shift.sdc|constraints|$(TOP_SHIFT_SDC)|top" \
                    --entry "ed_part.gds|gds-part (flow/common/merge_gds.py)|$(PART)/final.gds|part" \
@@ -70,6 +100,9 @@ HANDOFF_ENTRIES  = --entry "allium_ed.gds|gds-top (flow/top/merge_gds.py)|$(TOP)
 # ============================================================================
 .PHONY: handoff
 
+signoff_of_ed_part   = $(PART_SIGNOFF)
+signoff_of_allium_ed = $(HANDOFF_SIGNOFF)
+
 HANDOFF_GDS_CHECK = klayout -b -zz -r scripts/check_handoff_gds.py -rd top=allium_ed \
                     -rd blocks="ed_part=4=$(HANDOFF)/ed_part.gds" -rd placeholders="ed_pll=1"
 
@@ -81,20 +114,20 @@ handoff:
 # top: abstract, timing views and parasitics, one session a corner
 	@$(foreach corner,$(HANDOFF_CORNERS),\
 	  echo "views of the top, $(corner_name_$(corner)) session: $(HANDOFF_WORK)/views_$(corner).log"; \
-	  RESULTS=$(TOP) HANDOFF=$(HANDOFF) HANDOFF_WORK=$(HANDOFF_WORK) VIEW_CORNER=$(corner) SDC=$(TOP_SDC) \
+	  RESULTS=$(HANDOFF_LAYOUT) HANDOFF=$(HANDOFF) HANDOFF_WORK=$(HANDOFF_WORK) VIEW_CORNER=$(corner) SDC=$(TOP_SDC) \
 	  PLL_CLOCK_PIN=$(PLL_CLOCK_PIN) VIEW_CLOCK_PIN=$(VIEW_CLOCK_PIN) LIB_FILES="$(TOP_VIEW_LIBS_$(corner))" \
 	  $(call LAYOUT,flow/handoff/views.tcl,$(HANDOFF_WORK)/views_$(corner).log) > /dev/null \
 	  || { tail -25 $(HANDOFF_WORK)/views_$(corner).log; exit 1; }; \
 	  if $(call LAYOUT_SDC_FAULTS,$(HANDOFF_WORK)/views_$(corner).log); then echo "constraints that match nothing"; exit 1; fi;)
 # netlists of both levels
-	RESULTS=$(TOP) NETLIST=$(HANDOFF)/allium_ed.v \
+	RESULTS=$(HANDOFF_LAYOUT) NETLIST=$(HANDOFF)/allium_ed.v \
 	  $(call LAYOUT,flow/handoff/netlist.tcl,$(HANDOFF_WORK)/netlist_top.log) > /dev/null \
 	  || { tail -25 $(HANDOFF_WORK)/netlist_top.log; exit 1; }
 	RESULTS=$(PART) NETLIST=$(HANDOFF)/ed_part.v \
 	  $(call LAYOUT,flow/handoff/netlist.tcl,$(HANDOFF_WORK)/netlist_part.log) > /dev/null \
 	  || { tail -25 $(HANDOFF_WORK)/netlist_part.log; exit 1; }
 # layouts, the partition's views and the PLL's, and the constraints
-	cp $(TOP)/final.gds $(HANDOFF)/allium_ed.gds
+	cp $(HANDOFF_LAYOUT)/final.gds $(HANDOFF)/allium_ed.gds
 	cp $(PART)/final.gds $(HANDOFF)/ed_part.gds
 	cp $(PART_VIEWS)/ed_part.lef $(PART_VIEW_LIBS) $(PART_SPEFS) $(HANDOFF)/
 	cp $(PLL_LEF) $(PLL_LIBS) $(HANDOFF)/
@@ -102,18 +135,18 @@ handoff:
 # sign-off reports of both levels and the project's flat checks
 	$(foreach level,ed_part allium_ed,\
 	  mkdir -p $(HANDOFF)/reports/$(level)/ir && \
-	  cp $(BUILD)/signoff/$(level)/report.json $(HANDOFF)/reports/$(level)/ && \
-	  cp -r $(BUILD)/signoff/$(level)/timing $(HANDOFF)/reports/$(level)/ && \
-	  cp $(BUILD)/signoff/$(level)/ir/*.log $(HANDOFF)/reports/$(level)/ir/ &&) true
+	  cp $(signoff_of_$(level))/report.json $(HANDOFF)/reports/$(level)/ && \
+	  cp -rL $(signoff_of_$(level))/timing $(HANDOFF)/reports/$(level)/ && \
+	  cp $(signoff_of_$(level))/ir/*.log $(HANDOFF)/reports/$(level)/ir/ &&) true
 	mkdir -p $(HANDOFF)/reports/checks
-	cp $(CHECKS)/*.log $(CHECKS)/*.txt $(TOP)/reports/final_check_halo.txt $(HANDOFF)/reports/checks/
+	cp $(HANDOFF_CHECK_REPORTS) $(HANDOFF)/reports/checks/
 # the top's GDS holds the four partitions and the PLL's placeholder
 	$(HANDOFF_GDS_CHECK) -rd gds=$(HANDOFF)/allium_ed.gds > $(HANDOFF_WORK)/gds.log 2>&1 \
 	  || { cat $(HANDOFF_WORK)/gds.log; exit 1; }
 	cat $(HANDOFF_WORK)/gds.log
 # manifest
-	python3 scripts/handoff_manifest.py --folder $(HANDOFF) --build $(BUILD) \
-	  --run top=$(TOP_SIGNOFF) --run part=$(PART_SIGNOFF) --reports reports \
+	python3 scripts/handoff_manifest.py --folder $(HANDOFF) --build $(BUILD) --release $(RELEASE) \
+	  --run top=$(HANDOFF_SIGNOFF) --run part=$(PART_SIGNOFF) --reports reports \
 	  $(HANDOFF_ENTRIES)
 
 # The check of the GDS must fail on a top without the PLL's placeholder.
@@ -137,6 +170,10 @@ check-handoff-gds-fault:
 HANDOFF_TIMING   := $(HANDOFF_WORK)/timing
 VIEW_TOLERANCE   := 20
 CHECK_LIBS_TT    ?= $(TYPICAL_LIBS) $(SRAM_LIBS) views/ed_pll_tt.lib
+
+# flat timing of the release's own top
+check-handoff-timing check-handoff-timing-fault: TOP_FINAL_V  = $(HANDOFF_SIGNOFF)/layout/final.v
+check-handoff-timing check-handoff-timing-fault: TOP_SPEF_DIR = $(HANDOFF_SIGNOFF)/parasitics
 
 # Each session writes the figures of one side. One that stops leaves its
 # file without an END line, which the comparison refuses.

@@ -196,12 +196,17 @@ $(TOP)/final.gds: $(TOP)/final.odb flow/top/merge_gds.py $(PART_GDS)
 
 # The routed halo: no cell, no foreign wire, and the PLL's own nets only in
 # the openings in front of their pins.
+# $(1) routed DEF, $(2) report
+define routed_halo
+	python3 scripts/check_halo.py --routed --def $(1) --pll-lef $(PLL_LEF) \
+	  $(foreach lef,$(SC_LEFS) $(PART_LEF),--lef $(lef)) > $(2) \
+	  || { cat $(2); exit 1; }
+	tail -1 $(2)
+endef
+
 .PHONY: check-route-top
 check-route-top: $(TOP)/final.odb scripts/check_halo.py
-	python3 scripts/check_halo.py --routed --def $(TOP)/final.def --pll-lef $(PLL_LEF) \
-	  $(foreach lef,$(SC_LEFS) $(PART_LEF),--lef $(lef)) > $(TOP)/reports/final_check_halo.txt \
-	  || { cat $(TOP)/reports/final_check_halo.txt; exit 1; }
-	tail -1 $(TOP)/reports/final_check_halo.txt
+	$(call routed_halo,$(TOP)/final.def,$(TOP)/reports/final_check_halo.txt)
 
 # Sign-off on the routed top, every check
 TOP_SIGNOFF ?= $(BUILD)/signoff/allium_ed

@@ -2,8 +2,8 @@
 # ----------------------------------------------------------------------------
 # handoff_manifest.py - lists the hand-off files and their origin
 # ----------------------------------------------------------------------------
-"""Usage: handoff_manifest.py --folder DIR --build BUILD --run NAME=SIGNOFF_DIR...
-          --entry 'FILE|STAGE|SOURCE|RUN[|SIGNED]'...
+"""Usage: handoff_manifest.py --folder DIR --build BUILD --release NAME
+          --run NAME=SIGNOFF_DIR... --entry 'FILE|STAGE|SOURCE|RUN[|SIGNED]'...
 
 Each entry names a file of DIR, the stage that made it, the file it was made
 from, the sign-off run that judged that file and, where the source itself is
@@ -56,7 +56,7 @@ def recorded(run, path, build):
     root = Path.cwd().resolve()
     build = Path(build).resolve()
     for key, value in run["inputs"].items():
-        if key.startswith("build/") and path == build / key[len("build/"):]:
+        if key.startswith("build/") and path == (build / key[len("build/"):]).resolve():
             return value
         if (root / key).resolve() == path:
             return value
@@ -67,6 +67,7 @@ def main(argv):
     parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
     parser.add_argument("--folder", required=True)
     parser.add_argument("--build", required=True)
+    parser.add_argument("--release", required=True)
     parser.add_argument("--run", action="append", required=True)
     parser.add_argument("--entry", action="append", required=True)
     parser.add_argument("--reports", help="subfolder of copied sign-off and check reports")
@@ -120,9 +121,9 @@ def main(argv):
     tree = "clean" if not changes else f"not clean, {len(changes)} paths changed or untracked"
 
     lines = [
-        "Allium-ED hand-off views",
+        f"Allium-ED hand-off views, release {args.release}",
         "",
-        f"made        {when(datetime.datetime.now(UTC).timestamp())} by make handoff (flow/handoff.mk)",
+        f"made        {when(datetime.datetime.now(UTC).timestamp())} by make handoff RELEASE={args.release} (flow/handoff.mk)",
         f"commit      {head}, working tree {tree}",
     ]
     lines += [f"            {change}" for change in changes]
@@ -149,7 +150,8 @@ def main(argv):
             print(f"ERROR: {fault}")
         print(f"MANIFEST FAIL: {len(faults)} faults")
         return 1
-    print(f"MANIFEST PASS: {len(rows)} files in {folder}, commit {head[:12]}, working tree {tree}")
+    print(f"MANIFEST PASS: release {args.release}, {len(rows)} files in {folder}, commit {head[:12]}, "
+          f"working tree {tree}")
     return 0
 
 

@@ -1,0 +1,126 @@
+# ----------------------------------------------------------------------------
+# eco.mk - release 1.1 mirror ECO on the routed 1.0 top
+# ----------------------------------------------------------------------------
+# Included by the root Makefile after flow/top.mk. The 1.0 sources stay as
+# committed; the patches in eco/mirror/ are applied to a copy in the build
+# folder, from which the ECO's synthesis, sign-off bench and checks read.
+
+MIRROR       := $(BUILD)/allium_ed_mirror
+MIRROR_SRC   := $(MIRROR)/src
+MIRROR_JSON  := $(MIRROR_SRC)/design.json
+MIRROR_PATCHES := $(sort $(wildcard eco/mirror/*.patch))
+
+# ============================================================================
+# Patched sources
+# ============================================================================
+# The copy holds the RTL, the testbench, the reference model and the test
+# cases, with the patches applied and the design file pointed at the copy.
+.PHONY: mirror-src
+mirror-src: $(MIRROR_SRC)/stamp
+
+$(MIRROR)/stamps/src: $(wildcard rtl/*.sv tb/*.sv model/*.py tests/cases/*/*) design.json \
+    $(MIRROR_PATCHES) eco/mirror/tests.txt scripts/eco_design_json.py FORCE
+	$(call content_stamp,$^,$(MIRROR_SRC))
+
+$(MIRROR_SRC)/stamp: $(MIRROR)/stamps/src
+	rm -rf $(MIRROR_SRC) && mkdir -p $(MIRROR_SRC)/tests
+	cp -r rtl tb model $(MIRROR_SRC)/
+	cp -r tests/cases $(MIRROR_SRC)/tests/
+	for patch in $(MIRROR_PATCHES); do \
+	  patch -s -p1 -d $(MIRROR_SRC) --no-backup-if-mismatch < $$patch || exit 1; \
+	done
+	python3 scripts/eco_design_json.py design.json $(MIRROR_SRC) eco/mirror/tests.txt > $(MIRROR_JSON)
+	touch $@
+
+# ============================================================================
+# Synthesis of the patched RTL
+# ============================================================================
+# The same script and settings as the 1.0 top. Sign-off compares the ECO's
+# netlist with this one.
+MIRROR_RTL = $(patsubst rtl/%,$(MIRROR_SRC)/rtl/%,$(TOP_RTL))
+
+MIRROR_SYNTH_ENV = SYNTH_TOP=allium_ed SYNTH_OUT=$(MIRROR)/synth THREADS=$(THREADS) \
+                   SYNTH_LIBS="$(SLOW_LIBS)" SYNTH_MACRO_LIBS="$(PLL_LIB_SS) $(PART_LIB_SS)" \
+                   SYNTH_DONT_USE="$(filter-out DFFASRHQN*,$(DONT_USE))" \
+                   SYNTH_TIE_HIGH="TIEHIx1_ASAP7_75t_L H" SYNTH_TIE_LOW="TIELOx1_ASAP7_75t_L L" \
+                   SYNTH_CLOCK_GATE="" SYNTH_CLOCK_GATE_MIN_BITS=4 \
+                   SYNTH_INCLUDE=$(MIRROR_SRC)/rtl SYNTH_RTL="$(MIRROR_RTL)" \
+                   SYNTH_SDC=$(TOP_SDC) SYNTH_SDC_DIR=/opt/signoff
+
+.PHONY: synth-mirror
+synth-mirror: $(MIRROR)/synth/synth.v
+
+$(MIRROR)/stamps/synth: $(MIRROR_SRC)/stamp $(TOP_SDC) $(PLL_LIB_SS) $(PART_LIB_SS) tools/synth.tcl FORCE
+	$(call content_stamp,$(MIRROR_RTL) $(filter-out $(MIRROR_SRC)/stamp,$^),$(MIRROR_SYNTH_ENV) $(TOOL_VERSIONS))
+
+$(MIRROR)/synth/synth.v: $(MIRROR)/stamps/synth
+	@mkdir -p $(MIRROR)/synth $(MIRROR)/logs
+	rm -rf $(MIRROR)/synth/stages $(MIRROR)/synth/hints
+	$(MIRROR_SYNTH_ENV) $(call SYNTHESIZE,$(MIRROR)/synth) > $(MIRROR)/logs/synth.log 2>&1 \
+	  || { tail -25 $(MIRROR)/logs/synth.log; exit 1; }
+	python3 scripts/top_cells.py $@ allium_ed 13000 | tee $(MIRROR)/synth/cells.txt
+
+# ============================================================================
+# ECO on the routed 1.0 top
+# ============================================================================
+# The script starts from the routed database before fill, which is also the
+# frozen start of the ECO's sign-off, and writes the ECO's final database,
+# DEF, netlist and parasitics.
+MIRROR_ENV = RESULTS=$(MIRROR) START_DB=$(TOP)/7_route.odb SDC=$(TOP_SDC) \
+             SLOW_LIB_FILES="$(SLOW_LIBS) $(PLL_LIB_SS) $(PART_LIB_SS)" \
+             FAST_LIB_FILES="$(FAST_LIBS) $(PLL_LIB_FF) $(PART_LIB_FF)"
+
+.PHONY: eco-mirror gds-mirror
+
+eco-mirror: $(MIRROR)/final.odb
+gds-mirror: $(MIRROR)/final.gds
+
+$(MIRROR)/stamps/eco: $(TOP)/7_route.odb flow/eco/mirror.tcl flow/top/settings.tcl flow/common/open_corners.tcl \
+    flow/top/clock_report.tcl $(TOP_SDC) $(PART_LIB_SS) $(PART_LIB_FF) FORCE
+	$(call content_stamp,$^,$(MIRROR_ENV) $(TOOL_VERSIONS))
+
+$(MIRROR)/final.odb: $(MIRROR)/stamps/eco
+	@mkdir -p $(MIRROR)/logs $(MIRROR)/reports
+	$(MIRROR_ENV) $(call LAYOUT,flow/eco/mirror.tcl,$(MIRROR)/logs/eco.log) > /dev/null \
+	  || { tail -25 $(MIRROR)/logs/eco.log; exit 1; }
+	@if $(call LAYOUT_SDC_FAULTS,$(MIRROR)/logs/eco.log); then echo "constraints that match nothing"; exit 1; fi
+	cat $(MIRROR)/reports/eco_summary.txt
+
+# GDS: as the 1.0 top's, from the ECO's DEF
+$(MIRROR)/final.gds: $(MIRROR)/final.odb flow/top/merge_gds.py $(PART_GDS)
+	klayout -b -zz -r flow/top/merge_gds.py \
+	  -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  -rd lefs="$(abspath $(TECH_LEF) $(SC_LEFS) $(PLL_LEF) $(PART_LEF))" \
+	  -rd def=$(MIRROR)/final.def -rd top=allium_ed \
+	  -rd cells="$(TOP_CELL_GDS)" -rd blocks="ed_part=$(abspath $(PART_GDS))" \
+	  -rd empty='ed_pll|fake.*' \
+	  -rd out=$@ > $(MIRROR)/logs/gds.log 2>&1 \
+	  || { tail -25 $(MIRROR)/logs/gds.log; rm -f $@; exit 1; }
+
+# ============================================================================
+# Sign-off of the ECO
+# ============================================================================
+# The ECO's own configuration: the top's locked limits, the patched RTL and
+# bench, and the frozen check against the routed 1.0 top before fill.
+MIRROR_SIGNOFF ?= $(BUILD)/signoff/allium_ed_mirror
+
+.PHONY: signoff-mirror signoff-mirror-function
+
+signoff-mirror: $(MIRROR)/final.gds $(MIRROR)/synth/synth.v check-route-mirror check-bump-sources
+	signoff run signoff/allium_ed_mirror.toml -D build=$(BUILD) -j $(THREADS) --out $(MIRROR_SIGNOFF) $(SIGNOFF_FLAGS)
+
+# The function checks alone, on the patched sources
+signoff-mirror-function: mirror-src
+	signoff run signoff/allium_ed_mirror.toml -D build=$(BUILD) -j $(THREADS) --only lock,design,bench \
+	  --out $(BUILD)/signoff/allium_ed_mirror.function
+
+# ============================================================================
+# Picture
+# ============================================================================
+# The cells that the ECO added, in red, on the routed top
+.PHONY: picture-mirror
+picture-mirror: doc/img/allium_ed_mirror_eco.png
+
+doc/img/allium_ed_mirror_eco.png: $(MIRROR)/final.odb scripts/eco_picture.py
+	python3 scripts/eco_picture.py $(TOP)/7_route.def $(MIRROR)/final.def $@ \
+	  --lef $(PART_LEF) --lef $(PLL_LEF) --pixel 0.5 | tee $(MIRROR)/reports/eco_cells.txt
