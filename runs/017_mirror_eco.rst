@@ -9,9 +9,10 @@ Run 017: the mirror ECO on the routed top
 
 The ECO stage (``flow/eco/mirror.tcl``, ``make eco-mirror``) was run on the
 build of run 016, from the routed 1.0 top before fill (``7_route.odb``),
-with 8 threads. It took three layouts to meet timing. The third was signed
-off with ``signoff/allium_ed_mirror.toml`` on the same build, with the
-1.0 bench on the patched RTL, before the bench of release 1.1 was ready.
+with 8 threads. It took three layouts to meet timing and a fourth to keep
+the scan chains whole. The third was signed off with
+``signoff/allium_ed_mirror.toml`` on the same build, with the 1.0 bench on
+the patched RTL, before the bench of release 1.1 was ready.
 
 Layouts
 =======
@@ -56,6 +57,30 @@ reconnect a pin of a cell that is marked dont_touch (ODB-0370), so the start
 cells are held only from the repair on; the select inverters have only wide
 nets and needed a last placement pass; and sign-off's netlist reader refused
 a cell and a net of the same name, so the new nets are named ``NAME_out``.
+
+Scan chains
+===========
+
+The project's scan check then failed on the third layout, which sign-off had
+passed, since sign-off does not trace chains:
+
+.. code-block:: text
+
+   FAIL chain 16 breaks after 43 flops: 0 next links
+   FAIL chain 17 breaks after 242 flops: 0 next links
+   FAIL chain 18 breaks after 42 flops: 0 next links
+   FAIL 28333 of 33355 scan flops are on a chain
+
+Most outputs of ``in_entry_q`` drive one buffer that feeds both the code
+buffer and the next flop's scan input. The script had moved every load but a
+scan input to the new select, the buffer with it, so those chains ran
+through an AO22 whose select is the mirror snapshot. The script now keeps on
+the register every load that reaches a scan input through buffers, and
+moves only the functional loads behind such a buffer. The fourth layout
+added 803 cells (672 gates and flops, 131 repair buffers), the stage's
+report read setup +38.6 ps and hold +10.1 ps, and the scan check shifted all
+20 chains. The six new flops lie on chain 18 (1,777 flops before, 1,783
+after), and the longest chain keeps 1,789.
 
 Sign-off
 ========

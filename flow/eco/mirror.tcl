@@ -154,26 +154,61 @@ proc inverted {net name} {
     gate $inv_cell $name [list A $net]
 }
 
-# Every load of net but scan inputs and the new cells moves to target.
+# The scan chain leaves a register through the same net and buffers as its
+# functional loads. A load that reaches a scan input, directly or through
+# buffers, stays where it is. A buffer that drives both keeps its place on
+# the chain, and its functional loads move on their own.
+proc reaches_scan {iterm} {
+    if {[[$iterm getMTerm] getName] eq "SI"} {
+        return 1
+    }
+    set inst [$iterm getInst]
+    set name [[$inst getMaster] getName]
+    if {![string match BUF* $name] && ![string match INV* $name]} {
+        return 0
+    }
+    foreach load [[pin_net $inst Y] getITerms] {
+        if {![$load isOutputSignal] && [reaches_scan $load]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+proc functional_only {iterm} {
+    set inst [$iterm getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+        return [expr {![reaches_scan $iterm]}]
+    }
+    foreach load [[pin_net $inst Y] getITerms] {
+        if {![$load isOutputSignal] && [reaches_scan $load]} {
+            return 0
+        }
+    }
+    return 1
+}
+
+# Every functional load of net, as above, moves to target.
 proc move_loads {net target} {
     global is_added
     set moved 0
     foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal] || [[$iterm getMTerm] getName] eq "SI"} {
+        if {[$iterm isOutputSignal] || [info exists is_added([$iterm getInst])]} {
             continue
         }
-        if {[info exists is_added([$iterm getInst])]} {
-            continue
+        if {[functional_only $iterm]} {
+            $iterm disconnect
+            $iterm connect $target
+            incr moved
+        } elseif {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+            incr moved [move_loads [pin_net [$iterm getInst] Y] $target]
+        } elseif {[[$iterm getMTerm] getName] ne "SI"} {
+            error "[[$iterm getInst] getName] drives the scan chain and other logic"
         }
-        $iterm disconnect
-        $iterm connect $target
-        incr moved
-    }
-    if {$moved == 0} {
-        error "[$net getName] has no load to move"
     }
     touch $net
     touch $target
+    return $moved
 }
 
 # ============================================================================
@@ -402,7 +437,9 @@ foreach eye {0 1} {
         # cells keep the register outputs.
         foreach {bit out} $selects {
             set net [lindex $entry $bit]
-            move_loads $net $out
+            if {[move_loads $net $out] == 0} {
+                error "[$net getName] has no functional load to move"
+            }
         }
     }
 }
