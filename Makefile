@@ -299,7 +299,8 @@ ci:
 # ============================================================================
 
 # Every level is rebuilt to GDS and judged, the partition's views written
-# before the top is built, then the project's own checks run. The mirror ECO
+# and its routed netlist proved against the RTL before the top is built,
+# then the project's own checks run. The mirror ECO
 # of release 1.1 follows on the routed 1.0 top, with its own sign-off and
 # checks, and the hand-off views of 1.1 are written and compared with flat
 # timing. A failure does not stop the later steps.
@@ -307,6 +308,7 @@ ci:
 signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-part views-part || status=1; \
+	$(MAKE) --no-print-directory equiv-part-final || status=1; \
 	$(MAKE) --no-print-directory signoff-top || status=1; \
 	$(MAKE) --no-print-directory project-checks || status=1; \
 	$(MAKE) --no-print-directory signoff-mirror || status=1; \

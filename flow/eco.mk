@@ -19,7 +19,7 @@ MIRROR_PATCHES := $(sort $(wildcard eco/mirror/*.patch))
 mirror-src: $(MIRROR_SRC)/stamp
 
 $(MIRROR)/stamps/src: $(wildcard rtl/*.sv tb/*.sv model/*.py tests/cases/*/*) design.json \
-    $(MIRROR_PATCHES) eco/mirror/tests.txt scripts/eco_design_json.py FORCE
+    $(MIRROR_PATCHES) eco/mirror/tests.txt signoff/allium_ed_mirror.toml scripts/eco_design_json.py FORCE
 	$(call content_stamp,$^,$(MIRROR_SRC))
 
 $(MIRROR_SRC)/stamp: $(MIRROR)/stamps/src
@@ -29,7 +29,8 @@ $(MIRROR_SRC)/stamp: $(MIRROR)/stamps/src
 	for patch in $(MIRROR_PATCHES); do \
 	  patch -s -p1 -d $(MIRROR_SRC) --no-backup-if-mismatch < $$patch || exit 1; \
 	done
-	python3 scripts/eco_design_json.py design.json $(MIRROR_SRC) eco/mirror/tests.txt > $(MIRROR_JSON)
+	python3 scripts/eco_design_json.py design.json $(MIRROR_SRC) eco/mirror/tests.txt signoff/allium_ed_mirror.toml \
+	  > $(MIRROR_JSON)
 	touch $@
 
 # ============================================================================
@@ -124,3 +125,20 @@ picture-mirror: doc/img/allium_ed_mirror_eco.png
 doc/img/allium_ed_mirror_eco.png: $(MIRROR)/final.odb scripts/eco_picture.py
 	python3 scripts/eco_picture.py $(TOP)/7_route.def $(MIRROR)/final.def $@ \
 	  --lef $(PART_LEF) --lef $(PLL_LEF) --pixel 0.5 | tee $(MIRROR)/reports/eco_cells.txt
+
+# ============================================================================
+# Documents of release 1.1
+# ============================================================================
+# The scan chains of the ECO's netlist and the excerpts of its sign-off. The
+# other integration tables are those of release 1.0 and go to the build.
+.PHONY: docs-mirror
+docs-mirror:
+	@mkdir -p $(DOC_GEN) $(MIRROR)/docs
+	python3 scripts/integration_tables.py --def $(MIRROR)/final.def $(foreach lef,$(DOC_LEFS),--lef $(lef)) \
+	  --bumps $(TOP_BUMPS) --top-signoff $(MIRROR_SIGNOFF) --scan-log $(MIRROR_CHECKS)/scan_top/chains.log \
+	  --run $(RUN) --clock-report $(MIRROR)/reports/final_clock.txt --pll-lef $(PLL_LEF) \
+	  --supplies $(MIRROR)/docs/supplies.rst --scan $(DOC_GEN)/scan_chains_1.1.rst --pins $(MIRROR)/docs/pins.rst \
+	  --streams $(MIRROR)/docs/streams.rst --pll $(MIRROR)/docs/pll_pins.rst
+	python3 scripts/signoff_excerpts.py --part-signoff $(PART_SIGNOFF) --top-signoff $(MIRROR_SIGNOFF) \
+	  --checks $(MIRROR_CHECKS) --halo $(MIRROR_CHECKS)/final_check_halo.txt --run $(RUN) \
+	  --out runs/excerpts_1.1.rst

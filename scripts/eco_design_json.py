@@ -4,22 +4,36 @@
 # ----------------------------------------------------------------------------
 """Print the design file of a patched copy of the sources.
 
-Usage: eco_design_json.py DESIGN.json COPY TESTS.txt
+Usage: eco_design_json.py DESIGN.json COPY TESTS.txt CONFIG.toml
 
-Paths under rtl/, tb/, model/ and tests/ are moved into COPY, and the bench
-gets one +test= run for each name in TESTS.txt that it does not have yet.
+Paths under rtl/, tb/, model/ and tests/ are moved into COPY. Each 'add NAME'
+line of TESTS.txt adds a +test=NAME run to the bench, and each 'extra NAME'
+line moves that run to the extra bench of CONFIG.toml, whose runs must be
+exactly those, on the same top and files.
 """
 
 import json
 import sys
+import tomllib
+
+
+def fail(message):
+    sys.exit(f"eco_design_json: {message}")
 
 
 def main():
-    if len(sys.argv) != 4:
+    if len(sys.argv) != 5:
         sys.exit(__doc__.strip())
-    design_file, copy, tests_file = sys.argv[1:]
-    with open(design_file) as handle:
-        design = json.load(handle)
+    design_file, copy, tests_file, config_file = sys.argv[1:]
+    try:
+        with open(design_file) as handle:
+            design = json.load(handle)
+        with open(tests_file) as handle:
+            lines = [line.split('#')[0].split() for line in handle]
+        with open(config_file, 'rb') as handle:
+            config = tomllib.load(handle)
+    except (OSError, ValueError) as error:
+        fail(error)
 
     def moved(path):
         if path.split('/')[0] in ('rtl', 'tb', 'model', 'tests'):
@@ -34,12 +48,35 @@ def main():
     bench['inc'] = [moved(path) for path in bench['inc']]
     bench['data'] = [moved(path) for path in bench['data']]
 
-    with open(tests_file) as handle:
-        names = [line.split('#')[0].strip() for line in handle]
-    for name in filter(None, names):
-        plusarg = f'+test={name}'
-        if plusarg not in bench['plusargs']:
+    # runs
+    extra = []
+    for words in filter(None, lines):
+        if len(words) != 2 or words[0] not in ('add', 'extra'):
+            fail(f"unparsed line in {tests_file}: {' '.join(words)}")
+        plusarg = f'+test={words[1]}'
+        if words[0] == 'add':
+            if plusarg in bench['plusargs']:
+                fail(f'{plusarg} is a run already')
             bench['plusargs'].append(plusarg)
+        else:
+            if plusarg not in bench['plusargs']:
+                fail(f'{plusarg} is no run of {design_file}')
+            bench['plusargs'].remove(plusarg)
+            extra.append(plusarg)
+
+    # the extra bench of the configuration
+    benches = config.get('extra_bench', [])
+    if len(benches) != (1 if extra else 0):
+        fail(f'{config_file} has {len(benches)} extra benches for {len(extra)} moved runs')
+    if extra:
+        listed = benches[0]
+        names = [path.rsplit('/', 1)[-1] for path in listed.get('files', [])]
+        if listed.get('top') != bench['top']:
+            fail(f"the extra bench's top is {listed.get('top')}, not {bench['top']}")
+        if sorted(listed.get('plusargs', [])) != sorted(extra):
+            fail(f"the extra bench runs {listed.get('plusargs')}, not {extra}")
+        if names != [path.rsplit('/', 1)[-1] for path in bench['files']]:
+            fail(f"the extra bench reads {listed.get('files')}, not the bench's files")
 
     json.dump(design, sys.stdout, indent=2)
     sys.stdout.write('\n')

@@ -49,6 +49,19 @@ figure = "cells_removed"
 max    = 0
 
 # ------------------------------------------------------------------
+# Extra bench
+# ------------------------------------------------------------------
+# Sign-off's bench takes twelve runs at most. The design file of the copy
+# holds the six mirror runs and six of the 1.0 runs; the other six 1.0
+# runs, listed as 'extra' in eco/mirror/tests.txt, run here, on the same
+# testbench. The project's bench runner runs all eighteen.
+[[extra_bench]]
+top      = "allium_ed_tb"
+files    = ["$build/allium_ed_mirror/src/tb/ed_tb_pkg.sv", "$build/allium_ed_mirror/src/tb/allium_ed_tb.sv"]
+plusargs = ["+test=full_width", "+test=three_groups", "+test=saturate",
+            "+test=config_in_flight", "+test=backpressure", "+test=single_subfield"]
+
+# ------------------------------------------------------------------
 # Modes
 # ------------------------------------------------------------------
 [[mode]]

@@ -10,17 +10,28 @@ build=${BUILD_DIR:-$root/build/xprop}
 run=${XPROP_RUN:-+test=smallest}
 cd "$root"
 
+design_file=${DESIGN_FILE:-design.json}
+
+read_design() {
+  python3 -c "import json, sys; design = json.load(open(sys.argv[1])); $1" "$design_file" \
+    || { echo "check_xprop: $design_file cannot be read" >&2; exit 1; }
+}
+
 # Sources, with the PLL stub replaced by its behavioural model
+top=$(read_design "print(design['bench']['top'])")
+mapfile -t bench < <(read_design "print('\n'.join(design['bench']['files']))")
+[ -n "${bench[0]:-}" ] || { echo "check_xprop: $design_file lists no bench files" >&2; exit 1; }
 if [ -n "${RTL_FILES:-}" ]; then
   read -r -a rtl <<< "$RTL_FILES"
 else
-  rtl=(rtl/ed_pkg.sv)
-  for file in rtl/*.sv; do
-    case "$file" in rtl/ed_pkg.sv|rtl/ed_pll.sv) ;; *) rtl+=("$file") ;; esac
+  first_rtl=$(read_design "print(design['files'][0])")
+  rtl_dir=$(dirname "$first_rtl")
+  rtl=("$rtl_dir/ed_pkg.sv")
+  for file in "$rtl_dir"/*.sv; do
+    case "$file" in "$rtl_dir/ed_pkg.sv"|"$rtl_dir/ed_pll.sv") ;; *) rtl+=("$file") ;; esac
   done
   rtl+=(models/*.sv)
 fi
-bench=(tb/ed_tb_pkg.sv tb/allium_ed_tb.sv)
 for file in "${rtl[@]}" "${bench[@]}"; do
   [ -f "$file" ] || { echo "check_xprop: missing source $file" >&2; exit 1; }
 done
@@ -36,7 +47,7 @@ simulate=${SIMULATE:-$(make -s --no-print-directory -f tools/tools.mk \
 # XPROP for an unknown value.
 status=0
 # shellcheck disable=SC2086
-timeout 1800 $simulate -f "$build/files.f" --top allium_ed_tb $run +max_errors=20 +period_ns=20 \
+timeout 1800 $simulate -f "$build/files.f" --top "$top" $run +max_errors=20 +period_ns=20 \
   > "$build/run.log" 2>&1 || status=$?
 
 unknown=$(grep -c 'XPROP' "$build/run.log" || true)

@@ -21,18 +21,21 @@ esac
 # Runs, sources and the reference clock
 # ============================================================================
 
+design_file=${DESIGN_FILE:-design.json}
+
 read_design() {
-  python3 -c "import json, sys; design = json.load(open('design.json')); $1" \
-    || { echo "run_bench: design.json cannot be read" >&2; exit 1; }
+  python3 -c "import json, sys; design = json.load(open(sys.argv[1])); $1" "$design_file" \
+    || { echo "run_bench: $design_file cannot be read" >&2; exit 1; }
 }
 
 top=$(read_design "print(design['bench']['top'])")
 period=$(read_design "print(design['clocks'][0]['period_ns'])")
 mapfile -t bench < <(read_design "print('\n'.join(design['bench']['files']))")
+[ -n "${bench[0]:-}" ] || { echo "run_bench: $design_file lists no bench files" >&2; exit 1; }
 
 # The partition checkers are bound into the RTL. Sign-off's bench may not
-# reach inside the design, so they are added here and not in design.json.
-bench+=(tb/ed_part_checkers.sv)
+# reach inside the design, so they are added here and not in the design file.
+bench+=("$(dirname "${bench[0]}")/ed_part_checkers.sv")
 
 if [ $# -gt 0 ]; then
   runs=("$@")
@@ -45,9 +48,11 @@ fi
 if [ -n "${RTL_FILES:-}" ]; then
   read -r -a rtl <<< "$RTL_FILES"
 else
-  rtl=(rtl/ed_pkg.sv)
-  for file in rtl/*.sv; do
-    case "$file" in rtl/ed_pkg.sv|rtl/ed_pll.sv) ;; *) rtl+=("$file") ;; esac
+  first_rtl=$(read_design "print(design['files'][0])")
+  rtl_dir=$(dirname "$first_rtl")
+  rtl=("$rtl_dir/ed_pkg.sv")
+  for file in "$rtl_dir"/*.sv; do
+    case "$file" in "$rtl_dir/ed_pkg.sv"|"$rtl_dir/ed_pll.sv") ;; *) rtl+=("$file") ;; esac
   done
   rtl+=(models/*.sv)
 fi
