@@ -184,12 +184,14 @@ $(PART_VIEWS)/ed_part.lef $(foreach corner,ss tt ff,$(PART_VIEWS)/ed_part_$(corn
 	  || { tail -25 $(PART)/logs/views_$(corner).log; exit 1; };)
 
 # Sign-off on the routed partition, every check. SIGNOFF_FLAGS takes
-# --record or --release for the run that closes the design.
+# --record or --release for the run that closes the design. Sign-off's
+# threads change no layout, so SIGNOFF_THREADS may exceed THREADS.
 PART_SIGNOFF ?= $(BUILD)/signoff/ed_part
 SIGNOFF_FLAGS ?=
+SIGNOFF_THREADS ?= $(THREADS)
 
 signoff-part: $(PART)/final.gds sram-views-part
-	signoff run signoff/ed_part.toml -D build=$(BUILD) -j $(THREADS) --out $(PART_SIGNOFF) $(SIGNOFF_FLAGS)
+	signoff run signoff/ed_part.toml -D build=$(BUILD) -j $(SIGNOFF_THREADS) --out $(PART_SIGNOFF) $(SIGNOFF_FLAGS)
 
 # Checks on the placed partition
 check-part: $(PART)/5_place.odb

@@ -108,7 +108,7 @@ MIRROR_SIGNOFF ?= $(BUILD)/signoff/allium_ed_mirror
 .PHONY: signoff-mirror signoff-mirror-function
 
 signoff-mirror: $(MIRROR)/final.gds $(MIRROR)/synth/synth.v check-route-mirror check-bump-sources
-	signoff run signoff/allium_ed_mirror.toml -D build=$(BUILD) -j $(THREADS) --out $(MIRROR_SIGNOFF) $(SIGNOFF_FLAGS)
+	signoff run signoff/allium_ed_mirror.toml -D build=$(BUILD) -j $(SIGNOFF_THREADS) --out $(MIRROR_SIGNOFF) $(SIGNOFF_FLAGS)
 
 # The function checks alone, on the patched sources
 signoff-mirror-function: mirror-src

@@ -227,7 +227,7 @@ ir-maps:
 
 .PHONY: signoff-top
 signoff-top: $(TOP)/final.gds check-route-top check-bump-sources
-	signoff run signoff/allium_ed.toml -D build=$(BUILD) -j $(THREADS) --out $(TOP_SIGNOFF) $(SIGNOFF_FLAGS)
+	signoff run signoff/allium_ed.toml -D build=$(BUILD) -j $(SIGNOFF_THREADS) --out $(TOP_SIGNOFF) $(SIGNOFF_FLAGS)
 
 # Picture of the routed top: partitions, spine, PLL with its halo, and the
 # clock trunk on M6 and M7
