@@ -14,8 +14,8 @@ architecture were reviewed the same way (L1 to L5), and the findings on what
 had landed after the first full sign-off are C1 to C5. The mirror of release
 1.1 was reviewed before its ECO ran (E1 to E5), and E2 needs no change.
 Testbench runs are named as ``+test=NAME``, the project's own flow checks by
-their script, and sign-off checks by their name. The runs that cover E1 to E5
-are named by what they test until the ECO has run.
+their script, and sign-off checks by their name. The mirror's runs are
+those of its patched testbench.
 
 1. Findings
 ===========
@@ -239,8 +239,11 @@ The findings, their fixes and the runs that cover them are listed below.
        partition's code buffer, selected by that partition's snapshot. The
        RTL patch puts the logic in the same place, so that the registers
        pair one to one.
-     - bench runs with M = 1 and sink stalls of 1 and 2 cycles on both
-       partitions
+     - ``+test=mirror_backpressure`` (stalls of 1, 2 and at least 200
+       cycles on both partitions of each eye, required to occur), with
+       ``+test=mirror_change`` and ``+test=mirror_sustained`` under random
+       stalls; ``gatesim`` of ``allium_ed_mirror`` runs them on the ECO's
+       netlist (runs 017 and 018)
    * - E2
      - The ECO is signed off by a configuration of its own name
        (``allium_ed_mirror``), which could escape the lock on the top's
@@ -248,7 +251,8 @@ The findings, their fixes and the runs that cover them are listed below.
      - medium, not a fault
      - None needed. The configuration includes the top's locked limits, and
        sign-off's lock check passes for it.
-     - sign-off's lock check on the ECO's configuration in CI
+     - ``signoff`` lock on ``allium_ed_mirror`` in CI (``make
+       signoff-mirror-function``) and in runs 017 and 018
    * - E3
      - The released top is filled to every site, so each added cell removes
        fill, and sign-off's frozen check fails when a cell of the start is
@@ -257,7 +261,8 @@ The findings, their fixes and the runs that cover them are listed below.
      - The ECO runs on the routed database before fill, and the frozen start
        is taken from that database. The layout is then filled again by the
        same finish step.
-     - the frozen check of the ECO's sign-off
+     - ``signoff`` frozen on ``allium_ed_mirror``: no start cell moved,
+       resized or removed (runs 017 and 018)
    * - E4
      - The interface promised that ``tdata[15:13]`` of a configuration is
        ignored, so a source written for release 1.0 that sets bit 13 gets
@@ -266,7 +271,8 @@ The findings, their fixes and the runs that cover them are listed below.
      - Bit 13 is defined in the interface specification (section 2.2), the
        ignored field is narrowed to [15:14], and the release notes tell such
        sources to clear bit 13.
-     - a bench run with configuration bits 13 to 15 set
+     - ``+test=mirror_config_bits`` (bits 15:13 set to 110 and 111, and
+       bit 13 with W = 32, 80, 112 and 4128 or H = 24, discarded)
    * - E5
      - The top module carried only the configuration fields that release 1.0
        uses, and the egress had no port for the mirror state, so a patch of
@@ -274,5 +280,6 @@ The findings, their fixes and the runs that cover them are listed below.
      - low
      - The top module is in the patch, and the ECO script rewires the same
        nets.
-     - the equivalence checks of the ECO's sign-off (netlist against the
-       patched RTL)
+     - ``signoff`` equiv (ECO netlist against the synthesis of the patched
+       RTL) and rtl (against the patched RTL) on ``allium_ed_mirror`` (runs
+       017 and 018)

@@ -132,3 +132,27 @@ Sign-off counts 1,604 nets rerouted against about 1,300, because the
 incremental global route of 1,368 nets left an overflow of 1 and rerouted
 the nets around it, and the detailed router rewired some neighbours. The goals of
 the ECO's configuration allow a quarter over the estimate.
+
+A second sign-off of the fourth layout on the same build passed every check
+but two. The record check needs ``--record`` as before, and the goal on the
+nets rerouted failed:
+
+.. code-block:: text
+
+   FAIL  goals        6 of 7 items passed, 0 s
+           fail nets_rerouted: 1976 (at most 1625)
+   SIGNOFF FAIL allium_ed_mirror (not signed off): 29 passed; failed: goals, record
+
+Sign-off counts a net as rerouted when it is new or its connections or
+wiring differ from the start. A comparison of the two DEFs gives 803 new nets
+(540 select outputs, 131 repair buffers, the adders and the flops), 881
+existing nets whose pins changed (the 540 register outputs, about 270
+buffers that the scan chain shares with the code buffer and whose functional
+loads moved, the clock leaves, scan enables and scan links of the new flops)
+and 292 neighbours that the router rewired. The estimate had left out the
+shared buffers, most of the repair buffers and the neighbours. A mirror at
+the input of ``in_entry_q`` instead would touch no scan buffer, but it
+needs another RTL patch and a new ECO, so the miss stands in
+``signoff/pending`` with its figure. The cells added, 803, stay within their
+bound of 838.
+
