@@ -53,17 +53,22 @@ def verdict(report):
         by_status.setdefault(check["status"], []).append(name)
     if not by_status:
         raise Missing(f"the report of {report['name']} holds no check")
+    unknown = set(by_status) - {"pass", "fail", "error", "open", "n/a"}
+    if unknown:
+        raise Missing(f"the report of {report['name']} has checks of status {', '.join(sorted(unknown))}")
     failed = by_status.get("fail", []) + by_status.get("error", [])
     parts = [f"{len(by_status.get('pass', []))} passed"]
     if failed:
         parts.append(f"failed: {', '.join(failed)}")
+    if by_status.get("open"):
+        parts.append(f"open: {', '.join(by_status['open'])}")
     if by_status.get("n/a"):
         parts.append(f"not applicable: {', '.join(by_status['n/a'])}")
     state = "" if report["verdict"] == "PASS" else " (not signed off)"
     lines = [f"SIGNOFF {report['verdict']} {report['name']}{state}: " + "; ".join(parts)]
     if report.get("not_run"):
         lines.append("not run: " + ", ".join(map(str, report["not_run"])))
-    for name in failed:
+    for name in failed + by_status.get("open", []):
         items = report["checks"][name].get("items", [])
         passed = sum(1 for entry in items if entry["status"] == "pass")
         lines.append(f"{report['checks'][name]['status'].upper():5} {name:12} {passed} of {len(items)} items passed")
