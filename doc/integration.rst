@@ -14,7 +14,12 @@ figures below come from the clean sign-off build of both levels (run 016) and
 are included from tables that the project's generators write from that
 build's layout, sign-off reports and checks. Each generated table names its
 run, and all of them are to be written again (``make docs``) after the next
-sign-off run.
+sign-off run. Release 1.1 (run 018) changes only the top's logic around the
+code buffers. Its hand-off views are written by ``make handoff`` into
+``build/handoff_1.1``, and those of release 1.0 by ``make handoff
+RELEASE=1.0`` into ``build/handoff``. The figures of run 016 given here hold
+for release 1.1 within the differences that section 8 and the release notes
+give.
 
 
 1. Clocks
@@ -196,9 +201,12 @@ The chains were shifted through in a simulation of the final netlists of both
 levels, the partitions' chains through all four placed partitions. The
 inverting chains must be taken into account by the pattern generator.
 
-The table holds for release 1.0. The mirror ECO of release 1.1 adds six scan
-flops to the top's chains (16 to 19). The chain lengths of release 1.1 are to
-be filled from the ECO's netlist.
+The table holds for release 1.0. The mirror ECO of release 1.1 adds its six
+scan flops to chain 18, each just ahead of the register whose load enable it
+copies, so the chains of release 1.1 are those given below. The longest chain
+keeps 1789 flops.
+
+.. include:: generated/scan_chains_1.1.rst
 
 
 9. Figures that are estimates

@@ -33,25 +33,118 @@ and the patches of the mirror are applied to a copy in the build folder. The
 top is changed by an ECO on its routed database before fill, and is then
 filled again and signed off with its own configuration, ``allium_ed_mirror``.
 
-The release is not made yet. Its fields are given below, each to be filled
-from the ECO's sign-off run. The estimates are those of the Allium-ED
+1.1 Release
+-----------
+
+The release is made from commit ``17770b2``. Its figures come from run 018,
+one ``make signoff`` from a clean checkout at ``THREADS=6``,
+with sign-off at 12 threads, which rebuilt release 1.0 from RTL to GDS,
+signed off both of its levels, ran the ECO on the routed top and signed off
+the ECO's top with the sign-off command (version 1.6d). The release bars
+were then applied to the same build by ``signoff run --release`` at the
+partition and at the ECO's top. The verdicts are given below.
+
+======================  ==================================  =================================
+Level                   Sign-off, run 018                   Release bars, same build
+======================  ==================================  =================================
+``ed_part``             SIGNOFF PASS, 27 checks passed      SIGNOFF PASS, 28 checks passed
+``allium_ed`` (1.0)     SIGNOFF PASS, 28 checks passed      not run again (run 016)
+``allium_ed_mirror``    SIGNOFF OPEN, 28 checks passed,     SIGNOFF FAIL with the release
+                        goals open                          bars, 29 checks passed, goals
+                                                            failed
+======================  ==================================  =================================
+
+The ECO's top passes every check that the top's locked limits set, and the
+project's own checks passed 11 of 11 on it. The one item that is not met is
+the ECO's own goal on the nets that it reroutes (section 1.2). It stands in
+``signoff/pending``, so ``make signoff`` gives SIGNOFF OPEN, and the release
+bars, which allow nothing open, fail on it. Release 1.1 is therefore not
+signed off. It goes on from the ECO's routed database of run 018, whose
+hand-off views ``make handoff`` wrote into ``build/handoff_1.1`` (MANIFEST
+PASS, 221 files) and whose stream-port timing lay within -9.4 to +15.6 ps of
+flat timing (bound +/-20 ps).
+
+1.2 The ECO
+-----------
+
+The ECO starts from the routed 1.0 top before fill. It adds 672 gates and
+flops: the six mirror flops with copies of the load enables of the width and
+tag registers, 128 select gates per partition for the codes, and the
+column's subtractor and selects. Repair adds 131 buffers, mostly on the two
+select nets of each partition, which drive 135 gates each. No cell of the
+start is moved, resized or removed. The figures below are those of
+sign-off's frozen check, against the estimate of the Allium-ED
 Specification, section 15.5.
 
-==========================================  ==========================================
-Field                                       Value
-==========================================  ==========================================
-commit                                      to be filled from the ECO's sign-off run
-run                                         to be filled from the ECO's sign-off run
-sign-off of ``allium_ed_mirror``            to be filled from the ECO's sign-off run
-release bars, same build                    to be filled from the ECO's sign-off run
-frozen, lock and equivalence checks         to be filled from the ECO's sign-off run
-cells added (estimate about 670)            to be filled from the ECO's sign-off run
-nets rerouted (estimate about 1,300)        to be filled from the ECO's sign-off run
-start cells moved or removed (none          to be filled from the ECO's sign-off run
-expected)
-setup and hold WNS of the top after the     to be filled from the ECO's sign-off run
-ECO
-==========================================  ==========================================
+==========================================  ============  ============  ============
+Figure                                      Estimate      Bound         Run 018
+==========================================  ============  ============  ============
+Cells added                                 about 670     838           803
+Nets rerouted                               about 1,300   1,625         1,976
+Start cells moved, resized or removed       none          0             0
+==========================================  ============  ============  ============
+
+The estimate of the nets left out about 270 buffers that the scan chain
+shares with the code buffer, most of the repair buffers and the 292
+neighbouring nets that the router rewired (``runs/017_mirror_eco.rst``).
+The bound stays, and the miss is the one open item of the release.
+
+1.3 What is closed
+------------------
+
+Every target of the specification holds at the ECO's layout. The main ones
+are given below, from run 018, beside those of release 1.0 (run 016).
+
+==========================================  ============  ==============  ==============
+Target                                      Limit         Run 018 (1.1)   Run 016 (1.0)
+==========================================  ============  ==============  ==============
+Setup, func, SS, flat                       at least 0    +33.2 ps        +33.4 ps
+Hold, FF, flat (func, shift)                at least 0    +8.9, +5.7 ps   +8.9, +5.5 ps
+Hold, shift, TT, top                        at least 0    +2.4 ps         +2.0 ps
+Throughput                                  11.9 Gpx/s    17.35 Gpx/s     17.35 Gpx/s
+Clock insertion, flat                       595 ps        373.6 ps        373.6 ps
+Clock skew, flat                            100 ps        31.0 ps         31.0 ps
+Port registers from the mean                30 ps         21.0 ps         21.5 ps
+SLVT share, top                             32%           4.4%            4.2%
+Static IR drop, top (VDD, VSS)              2.0%          1.65%, 1.10%    1.65%, 1.10%
+Static IR drop, summed (VDD, VSS)           3%            2.19%, 1.77%    2.19%, 1.77%
+Static IR drop, PLL pins                    2%            1.24%, 0.07%    1.24%, 0.07%
+Partition utilization                       52%           51.95%          51.95%
+DRC, LVS, routing                           clean         clean           clean
+==========================================  ============  ==============  ==============
+
+Paths that touch the SRAMs rest on their typical-only views, and power and IR
+on the macros' stated power, so those figures are estimates. The project's
+own checks on the ECO's top passed 11 of 11: the routed halo, utilization,
+channels, SLVT at both levels, the summed drop, the clock tree, flat timing
+in both modes, scan shift through all 20 chains with the six new flops on
+chain 18, the four-state run of a mirrored sub-field cut by a reset, and all
+eighteen bench runs in both simulators. The sign-off excerpts are in
+``runs/excerpts_1.1.rst``, and the record of the run in
+``runs/018_make_signoff.rst``.
+
+1.4 What is open
+----------------
+
+* The nets rerouted by the ECO, 1,976 against its own bound of 1,625, stand
+  in ``signoff/pending``, so the ECO's top is not signed off at the release
+  bars. One layout of this kind was tried. A mirror at the input of
+  ``in_entry_q``, which touches no buffer of the scan chain (about 270 nets
+  fewer), and fewer select drivers than repair gives (up to 110 fewer) are
+  the next attempts, each with a new RTL patch or ECO and its sign-off.
+* The mirror runs can't see the reset value of the mirror flag at the ports,
+  since a legal configuration always sets it, do not observe which partition
+  a sub-field takes, and replay no mirrored case of the Python model through
+  the design.
+* Sign-off's bench takes twelve runs, so six 1.0 runs are in the extra bench
+  of the ECO's configuration, which counts them for coverage and mutants but
+  not at a release. ``make check-bench-mirror`` runs all eighteen runs in
+  both simulators.
+* With ``--seed 2``, sign-off's second mutant draw, the 1.1 bench catches 24
+  of 30 mutants (80%) and 17 of 20 control mutants. Every survivor is in the
+  logic of release 1.0.
+* The weaknesses of release 1.0 below stand, except that ``make signoff``
+  now runs ``make equiv-part-final``.
 
 2. Release 1.0
 ==============

@@ -103,12 +103,12 @@ those of the 1.0 bench: coverage missed the mirror branch of ``ed_egress``
 (lines 116 to 119), and mutant 28, the snapshot's load condition of
 ``snap_mirror``, survived. The bench of release 1.1 covers both.
 
-The ECO's figures against run 016 are given below. Paths that touch the
+The third layout's figures against run 016 are given below. Paths that touch the
 SRAMs rest on their typical-only views, and power and IR on the macros'
 stated power, so those figures are estimates.
 
 ==================================  ============  ============
-Figure                              Run 016       Run 017
+Figure                              Run 016       Third layout
 ==================================  ============  ============
 Setup WNS, func, SS                 +35.6 ps      +35.3 ps
 Hold WNS, func, FF                  +8.9 ps       +8.9 ps

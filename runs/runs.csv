@@ -14,3 +14,5 @@ run,date,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,note
 014,2026-12-25,both,signoff,0.0242,0.000,0.0091,0,0,,,clean make signoff; ed_part SIGNOFF PASS; allium_ed fails ir (VSS 2.86%) and record; flat insertion 371 ps; skew 30 ps; summed VSS 3.53%
 015,2026-12-25,allium_ed,ir,,,,,,,,M8 straps under every bump centre and arrays set from the die's centre; VSS 2.86% to 1.10%; VDD 1.42% to 1.65%; levels and ir only
 016,2026-12-25,both,signoff,0.0334,0.000,0.0020,0,0,,139362,clean make signoff of 67dd112 with --record; SIGNOFF PASS at both levels; IR VDD 1.65% VSS 1.10%; port registers 21.5 ps from the mean
+017,2026-12-26,allium_ed_mirror,eco,0.0353,0.000,0.0024,,0,,37777,mirror ECO on the run 016 build; column logic beside its registers and repair of the new cells only (-242 and -98 ps before); scan chains kept on the tapped registers; 803 cells added; 1976 nets rerouted over the bound of 1625
+018,2026-12-26,all,signoff,0.0332,0.000,0.0024,0,0,,140165,clean make signoff of bd659f0 (17770b2 from the ECO's sign-off on) with --record; ed_part and allium_ed SIGNOFF PASS; allium_ed_mirror SIGNOFF OPEN on nets_rerouted; mirror-checks 11 of 11; hand-off 1.1 timing within -9.4 to +15.6 ps

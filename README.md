@@ -6,8 +6,9 @@ AXI4-Stream per eye, diffuses each sample's quantization error to its
 neighbours (7/16, 3/16, 5/16, 1/16) and writes 4-bit codes for two 16-level
 phase modulators on a 128-bit AXI4-Stream per eye. Four hardened partitions
 of four lanes each retire 16 pixels per cycle at 1.125 GHz from the block's
-own PLL, in ASAP7. The specification is `doc/specification.rst`, the ports
-and protocols are in `doc/interface.rst`.
+own PLL, in ASAP7. Release 1.1 can mirror each eye's codes horizontally,
+for a modulator that is mounted mirrored. The specification is
+`doc/specification.rst`, the ports and protocols are in `doc/interface.rst`.
 
 ![routed top level: four partitions either side of the spine, PLL and halo at the south end](doc/img/allium_ed_routed.png)
 
@@ -17,89 +18,121 @@ grid was mended, are beside them.
 
 ## Status
 
-Both levels are **signed off**. One `make signoff` from a clean checkout of
-commit `67dd112` (run 016) gave SIGNOFF PASS on the partition `ed_part` and
-on the top `allium_ed`, and every one of the project's own checks and the
-hand-off timing check passed. Both levels' figures are recorded in
-`runs/signoff.csv`, and `signoff/pending` is empty. `signoff run --release`
-on the same build then passed at both levels, and that build is **release
-1.0** (`doc/release_notes.rst`). The figures below come from run 016.
+The current release is **1.1**, which adds a horizontal mirror of each eye's
+codes (bit 13 of a configuration beat) as a functional ECO on the routed 1.0
+top. One `make signoff` from a clean checkout of commit `17770b2` (run 018)
+rebuilt release 1.0 and then the ECO, and gave:
 
-RTL freeze is at commit `7f253a3`. Later RTL changes need a reason from a
-report, a review or a failing test.
+| Level | Verdict, run 018 | Release bars, same build |
+|---|---|---|
+| Partition `ed_part` | SIGNOFF PASS, 27 checks | SIGNOFF PASS, 28 checks |
+| Top `allium_ed`, release 1.0 | SIGNOFF PASS, 28 checks | passed in run 016 |
+| Top `allium_ed_mirror`, release 1.1 | SIGNOFF OPEN, 28 checks pass, goals open | SIGNOFF FAIL: 29 checks pass, goals fail, since nothing may be open at a release |
+
+The project's own checks passed 10 of 10 on the 1.0 top and 11 of 11
+on the ECO's top, and the hand-off timing check passed on the 1.1 views. The
+ECO's sign-off passes every check of the top's locked limits. It is **open
+on one item of its own**: the ECO's sign-off bounds the nets it reroutes at
+a quarter over the estimate of the specification (1,625), and the ECO
+rerouted 1,976, because the estimate left out the buffers that the scan
+chain shares with the code buffer, most repair buffers and the neighbouring
+nets that the router rewires (`signoff/pending`, `runs/017_mirror_eco.rst`).
+One layout of that kind was tried. A mirror at the input of `in_entry_q`,
+which touches no buffer of the scan chain, and fewer select drivers than
+repair gives are the next attempts; each needs a new ECO and its sign-off.
+Release 1.1 is therefore not signed off at the release bars. Release 1.0
+stays signed off and buildable (run 016, `doc/release_notes.rst`).
+
+RTL freeze of 1.0 is at commit `7f253a3`. The 1.0 RTL, testbench, model and
+scripts are unchanged by 1.1, whose RTL, testbench and model changes are the
+patches in `eco/mirror/`, applied by make to a copy in the build folder.
 
 | Item | State |
 |---|---|
-| Specification, interface, reference model | written; the model's own tests pass |
-| RTL, both levels, `LANES` = 4 | frozen |
-| Testbench, 12 runs | passes in Verilator (sign-off) and in four-state simulation, with the partition checkers in the project's own runs |
-| Partition `ed_part` | SIGNOFF PASS, every check (run 016) |
-| Top `allium_ed` | SIGNOFF PASS, every check (run 016) |
-| Project's own checks | 10 of 10 pass (run 016) |
-| Hand-off views | `make handoff`; views within 20 ps of flat timing (run 016) |
+| Specification, interface, reference model | written, with the mirror of 1.1 marked as new; the model's own tests pass on both versions |
+| RTL, both levels, `LANES` = 4 | frozen at 1.0; 1.1 is a patch of `ed_cfg`, `ed_egress` and the top module |
+| Testbench | 12 runs for 1.0; 18 for 1.1, in Verilator and in four-state simulation, with the partition checkers in the project's own runs |
+| Partition `ed_part` | SIGNOFF PASS, every check (run 018, equal to run 016) |
+| Top, release 1.0 | SIGNOFF PASS, every check (runs 016 and 018) |
+| Top, release 1.1 ECO | SIGNOFF OPEN: 28 checks pass, the goal on rerouted nets is open (run 018) |
+| Project's own checks | 10 of 10 on 1.0, 11 of 11 on 1.1 (run 018) |
+| Hand-off views | `make handoff` writes 1.1, `make handoff RELEASE=1.0` writes 1.0; views within 20 ps of flat timing |
 
 ## Targets and results
 
 The targets are the specification's. Timing of every path that touches an
 SRAM rests on the SRAMs' typical-only views (with the 10% derate), and power
-and IR on the macros' stated power, so those figures are estimates. All
-figures are from run 016.
+and IR on the macros' stated power, so those figures are estimates. The
+figures are from run 018, on the ECO's top where the two releases differ,
+with release 1.0's figures of run 016 beside them.
 
-| Target | Limit | Measured |
-|---|---|---|
-| Core clock setup, SS 0.63 V 100 C, 5% OCV, flat | 0.8888 ns, WNS at least 0 | +33.4 ps flat (partition +48.7 ps, top +35.6 ps) |
-| Hold at FF, flat | at least 0 | +8.9 ps func, +5.5 ps shift |
-| Hold at TT, shift, top | at least 0 | +2.0 ps (thin, kept) |
-| Scan shift, 100 MHz | setup and hold met | +720.4 ps setup, +5.5 ps hold |
-| Uncertainty | 25 ps setup, 8 ps hold | applied in every mode |
-| Throughput | at least 11.9 Gpx/s | 17.35 Gpx/s (15.42 pixels per cycle) |
-| Clock insertion, PLL output to any flop | at most 595 ps | 373.6 ps flat, slow corner, late derate |
-| Clock skew | at most 100 ps | 31.0 ps flat |
-| Stream port registers from the mean arrival | 30 ps (sign-off's rule) | 21.5 ps |
-| SLVT share | at most 32% | 8.6% partition, 4.2% top |
-| Partition utilization | 52% | 51.95% |
-| Die area | 21,980 um2 partition, 119,700 um2 top | 21,969 um2, 119,646 um2 |
-| Channel between partitions | at most 12 um | 11.88 um |
-| Layers | partitions M1-M6, top M1-M7 | met (sign-off routing) |
-| PLL halo clear of cells and foreign wires | clear | clear (`scripts/check_halo.py`) |
-| Static IR drop, partition | 1.0% | VDD 0.54%, VSS 0.67% |
-| Static IR drop, top | 2.0% | VDD 1.65%, VSS 1.10% |
-| Static IR drop, summed per core rail | 3% | VDD 2.19%, VSS 1.77% |
-| Static IR drop, PLL supply pins | 2% | 1.24% (VDD_PLL), 0.07% (VSS_PLL) |
-| DRC, LVS, routing | clean | clean at both levels |
-| Partition cells | about 26,000 (limit 52,000) | 20,650 synthesized, 25,597 placed |
-| Top cells | about 13,000 (limit 26,000) | 23,272 synthesized, 36,974 placed |
-| Die, placed standard cells | about 117,000 | 139,362 (taps and fill aside) |
-| Coverage, mutants | 90%, 85% and 70% | 100% lines and branches; 86.7% and 100% |
+| Target | Limit | Release 1.1, run 018 | Release 1.0, run 016 |
+|---|---|---|---|
+| Core clock setup, SS 0.63 V 100 C, 5% OCV, flat | 0.8888 ns, WNS at least 0 | +33.2 ps flat (top +35.3 ps) | +33.4 ps flat (top +35.6 ps) |
+| Hold at FF, flat | at least 0 | +8.9 ps func, +5.7 ps shift | +8.9 ps func, +5.5 ps shift |
+| Hold at TT, shift, top | at least 0 | +2.4 ps (thin, kept) | +2.0 ps |
+| Scan shift, 100 MHz | setup and hold met | +720.4 ps setup, +5.7 ps hold | +720.4 ps, +5.5 ps |
+| Uncertainty | 25 ps setup, 8 ps hold | applied in every mode | applied in every mode |
+| Throughput | at least 11.9 Gpx/s | 17.35 Gpx/s (15.42 pixels per cycle, also with one eye mirrored) | 17.35 Gpx/s |
+| Clock insertion, PLL output to any flop | at most 595 ps | 373.6 ps flat, slow corner, late derate | 373.6 ps |
+| Clock skew | at most 100 ps | 31.0 ps flat | 31.0 ps |
+| Stream port registers from the mean arrival | 30 ps (sign-off's rule) | 21.0 ps | 21.5 ps |
+| SLVT share | at most 32% | 8.6% partition, 4.4% top | 8.6%, 4.2% |
+| Partition utilization | 52% | 51.95% | 51.95% |
+| Die area | 21,980 um2 partition, 119,700 um2 top | 21,969 um2, 119,646 um2 | the same |
+| Channel between partitions | at most 12 um | 11.88 um | 11.88 um |
+| Layers | partitions M1-M6, top M1-M7 | met (sign-off routing) | met |
+| PLL halo clear of cells and foreign wires | clear | clear (`scripts/check_halo.py`) | clear |
+| Static IR drop, partition | 1.0% | VDD 0.54%, VSS 0.67% | the same |
+| Static IR drop, top | 2.0% | VDD 1.65%, VSS 1.10% | VDD 1.65%, VSS 1.10% |
+| Static IR drop, summed per core rail | 3% | VDD 2.19%, VSS 1.77% | VDD 2.19%, VSS 1.77% |
+| Static IR drop, PLL supply pins | 2% | 1.24% (VDD_PLL), 0.07% (VSS_PLL) | the same |
+| DRC, LVS, routing | clean | clean at every level | clean |
+| Partition cells | about 26,000 (limit 52,000) | 20,650 synthesized, 25,597 placed | the same |
+| Top cells | about 13,000 (limit 26,000) | 24,665 synthesized, 37,777 placed | 23,272, 36,974 |
+| Die, placed standard cells | about 117,000 | 140,165 (taps and fill aside) | 139,362 |
+| Coverage, mutants | 90%, 85% and 70% | 100% lines and branches; 90% and 100% | 100%; 86.7% and 100% |
 
 Placed counts leave out taps and fill, and include the clock tree and every
-repair buffer (`doc/generated/cells.rst`).
+repair buffer. The figures of the ECO against its estimate (Allium-ED
+Specification, section 15.5) are given below, from the ECO's sign-off.
+
+| ECO figure | Estimate | Bound | Run 018 |
+|---|---|---|---|
+| Cells added | about 670 | at most 838 | 803 (672 gates and flops, 131 repair buffers) |
+| Nets rerouted | about 1,300 | at most 1,625 | 1,976, open |
+| Start cells moved, resized, removed | none | none | none moved, resized or removed |
+
+![the mirror ECO's added cells in red, beside the code buffers in the spine](doc/img/allium_ed_mirror_eco.png)
 
 Sign-off's RTL check of the partition proves 20,949 of its 20,957 compare
 points. The other eight, the next states of the quantizer's `s2_within_mid`
 and `s2_within_near` registers in the four lanes, rest on 64 random runs of
-20,000 cycles without a difference. `make equiv-part-final`, run on the build
-of run 016 after the release, proves the routed partition equal to the RTL at
-its 154 outputs and the 1,132 input pins of its SRAMs, with the registers not
-paired one to one, so no difference in those eight registers reaches an output
-or an SRAM. A register-by-register proof leaves the same eight points
-undecided. On a copy of the netlist whose gate in front of lane 0's
-`s2_within_mid` register was changed from AO221 to OA221, the same target
+20,000 cycles without a difference. `make equiv-part-final`, which `make
+signoff` runs from release 1.1 on, proves the routed partition equal to the
+RTL at its 154 outputs and the 1,132 input pins of its SRAMs, with the
+registers not paired one to one, so no difference in those eight registers
+reaches an output or an SRAM. A register-by-register proof leaves the same
+eight points undecided. On a copy of the netlist whose gate in front of lane
+0's `s2_within_mid` register was changed from AO221 to OA221, the same target
 fails at a write-data pin of an error-row SRAM (`runs/016_make_signoff.rst`).
 
 ## Open items and weaknesses
 
-Nothing is open in sign-off. These are known weaknesses, each written down
-where it is handled.
+One item is open in sign-off, the ECO's rerouted nets above. These are known
+weaknesses, each written down where it is handled.
 
 | Item | State |
 |---|---|
-| Thin margins | shift hold at TT +2.0 ps and the port registers' 21.5 ps spread against 30 ps; kept, reported each run |
-| Top cell count | 23,272 against the plan's 13,000: registers the interface needs and repair on the spine's buses (Allium-ED Specification, section 9) |
-| Four surviving mutants | 26 of 30 caught, at the bar; each shown to change no output, two by kept formal proofs (`make formal-mutants`, outside CI) |
+| Thin margins | shift hold at TT +2.4 ps at the top, and the port registers' 21.0 ps spread against 30 ps; kept, reported each run |
+| Top cell count | 23,272 synthesized against the plan's 13,000 (24,665 with the mirror): registers the interface needs and repair on the spine's buses (Allium-ED Specification, section 9) |
+| Surviving mutants | at the bar in both releases; each of 1.0's shown to change no output, two by kept formal proofs (`make formal-mutants`, outside CI) |
+| Second mutant draw of 1.1 | with `--seed 2` the 1.1 bench catches 24 of 30 (80%) and 17 of 20 control mutants; every survivor is in 1.0's logic |
+| Mirror bench runs | the reset value of the mirror flag can't be seen at the ports, since a legal configuration always sets it; the bench does not observe which partition a sub-field takes; no mirrored case of the Python model is replayed through the design |
+| Bench runs in sign-off | sign-off's bench takes twelve runs, so six 1.0 runs are in the extra bench of the ECO's configuration, which counts them for coverage and mutants; `make check-bench-mirror` runs all eighteen |
 | Partition checkers | run in the project's bench runs and unit testbench only, since sign-off's bench may not reach inside the design |
 | PLL | a behavioural model and abstract; its own layout must replace the placeholder cell (`doc/integration.rst`, section 10) |
-| Quantizer registers of the partition | eight are proved only through the outputs and SRAM pins they reach, by `make equiv-part-final`, which neither `make signoff` nor CI runs |
+| Quantizer registers of the partition | eight are proved only through the outputs and SRAM pins they reach, by `make equiv-part-final` |
 | Spare cells | none at either level, and every free site holds plain fill, so any later metal-only change needs new base layers as well |
 
 ## Building and testing
@@ -115,36 +148,38 @@ figures here were made with `THREADS=6`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the landing checks, the test command of CI (about 15 minutes at `THREADS=4`) |
-| `make signoff` | both levels from RTL to GDS, sign-off on each, the project's own checks, and the hand-off views with their timing check (about 1.3 hours at `THREADS=6`) |
+| `make ci` | the landing checks, the test command of CI (about 16 minutes at `THREADS=4`) |
+| `make signoff` | both levels of 1.0 from RTL to GDS, sign-off on each and the project's own checks, then the mirror ECO of 1.1 with its sign-off and checks, and the 1.1 hand-off views with their timing check (about 1 hour 50 minutes at `THREADS=6 SIGNOFF_THREADS=12`) |
 | `make place-part`, `make place-top` | synthesis and layout of a level through placement |
-| `make views-part`, `make gds-part`, `make gds-top`, `make handoff` | partition views, GDS, and the hand-off folder |
+| `make views-part`, `make gds-part`, `make gds-top`, `make handoff` | partition views, GDS, and the hand-off folder (`RELEASE=1.0` or 1.1) |
+| `make mirror-src`, `make eco-mirror`, `make signoff-mirror`, `make mirror-checks` | the patched sources of 1.1, the ECO on the routed 1.0 top, its sign-off and the project's checks on it |
 | `make project-checks`, `make check-faults` | the project's own checks, and each check on its planted fault |
 | `make check-checkers`, `make formal-mutants` | the partition checkers on planted RTL faults; the proofs of two surviving mutants |
 | `make docs` | the generated tables and pictures of the documents, from a finished build |
-| `tests/run_bench.sh` | every testbench run in Verilator and in four-state simulation |
+| `tests/run_bench.sh` | every testbench run in Verilator and in four-state simulation (`DESIGN_FILE` names the patched copy's design file) |
 | `python3 model/test_model.py` | the reference model's own tests |
 
 `make ci` runs `scripts/ci.sh`: the model's tests; the partition checkers on
 their planted faults; sign-off's lock, design, bench, coverage and mutant
-checks at the top; both levels through placement with the floorplan, scan
-and halo checks; the equivalence proof of the placed partition against the
-RTL; sign-off's early run on both levels; and the check that sign-off's IR
-feed points are the power-grid stage's bumps. It ends with a line
-`ci: N passed, N failed`.
+checks at the top; the patched sources of 1.1 with their model's tests and
+sign-off's lock, design and bench checks on the ECO's configuration; both
+levels through placement with the floorplan, scan and halo checks; the
+equivalence proof of the placed partition against the RTL; sign-off's early
+run on both levels; and the check that sign-off's IR feed points are the
+power-grid stage's bumps. It ends with a line `ci: N passed, N failed`.
 
 ## Hand-off views
 
-`make handoff` writes every view for chip integration into `build/handoff`
-from the signed-off layouts, with a manifest of each file's stage, sign-off
-run, commit and hash: the top's GDS with the partitions merged and the PLL
-as a placeholder cell, the top's LEF and its Liberty and SPEF at SS, TT and
-FF, both levels' netlists and SDCs, and the partition's and PLL's views.
-The full sign-off reports and the project's flat checks are copied under
-`build/handoff/reports`. `make check-handoff-timing` compares the top's views
-with flat timing. The
-integration notes are `doc/integration.rst` and the partition budgets
-`doc/budgets.rst`.
+`make handoff` writes every view of release 1.1 for chip integration into
+`build/handoff_1.1` from the ECO's signed-off layout, with a manifest of each
+file's stage, sign-off run, commit and hash: the top's GDS with the
+partitions merged and the PLL as a placeholder cell, the top's LEF and its
+Liberty and SPEF at SS, TT and FF, both levels' netlists and SDCs, and the
+partition's and PLL's views. The full sign-off reports and the project's
+flat checks are copied under `reports/`. `make handoff RELEASE=1.0` writes
+release 1.0 into `build/handoff`. `make check-handoff-timing` compares the
+top's views with flat timing. The integration notes are `doc/integration.rst`
+and the partition budgets `doc/budgets.rst`.
 
 ## Repository
 
@@ -156,10 +191,11 @@ integration notes are `doc/integration.rst` and the partition budgets
 | `model/` | the bit-exact reference model |
 | `tests/` | cases, unit testbenches, scan and fault tests, the bench runner |
 | `constraints/` | SDC by level and mode |
-| `flow/` | floorplan, scan, power grid, placement, clock tree, routing, views |
+| `flow/` | floorplan, scan, power grid, placement, clock tree, routing, views, the mirror ECO |
 | `tools/` | tool command lines, the synthesis script, tool versions |
 | `views/` | the PLL's abstract and timing views and their generator |
 | `signoff/` | sign-off configurations, locked limits and open items |
+| `eco/` | the RTL, testbench and model patches of the 1.1 mirror, and its bench runs |
 | `scripts/` | the project's own checks |
 | `doc/` | specification, interface, integration notes, budgets, design review, release notes |
 | `runs/` | the run table, recorded sign-off figures and records of deciding runs |
