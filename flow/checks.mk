@@ -162,7 +162,7 @@ endef
         fault-flat-timing fault-scan
 
 check-faults: fault-utilization fault-channel fault-vt fault-ir-sum fault-clock-tree fault-flat-timing fault-scan \
-              check-handoff-timing-fault check-handoff-gds-fault docs-faults
+              check-handoff-timing-fault check-handoff-gds-fault docs-faults fault-eco-design-json
 
 # a partition without its macros
 fault-utilization:

@@ -142,3 +142,15 @@ docs-mirror:
 	python3 scripts/signoff_excerpts.py --part-signoff $(PART_SIGNOFF) --top-signoff $(MIRROR_SIGNOFF) \
 	  --checks $(MIRROR_CHECKS) --halo $(MIRROR_CHECKS)/final_check_halo.txt --run $(RUN) \
 	  --out runs/excerpts_1.1.rst
+
+# ============================================================================
+# Faults
+# ============================================================================
+# The design file of the copy must not be written when the extra bench of
+# the ECO's configuration misses a run that eco/mirror/tests.txt moves there.
+.PHONY: fault-eco-design-json
+fault-eco-design-json:
+	@mkdir -p $(FAULTS)
+	sed 's/, "+test=single_subfield"\]/]/' signoff/allium_ed_mirror.toml > $(FAULTS)/extra_bench.toml
+	$(call expect_failure,extra_bench,eco_design_json: the extra bench runs,\
+	  python3 scripts/eco_design_json.py design.json $(FAULTS)/copy eco/mirror/tests.txt $(FAULTS)/extra_bench.toml)
