@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# eco.mk - release 1.1 mirror ECO on the routed 1.0 top
+# eco.mk - mirror ECO of release 1.1.1 on the routed 1.0 top
 # ----------------------------------------------------------------------------
 # Included by the root Makefile after flow/top.mk. The 1.0 sources stay as
 # committed; the patches in eco/mirror/ are applied to a copy in the build
@@ -62,6 +62,28 @@ $(MIRROR)/synth/synth.v: $(MIRROR)/stamps/synth
 	python3 scripts/top_cells.py $@ allium_ed 13000 | tee $(MIRROR)/synth/cells.txt
 
 # ============================================================================
+# Slack of the egress paths on the start layout
+# ============================================================================
+# Flat timing of the signed-off 1.0 top (TOP_SIGNOFF) at the paths into the
+# egress port registers, through the merge select, from tready, and into the
+# code buffer's column bits and in_entry_q. Read before an ECO places logic
+# on them.
+CHECK_LIBS_TT   = $(TYPICAL_LIBS) $(SRAM_LIBS) views/ed_pll_tt.lib
+ECO_SLACK_RUNS := func:SS:setup func:FF:hold func:TT:hold shift:SS:setup shift:FF:hold shift:TT:hold
+
+# $(1) mode, $(2) corner, $(3) setup or hold
+eco_slack_run = $(call FLAT_ENV,$(2)) FLAT_MODE=$(1) FLAT_CORNER=$(2) PROBE_CHECK=$(3) \
+                  FLAT_SDC=constraints/allium_ed_$(1).sdc $(FLAT_STA) scripts/eco_path_slack.tcl \
+                  > $(CHECKS)/eco_slack/$(1)_$(2).log 2>&1 \
+                || { tail -5 $(CHECKS)/eco_slack/$(1)_$(2).log; exit 1; }; \
+                grep '^PROBE' $(CHECKS)/eco_slack/$(1)_$(2).log;
+
+.PHONY: eco-path-slack
+eco-path-slack:
+	@mkdir -p $(CHECKS)/eco_slack
+	@$(foreach run,$(ECO_SLACK_RUNS),$(call eco_slack_run,$(word 1,$(subst :, ,$(run))),$(word 2,$(subst :, ,$(run))),$(word 3,$(subst :, ,$(run)))))
+
+# ============================================================================
 # ECO on the routed 1.0 top
 # ============================================================================
 # The script starts from the routed database before fill, which is also the
@@ -77,7 +99,7 @@ eco-mirror: $(MIRROR)/final.odb
 gds-mirror: $(MIRROR)/final.gds
 
 $(MIRROR)/stamps/eco: $(TOP)/7_route.odb flow/eco/mirror.tcl flow/top/settings.tcl flow/common/open_corners.tcl \
-    flow/top/clock_report.tcl $(TOP_SDC) $(PART_LIB_SS) $(PART_LIB_FF) FORCE
+    flow/top/clock_report.tcl scripts/eco_net_breakdown.py $(TOP_SDC) $(PART_LIB_SS) $(PART_LIB_FF) FORCE
 	$(call content_stamp,$^,$(MIRROR_ENV) $(TOOL_VERSIONS))
 
 $(MIRROR)/final.odb: $(MIRROR)/stamps/eco
@@ -86,6 +108,7 @@ $(MIRROR)/final.odb: $(MIRROR)/stamps/eco
 	  || { tail -25 $(MIRROR)/logs/eco.log; exit 1; }
 	@if $(call LAYOUT_SDC_FAULTS,$(MIRROR)/logs/eco.log); then echo "constraints that match nothing"; exit 1; fi
 	cat $(MIRROR)/reports/eco_summary.txt
+	python3 scripts/eco_net_breakdown.py $(TOP)/7_route.def $(MIRROR)/final.def | tee $(MIRROR)/reports/eco_nets.txt
 
 # GDS: as the 1.0 top's, from the ECO's DEF
 $(MIRROR)/final.gds: $(MIRROR)/final.odb flow/top/merge_gds.py $(PART_GDS)
