@@ -364,7 +364,7 @@ foreach eye {0 1} {
 }
 
 # ============================================================================
-# Reversal and column on the way into the code buffers
+# Column on the way into the code buffers
 # ============================================================================
 # in_entry_q is loaded in every cycle, so the select sits between it and the
 # buffer entries, which hold through their own feedback. Register outputs
@@ -385,20 +385,9 @@ foreach eye {0 1} {
             lappend entry [pin_net $reg QN]
         }
 
-        # codes
+        # ripple adder of ~L and C, kept beside the column's registers,
+        # since L is static while a sub-field is in flight
         set selects {}
-        for {set code 0} {$code < $codes} {incr code} {
-            for {set bit 0} {$bit < $code_bits} {incr bit} {
-                set own [expr {$levels_lsb + $code_bits * $code + $bit}]
-                set other [expr {$levels_lsb + $code_bits * ($codes - 1 - $code) + $bit}]
-                set out [gate $select_cell "${prefix}_level_$own" \
-                    [list A1 $select_high A2 [lindex $entry $other] B1 $select_low B2 [lindex $entry $own]]]
-                lappend selects $own $out
-            }
-        }
-
-        # column: ripple adder of ~L and C, kept beside the column's
-        # registers, since L is static while a sub-field is in flight
         set first_cell [llength $added_cells]
         set carry ""
         for {set bit 0} {$bit < $col_bits} {incr bit} {
@@ -441,6 +430,207 @@ foreach eye {0 1} {
                 error "[$net getName] has no functional load to move"
             }
         }
+    }
+}
+
+# ============================================================================
+# Load enable of the port registers
+# ============================================================================
+# The reversal needs the port registers' load enable, which synthesis has
+# merged into their input logic. It is found among the nets of that logic by
+# its value in three states of the egress registers, evaluated through the
+# cells' own functions: A loads (slice empty, partition 0 holds a segment),
+# B has nothing to load and C holds a beat that the sink does not take.
+proc cell_function {master} {
+    global cell_functions
+    if {![info exists cell_functions($master)]} {
+        set pin [lindex [get_lib_pins -quiet */$master/Y] 0]
+        if {$pin eq ""} {
+            error "no output Y on $master"
+        }
+        set cell_functions($master) [get_property $pin function]
+    }
+    return $cell_functions($master)
+}
+
+# The value of a net, 0, 1 or X, from the fixed nets in the array known
+proc evaluate {net} {
+    upvar #0 known known
+    if {[info exists known($net)]} {
+        return $known($net)
+    }
+    set known($net) X
+    set driver [driver_of $net]
+    if {$driver eq "NULL" || [is_register [$driver getInst]] || [[[$driver getInst] getMaster] isBlock]} {
+        return X
+    }
+    set inst [$driver getInst]
+    set function [cell_function [[$inst getMaster] getName]]
+    set pins {}
+    set unknown {}
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+        set pin [[$iterm getMTerm] getName]
+        set value [evaluate [$iterm getNet]]
+        dict set pins $pin $value
+        if {$value eq "X"} {
+            lappend unknown $pin
+        }
+    }
+    set names [lsort -command {apply {{a b} {expr {[string length $b] - [string length $a]}}}} [dict keys $pins]]
+    set result ""
+    for {set case 0} {$case < (1 << [llength $unknown])} {incr case} {
+        set map {}
+        foreach pin $names {
+            set value [dict get $pins $pin]
+            if {$value eq "X"} {
+                set value [expr {($case >> [lsearch -exact $unknown $pin]) & 1}]
+            }
+            lappend map $pin $value
+        }
+        set value [expr [string map [concat $map {* & + |}] $function]]
+        if {$result eq ""} {
+            set result $value
+        } elseif {$result ne $value} {
+            set result X
+            break
+        }
+    }
+    set known($net) $result
+    return $result
+}
+
+proc egress_values {eye state} {
+    global block
+    upvar #0 known known
+    array unset known
+    set egress [list $eye u_egress]
+    set side [expr {$eye == 0 ? "l" : "r"}]
+    set valid [pin_net [find_inst [reg_name $egress valid_q DFFE_PP]] QN]
+    set known($valid) [expr {$state eq "C" ? 0 : 1}]
+    for {set bit 0} {$bit < 6} {incr bit} {
+        set count [pin_net [find_inst [reg_name $egress "count_q\[$bit\]" DFFE_PP]] QN]
+        set known($count) [expr {$bit == 0 && $state ne "B" ? 0 : 1}]
+    }
+    if {$state eq "C"} {
+        set known([[$block findBTerm m_axis_${side}_tready] getNet]) 0
+    }
+}
+
+proc load_enable {eye} {
+    global codes code_bits
+    set egress [list $eye u_egress]
+    set candidates {}
+    for {set bit 0} {$bit < $codes * $code_bits} {incr bit} {
+        set reg [find_inst [reg_name $egress "m_tdata\[$bit\]" DFFE_PP]]
+        set logic [[driver_of [pin_net $reg D]] getInst]
+        foreach iterm [$logic getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                lappend candidates [lindex [trace_root [$iterm getNet]] 0]
+            }
+        }
+    }
+    foreach net [lsort -unique $candidates] {
+        set pattern {}
+        foreach state {A B C} {
+            egress_values $eye $state
+            lappend pattern [evaluate $net]
+        }
+        if {$pattern eq {1 0 0}} {
+            return [list $net 1]
+        }
+        if {$pattern eq {0 1 1}} {
+            return [list $net 0]
+        }
+    }
+    error "eye $eye: no load enable among [llength [lsort -unique $candidates]] nets"
+}
+
+# ============================================================================
+# Code reversal at the port registers
+# ============================================================================
+# D of port register j becomes D of register 31 - j (same bit of the code)
+# when the eye's merged head is mirrored and the register loads. Without the
+# load both keep their own D, which is then their hold path, so a held
+# segment is never reversed twice. sel is rebuilt from the occupancy counts
+# and the last partition taken, as the merge computes it.
+set tree_cell   BUFx4f_ASAP7_75t_R
+set tree_groups 4
+foreach eye {0 1} {
+    set egress [list $eye u_egress]
+    set prefix "eco_mirror_e${eye}"
+    set side [expr {$eye == 0 ? "l" : "r"}]
+
+    # port registers hold the bit itself: each port is QN through an
+    # odd count of inverters
+    set port_regs {}
+    for {set bit 0} {$bit < $codes * $code_bits} {incr bit} {
+        set reg [find_inst [reg_name $egress "m_tdata\[$bit\]" DFFE_PP]]
+        lassign [trace_root [[$block findBTerm "m_axis_${side}_tdata\[$bit\]"] getNet]] root parity
+        if {$root ne [pin_net $reg QN] || !$parity} {
+            error "m_axis_${side}_tdata\[$bit\] is not the inverse of [$reg getName]/QN"
+        }
+        lappend port_regs $reg
+    }
+
+    # merge select and the mirror flag of the partition it picks
+    set count {}
+    for {set bit 0} {$bit < 6} {incr bit} {
+        lappend count [pin_net [find_inst [reg_name $egress "count_q\[$bit\]" DFFE_PP]] QN]
+    }
+    set last_low [pin_net [find_inst [reg_name $egress last_part_q DFFE_PP]] QN]
+    set empty_0 [gate AND3x1_ASAP7_75t_R "${prefix}_empty_0" [list A [lindex $count 0] B [lindex $count 1] C [lindex $count 2]]]
+    set ready_1 [gate NAND3x1_ASAP7_75t_R "${prefix}_ready_1" [list A [lindex $count 3] B [lindex $count 4] C [lindex $count 5]]]
+    set turn    [gate OR2x2_ASAP7_75t_R "${prefix}_turn" [list A $empty_0 B $last_low]]
+    set sel     [gate AND2x2_ASAP7_75t_R "${prefix}_sel" [list A $ready_1 B $turn]]
+    set sel_low [inverted $sel "${prefix}_sel_inverse"]
+    set flag_0  [pin_net $snapshot($eye,0) QN]
+    set flag_1  [pin_net $snapshot($eye,1) QN]
+
+    lassign [load_enable $eye] enable polarity
+    puts "eco: eye $eye load enable [$enable getName], active [expr {$polarity ? "high" : "low"}]"
+    if {$polarity} {
+        set mirrored [gate AOI22x1_ASAP7_75t_R "${prefix}_mirrored" [list A1 $sel A2 $flag_1 B1 $sel_low B2 $flag_0]]
+        set swap_high [gate AND2x4_ASAP7_75t_R "${prefix}_swap" [list A $mirrored B $enable]]
+        set swap_low  [gate NAND2x2_ASAP7_75t_R "${prefix}_swap_inverse" [list A $mirrored B $enable]]
+    } else {
+        set kept [gate AO22x1_ASAP7_75t_R "${prefix}_kept" [list A1 $sel A2 $flag_1 B1 $sel_low B2 $flag_0]]
+        set swap_high [gate NOR2x2_ASAP7_75t_R "${prefix}_swap" [list A $kept B $enable]]
+        set swap_low  [gate OR2x4_ASAP7_75t_R "${prefix}_swap_inverse" [list A $kept B $enable]]
+    }
+
+    # selects, fed by a buffer for each group of registers that lie together
+    set order [lsort -integer -index 1 [lmap reg $port_regs {list $reg [lindex [$reg getLocation] 1] [lindex [$reg getLocation] 0]}]]
+    set size [expr {([llength $order] + $tree_groups - 1) / $tree_groups}]
+    set data_nets [lmap reg $port_regs {pin_net $reg D}]
+    set group 0
+    for {set first 0} {$first < [llength $order]} {incr first $size} {
+        set members [lmap item [lrange $order $first [expr {$first + $size - 1}]] {lindex $item 0}]
+        set high [gate $tree_cell "${prefix}_swap_$group" [list A $swap_high]]
+        set low  [gate $tree_cell "${prefix}_swap_inverse_$group" [list A $swap_low]]
+        set x 0
+        set y 0
+        foreach reg $members {
+            lassign [$reg getLocation] rx ry
+            incr x $rx
+            incr y $ry
+        }
+        foreach net [list $high $low] {
+            set anchor([[driver_of $net] getInst]) [list [expr {$x / [llength $members]}] [expr {$y / [llength $members]}]]
+        }
+        foreach reg $members {
+            set bit [lsearch -exact $port_regs $reg]
+            set code [expr {$bit / $code_bits}]
+            set other [expr {$code_bits * ($codes - 1 - $code) + $bit % $code_bits}]
+            set own_data [lindex $data_nets $bit]
+            set out [gate $select_cell "${prefix}_code_select_$bit" \
+                [list A1 $high A2 [lindex $data_nets $other] B1 $low B2 $own_data]]
+            set anchor([[driver_of $out] getInst]) [$reg getLocation]
+            [$reg findITerm D] disconnect
+            connect $reg D $out
+            touch $own_data
+        }
+        incr group
     }
 }
 puts "eco: [llength $added_cells] cells added before repair"
@@ -520,6 +710,7 @@ foreach inst $start_cells {
 foreach net [lsort -unique $touched_nets] {
     set is_touched($net) 1
 }
+set touched_names [lmap net [lsort -unique $touched_nets] {$net getName}]
 set held_nets {}
 foreach net $start_nets {
     if {![info exists is_touched($net)] && ![$net isDoNotTouch]} {
@@ -557,10 +748,12 @@ global_connect
 # ============================================================================
 # Routing
 # ============================================================================
-# Nets whose pins changed lose their old wires and are routed again.
+# Nets whose pins changed lose their old wires and are routed again. Repair
+# may have removed a new buffer and its net, so the nets are found by name.
 set rerouted 0
-foreach net [lsort -unique $touched_nets] {
-    if {[$net getWire] ne "NULL"} {
+foreach name $touched_names {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
         incr rerouted
     }
