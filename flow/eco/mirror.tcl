@@ -322,10 +322,12 @@ proc copy_cone {template data_register new_data new_reg prefix} {
 }
 
 # A scan flop beside its template, on the template's clock and scan enable,
-# stitched into the template's chain just ahead of it.
+# stitched into the template's chain just ahead of it. It stays there rather
+# than follow its loads, so that the clock leaf gains no long branch.
 proc new_register {template name net_name} {
-    global flop_cell
+    global flop_cell anchor
     set reg [new_inst $flop_cell $name]
+    set anchor($reg) [$template getLocation]
     connect $reg CLK [pin_net $template CLK]
     connect $reg SE  [pin_net $template SE]
     set chain_in [pin_net $template SI]
