@@ -768,7 +768,9 @@ transferred beat in the order seen.
 
 Release 1.1 can mirror the codes of each eye horizontally. The encoding of
 section 2, the partitions and the port list are those of release 1.0, and the
-change is made as a functional ECO on the routed top of release 1.0.
+change is made as a functional ECO on the routed top of release 1.0. Release
+1.1.1 has exactly the function of release 1.1 and differs only in where the
+code reversal sits and how the ECO is made (sections 15.3 to 15.5).
 
 15.1 Function
 -------------
@@ -812,21 +814,36 @@ to 127, which is the right value.
 15.3 Where the mirror is applied
 --------------------------------
 
-The codes are reversed and the column is replaced where a segment is written
-from the egress input register ``in_entry_q`` into its partition's code
-buffer. The snapshot of that partition selects the mirror, and the new column
-is the last code column minus the column, in 7 bits.
+The column is replaced where a segment is written from the egress input
+register ``in_entry_q`` into its partition's code buffer. The snapshot of
+that partition selects the mirror, and the new column is the last code column
+minus the column, in 7 bits.
+
+In release 1.1.1 the codes are reversed once per eye, after the two
+partitions' heads are merged and mapped through the code table, on the
+new-data side of the egress port register ``m_tdata``. The select is the
+snapshot of the partition that the merge takes (``snap_mirror[sel]``). In
+release 1.1 the codes were reversed with the column, ahead of each
+partition's code buffer, which took four times 128 selects instead of two.
 
 The top has no clock gates (those of section 8 are all in the partition), so
 the code-buffer entries and the egress port register hold their value through
-a multiplexer on D. A mirror in front of either would act again in every
-cycle of a hold, and a segment held for one cycle by backpressure would be
-mirrored twice and leave as in release 1.0 (Allium-ED Design Review, E1).
-``in_entry_q`` is loaded in every cycle, so the mirror acts exactly once on
-each segment. The snapshot of a partition is fixed from the opening of its
-sub-field until the sub-field's last code segment has left, so it is the
-right one for every segment in flight. The egress port registers are not
+a multiplexer on D. A mirror on such a register's feedback would act again in
+every cycle of a hold, and a segment held for one cycle by backpressure would
+be mirrored twice and leave as in release 1.0 (Allium-ED Design Review, E1).
+``in_entry_q`` is loaded in every cycle, so the column is replaced exactly
+once. At the port register the reversal acts only when the register loads,
+so a held segment keeps the order in which it was loaded. The snapshot of a
+partition is fixed from the opening of its sub-field until the sub-field's
+last code segment has left, so it is the right one for every segment in
+flight. The port registers' outputs and their paths to the ports are not
 touched.
+
+The column subtractor (six carry stages, 330 ps at SS in run 017) stays on
+the full-cycle path from ``in_entry_q`` to the code buffer. The paths into
+``m_tdata`` had 83.5 ps of setup slack at SS in the 1.0 sign-off of run 018,
+too little for the subtractor but enough for one select (Allium-ED Design
+Review, G1 and G3).
 
 The top module changes as well, because in release 1.0 it passed on only the
 configuration fields that 1.0 uses, and the egress had no port for the mirror
@@ -850,14 +867,21 @@ before fill, the output of the routing stage. Its steps are the following:
    for each partition. Their load enables are copied from the existing enable
    structure of the width and tag registers, and the flops are stitched into
    the top's scan chains.
-3. For each partition 128 two-input select gates (AO22) reverse the codes,
-   and a 7-bit subtractor with its select replaces the column. An inverter
-   gives the select's inverse.
-4. The new cells are placed near the cells they drive, and every cell of the
-   start is fixed.
-5. The touched nets are routed incrementally, and repair mends only what the
+3. For each partition a 7-bit subtractor with its select replaces the
+   column. An inverter gives the select's inverse.
+4. For each eye the port registers' load enable is found among the nets of
+   their input logic by its value in three states of the egress registers,
+   and ``sel`` is rebuilt from the occupancy counts and the last partition
+   taken. 128 selects (AO22) then give port register j the D input of
+   register 31 - j (same bit of the opposite code) when the merged head is
+   mirrored and the registers load. Without a load each register keeps its
+   own D, which is its hold path. The selects are driven by four buffers for
+   each polarity, one for each group of registers that lie together.
+5. The new cells are placed near the cells they drive, the code selects
+   beside their port registers, and every cell of the start is fixed.
+6. The touched nets are routed incrementally, and repair mends only what the
    change breaks, mainly with buffers on the select nets.
-6. The layout is filled again by the finish step of release 1.0, and the
+7. The layout is filled again by the finish step of release 1.0, and the
    database, DEF, netlist and GDS are written.
 
 Release 1.1 is signed off with its own configuration, ``allium_ed_mirror``,
@@ -890,3 +914,35 @@ nets rerouted                                   about 1,300
 start cells moved or removed                    none
 fill cells                                      re-added by the finish step
 ==============================================  ===========================
+
+Release 1.1 measured 1,976 nets rerouted against the bound of 1,625
+(run 018). The classes of that count, from a comparison of the start and ECO
+DEFs (``scripts/eco_net_breakdown.py``), show what the first estimate left
+out: about 270 buffers that the scan chain shares with the code buffer, most
+of the 131 repair buffers, and 292 neighbours that the router rewired. The
+bounds stay as stated above. Each later attempt was estimated by the same
+classes before it ran, as given below for release 1.1.1.
+
+=============================================  ===========  ================
+Class of rerouted net                          Release 1.1  Release 1.1.1,
+                                               (run 018)    estimate
+=============================================  ===========  ================
+new: driven by the ECO's gates and flops       672          about 466
+new: driven by repair buffers                  131          about 30
+changed: register outputs                      558          about 72
+changed: register inputs (D nets)              0            256
+changed: buffers shared with a scan input      280          about 14
+changed: other buffer and logic outputs        14           about 6
+changed: clock leaves                          5            6
+changed: scan links and enables                24           about 30
+neighbours whose wiring alone changed          292          about 250
+nets rerouted                                  1,976        about 1,130
+=============================================  ===========  ================
+
+The 1.1.1 estimate counts 256 code selects, about 166 gates and flops of the
+column, the mirror flags and their load enables, and about 44 gates of the
+select trees and ``sel``. The changed register outputs are the column bits of
+``in_entry_q`` and of ``snap_last_col``, the occupancy counts and the last
+partition taken, and the configuration bit. The changed register inputs are
+the D nets of the 256 port registers, each of which gains the select of the
+opposite code.
