@@ -162,7 +162,8 @@ endef
         fault-flat-timing fault-scan
 
 check-faults: fault-utilization fault-channel fault-vt fault-ir-sum fault-clock-tree fault-flat-timing fault-scan \
-              check-handoff-timing-fault check-handoff-gds-fault docs-faults fault-eco-design-json
+              check-handoff-timing-fault check-handoff-gds-fault docs-faults fault-eco-design-json \
+              fault-mirror-cases
 
 # a partition without its macros
 fault-utilization:

@@ -15,10 +15,12 @@ MIRROR_PATCHES := $(sort $(wildcard eco/mirror/*.patch))
 # ============================================================================
 # The copy holds the RTL, the testbench, the reference model and the test
 # cases, with the patches applied and the design file pointed at the copy.
+# The mirrored cases join the 1.0 cases there, so that the patched model's
+# tests check them and the bench data of the design file holds them.
 .PHONY: mirror-src
 mirror-src: $(MIRROR_SRC)/stamp
 
-$(MIRROR)/stamps/src: $(wildcard rtl/*.sv tb/*.sv model/*.py tests/cases/*/*) design.json \
+$(MIRROR)/stamps/src: $(wildcard rtl/*.sv tb/*.sv model/*.py tests/cases/*/* eco/mirror/cases/*/*) design.json \
     $(MIRROR_PATCHES) eco/mirror/tests.txt signoff/allium_ed_mirror.toml scripts/eco_design_json.py FORCE
 	$(call content_stamp,$^,$(MIRROR_SRC))
 
@@ -26,6 +28,7 @@ $(MIRROR_SRC)/stamp: $(MIRROR)/stamps/src
 	rm -rf $(MIRROR_SRC) && mkdir -p $(MIRROR_SRC)/tests
 	cp -r rtl tb model $(MIRROR_SRC)/
 	cp -r tests/cases $(MIRROR_SRC)/tests/
+	cp -r eco/mirror/cases/. $(MIRROR_SRC)/tests/cases/
 	for patch in $(MIRROR_PATCHES); do \
 	  patch -s -p1 -d $(MIRROR_SRC) --no-backup-if-mismatch < $$patch || exit 1; \
 	done

@@ -47,6 +47,36 @@ check-bench-mirror: mirror-src
 	  $(MIRROR_EXTRA_RUNS)
 
 # ============================================================================
+# Mirrored cases of the reference model
+# ============================================================================
+# The smallest run replays eco/mirror/cases through the design. The files
+# must be exactly what the patched model writes now. mirror-cases writes
+# them again after a change of the model.
+MIRROR_CASES_DIR ?= eco/mirror/cases
+
+.PHONY: mirror-cases check-mirror-cases fault-mirror-cases
+
+mirror-cases: mirror-src
+	python3 eco/mirror/make_cases.py $(MIRROR_SRC)/model eco/mirror/cases
+
+check-mirror-cases: mirror-src
+	rm -rf $(MIRROR_CHECKS)/cases && mkdir -p $(MIRROR_CHECKS)/cases
+	python3 eco/mirror/make_cases.py $(MIRROR_SRC)/model $(MIRROR_CHECKS)/cases
+	diff -r $(MIRROR_CASES_DIR) $(MIRROR_CHECKS)/cases
+	for case in $(MIRROR_CASES_DIR)/*/; do \
+	  python3 $(MIRROR_SRC)/model/ed_model.py check $$case || exit 1; \
+	done
+	@echo "check-mirror-cases: PASS, the cases are those of the patched model"
+
+# every digit of the last egress beat of each case moved on by one
+fault-mirror-cases: mirror-src
+	@mkdir -p $(FAULTS)
+	rm -rf $(FAULTS)/mirror_cases && cp -r eco/mirror/cases $(FAULTS)/mirror_cases
+	sed -i '$$ y/0123456789abcdef/123456789abcdef0/' $(FAULTS)/mirror_cases/*/egress.hex
+	$(call expect_failure,mirror_cases,^diff -r .*egress.hex,\
+	  $(MAKE) --no-print-directory check-mirror-cases MIRROR_CASES_DIR=$(FAULTS)/mirror_cases)
+
+# ============================================================================
 # All checks
 # ============================================================================
 # The loop of project-checks runs them, so that every check runs and a

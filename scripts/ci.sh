@@ -51,9 +51,10 @@ step model      python3 model/test_model.py
 step checkers   make BUILD="$build" THREADS="$threads" check-checkers
 step function   signoff_only signoff/allium_ed.toml lock,design,bench,coverage,mutants "$build/ci/signoff_function"
 
-# function of release 1.1, on the patched copy of the sources
+# function of release 1.1.1, on the patched copy of the sources
 step mirror_src      make BUILD="$build" THREADS="$threads" mirror-src
 step mirror_model    python3 "$build/allium_ed_mirror/src/model/test_model.py"
+step mirror_cases    make BUILD="$build" THREADS="$threads" check-mirror-cases
 step mirror_function make BUILD="$build" THREADS="$threads" signoff-mirror-function
 # partition through placement
 step part_flow  make BUILD="$build" THREADS="$threads" place-part

@@ -243,6 +243,24 @@
  # ----------------------------------------------------------------------------
  # Committed cases
  # ----------------------------------------------------------------------------
+@@ -407,14 +506,17 @@
+     names = sorted(name for name in os.listdir(CASES)
+                    if os.path.isdir(os.path.join(CASES, name)))
+     assert names, "no committed cases"
++    mirrored = 0
+     for name in names:
+         directory = os.path.join(CASES, name)
+         case = case_files.read_case(directory)
++        mirrored += case.mirror
+         for file_name, words in m.expected_files(case).items():
+             assert case_files.read_words(os.path.join(directory, file_name)) == list(words), \
+                 (name, file_name)
+         assert m.encode_levels(case.samples, case.width, case.height) == \
+             plain_encode(case.samples, case.width, case.height), name
++    assert mirrored, "no mirrored committed case"
+ 
+ 
+ # ----------------------------------------------------------------------------
 --- a/model/case_files.py
 +++ b/model/case_files.py
 @@ -5,7 +5,10 @@
@@ -257,6 +275,15 @@
  
  RULE = "// " + "-" * 76
  
+@@ -19,7 +22,7 @@
+     "config.hex":   "configuration beat tdata of a case",
+     "samples.hex":  "input samples, one segment per line",
+     "levels.hex":   "expected levels, one code segment per line",
+-    "egress.hex":   "expected egress beats in raster order",
++    "egress.hex":   "expected egress beats in the order they leave",
+     "ingress.hex":  "ingress beat order of a sub-field",
+     "stream.hex":   "ingress beats of one eye, configuration first",
+ }
 @@ -110,7 +113,11 @@
                  sample = (word >> (32 * s)) & 0xFFFFFFFF
                  row_samples.append((to_signed16(sample & 0xFFFF), to_signed16(sample >> 16)))
