@@ -14,3 +14,10 @@ formal-mutants:
 	BUILD_DIR=$(FORMAL) tests/formal/prove_mutant.sh 18_control different
 	BUILD_DIR=$(FORMAL) tests/formal/prove_mutant.sh 27 equivalent
 	BUILD_DIR=$(FORMAL) tests/formal/prove_mutant.sh 27_control different
+
+# The survivor of the ECO configuration's second draw that changes no
+# output, mutant 25 of the input buffer, and its control
+.PHONY: formal-mutants-eco
+formal-mutants-eco:
+	BUILD_DIR=$(FORMAL) tests/formal/prove_eco_mutant.sh seed2_25 equivalent
+	BUILD_DIR=$(FORMAL) tests/formal/prove_eco_mutant.sh seed2_25_control different
