@@ -12,10 +12,11 @@ the boundary and the corners, the clock and power plans, and the design's own
 hazards. Every finding but R12 changed the design. Later changes to the
 architecture were reviewed the same way (L1 to L5), and the findings on what
 had landed after the first full sign-off are C1 to C5. The mirror of release
-1.1 was reviewed before its ECO ran (E1 to E5), and E2 needs no change.
-Testbench runs are named as ``+test=NAME``, the project's own flow checks by
-their script, and sign-off checks by their name. The mirror's runs are
-those of its patched testbench.
+1.1 was reviewed before its ECO ran (E1 to E5), and E2 needs no change. The
+plan of release 1.1.1, which moves the code reversal, was reviewed the same
+way (G1 to G4). Testbench runs are named as ``+test=NAME``, the project's own
+flow checks by their script, and sign-off checks by their name. The mirror's
+runs are those of its patched testbench.
 
 1. Findings
 ===========
@@ -283,3 +284,47 @@ The findings, their fixes and the runs that cover them are listed below.
      - ``signoff`` equiv (ECO netlist against the synthesis of the patched
        RTL) and rtl (against the patched RTL) on ``allium_ed_mirror`` (runs
        017 and 018)
+   * - G1
+     - A reversal ahead of each partition's code buffer needs four times 128
+       selects on register outputs that the scan chain shares. Each eye's
+       egress merges its two partitions' heads before the code table and the
+       port register ``m_tdata``, which loads only when it may, so one
+       reversal there needs two times 128 selects and reverses a held segment
+       only once.
+     - high
+     - Release 1.1.1 reverses the codes at the port registers, on the D side
+       and only when they load, selected by ``snap_mirror[sel]``. The setup
+       slack into ``m_tdata`` at SS was read first in the 1.0 sign-off
+       (83.5 ps and 93.9 ps, run 019).
+     - ``+test=mirror_backpressure`` and ``+test=mirror_change`` (the two
+       partitions of one eye at different M in consecutive segments, with
+       stalls), ``signoff`` equiv and rtl on ``allium_ed_mirror``, and the
+       ECO stage's breakdown of changed nets (runs 019 to 021)
+   * - G2
+     - A reversal at the D inputs of ``in_entry_q`` leaves about 14 nets of
+       margin: the classes of run 017 give a floor of 1,283 nets, and the
+       select drivers, the router's neighbours and repair add about 340.
+     - high
+     - The placement of G1 was made first. The D-input placement stays a
+       later attempt, with the router's neighbours cut as well.
+     - Breakdown by class and sign-off's goals on ``allium_ed_mirror``
+       (runs 019 to 021)
+   * - G3
+     - At the D inputs of ``in_entry_q`` the column bits would gain the
+       six-stage subtractor (330 ps at SS in run 017) on a half-period
+       partition boundary path.
+     - medium
+     - The column replacement stays on the full-cycle path from
+       ``in_entry_q`` to the code buffer, as in release 1.1.
+     - ``signoff`` slack on ``allium_ed_mirror``, ``check_flat_timing.tcl``,
+       ``+test=mirror_widths`` at W = 64 and W = 4096 (runs 019 to 021)
+   * - G4
+     - The south partitions' ``in_entry_q`` inputs are driven by spine scan
+       flops whose output nets can share a buffer with a scan input, so a
+       D-side insertion there could move a scan load.
+     - low
+     - Not met in release 1.1.1, whose code selects sit on the port
+       registers' D nets, which carry no scan load. Any D-side insertion at
+       ``in_entry_q`` must go on the D pin's own net.
+     - ``scan_shift_sim.sh`` through all 20 chains on the ECO's netlist
+       (``make mirror-checks``, runs 020 and 021)

@@ -841,8 +841,8 @@ touched.
 
 The column subtractor (six carry stages, 330 ps at SS in run 017) stays on
 the full-cycle path from ``in_entry_q`` to the code buffer. The paths into
-``m_tdata`` had 83.5 ps of setup slack at SS in the 1.0 sign-off of run 018,
-too little for the subtractor but enough for one select (Allium-ED Design
+``m_tdata`` had 83.5 ps of setup slack at SS in flat timing of the signed-off
+1.0 top of run 018, too little for the subtractor but enough for one select (Allium-ED Design
 Review, G1 and G3).
 
 The top module changes as well, because in release 1.0 it passed on only the

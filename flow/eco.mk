@@ -153,7 +153,7 @@ doc/img/allium_ed_mirror_eco.png: $(MIRROR)/final.odb scripts/eco_picture.py
 	  --lef $(PART_LEF) --lef $(PLL_LEF) --pixel 0.5 | tee $(MIRROR)/reports/eco_cells.txt
 
 # ============================================================================
-# Documents of release 1.1
+# Documents of release 1.1.1
 # ============================================================================
 # The scan chains of the ECO's netlist and the excerpts of its sign-off. The
 # other integration tables are those of release 1.0 and go to the build.
@@ -163,11 +163,11 @@ docs-mirror:
 	python3 scripts/integration_tables.py --def $(MIRROR)/final.def $(foreach lef,$(DOC_LEFS),--lef $(lef)) \
 	  --bumps $(TOP_BUMPS) --top-signoff $(MIRROR_SIGNOFF) --scan-log $(MIRROR_CHECKS)/scan_top/chains.log \
 	  --run $(RUN) --clock-report $(MIRROR)/reports/final_clock.txt --pll-lef $(PLL_LEF) \
-	  --supplies $(MIRROR)/docs/supplies.rst --scan $(DOC_GEN)/scan_chains_1.1.rst --pins $(MIRROR)/docs/pins.rst \
+	  --supplies $(MIRROR)/docs/supplies.rst --scan $(DOC_GEN)/scan_chains_1.1.1.rst --pins $(MIRROR)/docs/pins.rst \
 	  --streams $(MIRROR)/docs/streams.rst --pll $(MIRROR)/docs/pll_pins.rst
 	python3 scripts/signoff_excerpts.py --part-signoff $(PART_SIGNOFF) --top-signoff $(MIRROR_SIGNOFF) \
 	  --checks $(MIRROR_CHECKS) --halo $(MIRROR_CHECKS)/final_check_halo.txt --run $(RUN) \
-	  --out runs/excerpts_1.1.rst
+	  --out runs/excerpts_1.1.1.rst
 
 # ============================================================================
 # Faults

@@ -10,10 +10,11 @@
 # Releases
 # ============================================================================
 # RELEASE picks the top's layout folder, its sign-off run and checks, and the
-# hand-off folder. Release 1.1 is the mirror ECO on the routed 1.0 top, with
-# the partitions and the PLL of 1.0. Release 1.0 keeps the folders that it
-# was first handed off in.
-RELEASE ?= 1.1
+# hand-off folder. Release 1.1.1 is the mirror ECO on the routed 1.0 top,
+# with the partitions and the PLL of 1.0. Release 1.0 keeps the folders that
+# it was first handed off in. Release 1.1, whose ECO reversed the codes at the
+# code buffers, builds from its own commit.
+RELEASE ?= 1.1.1
 
 release_layout_1.0  = $(TOP)
 release_signoff_1.0 = $(TOP_SIGNOFF)
@@ -21,14 +22,14 @@ release_checks_1.0  = $(CHECKS)/*.log $(CHECKS)/*.txt $(TOP)/reports/final_check
 release_gds_1.0     = gds-top (flow/top/merge_gds.py)
 release_folder_1.0  = $(BUILD)/handoff
 
-release_layout_1.1  = $(MIRROR)
-release_signoff_1.1 = $(MIRROR_SIGNOFF)
-release_checks_1.1  = $(MIRROR_CHECKS)/*.log $(MIRROR_CHECKS)/*.txt
-release_gds_1.1     = gds-mirror (flow/top/merge_gds.py)
-release_folder_1.1  = $(BUILD)/handoff_1.1
+release_layout_1.1.1  = $(MIRROR)
+release_signoff_1.1.1 = $(MIRROR_SIGNOFF)
+release_checks_1.1.1  = $(MIRROR_CHECKS)/*.log $(MIRROR_CHECKS)/*.txt
+release_gds_1.1.1     = gds-mirror (flow/top/merge_gds.py)
+release_folder_1.1.1  = $(BUILD)/handoff_1.1.1
 
 ifeq ($(release_folder_$(RELEASE)),)
-$(error RELEASE=$(RELEASE): the hand-off knows releases 1.0 and 1.1)
+$(error RELEASE=$(RELEASE): the hand-off knows releases 1.0 and 1.1.1)
 endif
 
 HANDOFF_LAYOUT        ?= $(release_layout_$(RELEASE))

@@ -145,13 +145,14 @@ Figure                              Run 018       Layout 3
 ==================================  ============  ============
 Setup WNS, func, SS                 +35.3 ps      +26.7 ps
 Hold WNS, func, FF                  +8.9 ps       +8.9 ps
-Hold WNS, shift, FF                 +6.2 ps       +6.4 ps
+Hold WNS, shift, FF                 +6.3 ps       +6.4 ps
 Hold WNS, shift, TT                 +2.4 ps       +2.3 ps
 Cells added                         803           644
 Nets rerouted                       1,976         1,405
 ==================================  ============  ============
 
-The third layout goes to ``make signoff`` as release 1.1.1 (run 020).
+The third layout goes to ``make signoff`` as release 1.1.1 (runs 020 and
+021).
 
 Not run here: DRC, LVS, IR, power, mutants and coverage of these layouts,
-which ``make signoff`` runs (run 020).
+which ``make signoff`` runs (runs 020 and 021).
