@@ -323,7 +323,7 @@ The findings, their fixes and the runs that cover them are listed below.
        flops whose output nets can share a buffer with a scan input, so a
        D-side insertion there could move a scan load.
      - low
-     - Not met in release 1.1.1, whose code selects sit on the port
+     - Does not arise in release 1.1.1, whose code selects sit on the port
        registers' D nets, which carry no scan load. Any D-side insertion at
        ``in_entry_q`` must go on the D pin's own net.
      - ``scan_shift_sim.sh`` through all 20 chains on the ECO's netlist

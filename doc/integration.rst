@@ -14,12 +14,12 @@ figures below come from the clean sign-off build of both levels (run 016) and
 are included from tables that the project's generators write from that
 build's layout, sign-off reports and checks. Each generated table names its
 run, and all of them are to be written again (``make docs``) after the next
-sign-off run. Release 1.1 (run 018) changes only the top's logic around the
-code buffers. Its hand-off views are written by ``make handoff`` into
-``build/handoff_1.1``, and those of release 1.0 by ``make handoff
-RELEASE=1.0`` into ``build/handoff``. The figures of run 016 given here hold
-for release 1.1 within the differences that section 8 and the release notes
-give.
+sign-off run. Release 1.1.1 (run 021), like release 1.1, changes only the
+top's logic around the code buffers and the egress port registers. Its
+hand-off views are written by ``make handoff`` into ``build/handoff_1.1.1``,
+and those of release 1.0 by ``make handoff RELEASE=1.0`` into
+``build/handoff``. The figures of run 016 given here hold for release 1.1.1
+within the differences that section 8 and the release notes give.
 
 
 1. Clocks
@@ -201,12 +201,12 @@ The chains were shifted through in a simulation of the final netlists of both
 levels, the partitions' chains through all four placed partitions. The
 inverting chains must be taken into account by the pattern generator.
 
-The table holds for release 1.0. The mirror ECO of release 1.1 adds its six
-scan flops to chain 18, each just ahead of the register whose load enable it
-copies, so the chains of release 1.1 are those given below. The longest chain
-keeps 1789 flops.
+The table holds for release 1.0. The mirror ECO adds its six scan flops to
+chain 18, each just ahead of the register whose load enable it copies, so
+the chains of release 1.1.1 are those given below. The longest chain keeps
+1789 flops.
 
-.. include:: generated/scan_chains_1.1.rst
+.. include:: generated/scan_chains_1.1.1.rst
 
 
 9. Figures that are estimates
@@ -262,7 +262,8 @@ segments in decreasing column with their codes reversed, and tlast comes on
 column 0 of the last row. M is set only by a legal configuration, so after a
 core reset it takes effect from the next one. Release 1.0 ignored bit 13, so
 a source written for release 1.0 that sets it must clear it. Bits 14 and 15
-stay ignored. The port list and the pins are unchanged.
+stay ignored. The port list and the pins are unchanged. Release 1.1.1 has
+exactly the function of release 1.1.
 
 
 12. Weaknesses

@@ -941,7 +941,7 @@ nets rerouted                                  1,976        about 1,130
 
 The 1.1.1 estimate counts 256 code selects, about 166 gates and flops of the
 column, the mirror flags and their load enables, and about 44 gates of the
-select trees and ``sel``. The changed register outputs are the column bits of
+select trees and ``sel``, so about 500 cells are added with repair. The changed register outputs are the column bits of
 ``in_entry_q`` and of ``snap_last_col``, the occupancy counts and the last
 partition taken, and the configuration bit. The changed register inputs are
 the D nets of the 256 port registers, each of which gains the select of the

@@ -16,3 +16,5 @@ run,date,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,note
 016,2026-12-25,both,signoff,0.0334,0.000,0.0020,0,0,,139362,clean make signoff of 67dd112 with --record; SIGNOFF PASS at both levels; IR VDD 1.65% VSS 1.10%; port registers 21.5 ps from the mean
 017,2026-12-26,allium_ed_mirror,eco,0.0353,0.000,0.0024,,0,,37777,mirror ECO on the run 016 build; column logic beside its registers and repair of the new cells only (-242 and -98 ps before); scan chains kept on the tapped registers; 803 cells added; 1976 nets rerouted over the bound of 1625
 018,2026-12-26,all,signoff,0.0332,0.000,0.0024,0,0,,140165,clean make signoff of bd659f0 (17770b2 from the ECO's sign-off on) with --record; ed_part and allium_ed SIGNOFF PASS; allium_ed_mirror SIGNOFF OPEN on nets_rerouted; mirror-checks 11 of 11; hand-off 1.1 timing within -9.4 to +15.6 ps
+019,2026-12-26,allium_ed_mirror,eco,0.0267,0.000,0.0023,,,,37618,reversal at the port registers' D nets; slack read on run 018 first (83.5 ps into m_tdata); three layouts (1364 1419 1406 nets); flops kept at their templates after a 67.8 ps clock slew; partial sign-off 644 cells added and 1405 nets rerouted
+020,2026-12-26,all,signoff,0.0267,0.000,0.0023,0,0,,140006,clean make signoff of 1837e23 (d5e16c2 from the ECO on); ed_part and allium_ed SIGNOFF PASS; allium_ed_mirror failed goals only on the stale pending row; mirror-checks 11 of 11
