@@ -35,9 +35,41 @@ SLOT_LOADED = IN_BUF_SLOT.replace(
     "        slot <= slot_q;\n",
     "        slot <= s == 2 ? slot_q ^ SW'(4) : slot_q;\n")
 
+# Mutants 4 and 27 add writes of a partial word to the error-row SRAMs, and
+# control 104 adds writes of every word to SRAM 3. Each extra write goes to
+# the address of the word in progress, which the normal write of its last
+# pixel overwrites. Their controls write a word in place of the normal
+# write, one pixel early, or leave SRAM 3 without its own words.
+ERR_ROW_WRITE = "  assign write_word = advance && take && count_now[1:0] == 2'd3;\n"
+ERR_ROW_HERE = "    assign write_here = write_word && count_now[3:2] == 2'(s);\n"
+
+ANY_CYCLE = "  assign write_word = count_now[1:0] == 2'd3;\n"
+EARLY_WORD = "  assign write_word = advance && take && count_now[1:0] == 2'd2;\n"
+THIRD_PIXEL = "  assign write_word = advance && take && {count_now[1], 1'b1} == 2'd3;\n"
+EARLY_PIXEL = "  assign write_word = advance && take && {count_now[1], ~count_now[0]} == 2'd3;\n"
+EVERY_WORD = "    assign write_here = write_word && (s == 3 || count_now[3:2] == 2'(s));\n"
+OTHER_WORDS = "    assign write_here = write_word && (s == 3 ? count_now[3:2] != 2'(s) : count_now[3:2] == 2'(s));\n"
+
+# Control 102 reads the word again for the other three pixels of the word.
+# Its control reads one pixel late, so the first pixel of each word takes
+# the word held from the read before.
+ERR_ROW_READ = "      req_read  <= ahead_valid && ahead_row >= 12'(ROWS) && ahead_pixel[1:0] == 2'd0;\n"
+EVERY_PIXEL = "      req_read  <= ahead_valid && ahead_row >= 12'(ROWS) && 1'b1;\n"
+LATE_READ = "      req_read  <= ahead_valid && ahead_row >= 12'(ROWS) && ahead_pixel[1:0] == 2'd1;\n"
+
+ERR_ROW = ("rtl/ed_err_row.sv", "ed_err_row")
+
 MUTANTS = {
-    "seed2_25":         ("rtl/ed_in_buf.sv", "ed_in_buf", IN_BUF_SLOT, SLOT_HELD),
-    "seed2_25_control": ("rtl/ed_in_buf.sv", "ed_in_buf", IN_BUF_SLOT, SLOT_LOADED),
+    "seed2_25":          ("rtl/ed_in_buf.sv", "ed_in_buf", IN_BUF_SLOT, SLOT_HELD),
+    "seed2_25_control":  ("rtl/ed_in_buf.sv", "ed_in_buf", IN_BUF_SLOT, SLOT_LOADED),
+    "seed2_4":           (*ERR_ROW, ERR_ROW_WRITE, ANY_CYCLE),
+    "seed2_4_control":   (*ERR_ROW, ERR_ROW_WRITE, EARLY_WORD),
+    "seed2_27":          (*ERR_ROW, ERR_ROW_WRITE, THIRD_PIXEL),
+    "seed2_27_control":  (*ERR_ROW, ERR_ROW_WRITE, EARLY_PIXEL),
+    "seed2_104":         (*ERR_ROW, ERR_ROW_HERE, EVERY_WORD),
+    "seed2_104_control": (*ERR_ROW, ERR_ROW_HERE, OTHER_WORDS),
+    "seed2_102":         (*ERR_ROW, ERR_ROW_READ, EVERY_PIXEL),
+    "seed2_102_control": (*ERR_ROW, ERR_ROW_READ, LATE_READ),
 }
 
 

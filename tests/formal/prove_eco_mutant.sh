@@ -4,8 +4,8 @@
 # ----------------------------------------------------------------------------
 # Usage: prove_eco_mutant.sh MUTANT equivalent|different
 #
-# The method and the verdicts are those of prove_mutant.sh. Only the mutants
-# and the script that writes them differ.
+# The method and the verdicts are those of prove_mutant.sh. The error-row
+# miter ties clk as data, and its controls are found by random simulation.
 
 set -euo pipefail
 
@@ -16,7 +16,8 @@ build=$(realpath -m "${BUILD_DIR:-$root/build/formal}/$mutant")
 limit=${FORMAL_TIMEOUT:-1800}
 dprove=${FORMAL_DPROVE:-dprove -v -T 600}
 pdr=${FORMAL_PDR:-pdr -v -T 1200}
-bmc=${FORMAL_BMC:-bmc3 -F 12 -T 1200}
+clock_data=
+simulate=
 
 fail() { echo "prove_eco_mutant: $mutant: FAIL: $*" >&2; exit 1; }
 stopped() {
@@ -35,8 +36,28 @@ case "$mutant" in
     miter=in_buf_miter
     sources=(rtl/ed_pkg.sv rtl/ed_clk_gate.sv rtl/ed_sram_2p_64x64.sv
              models/ICGx1_ASAP7_75t_R.sv models/fakeregfile_64x64.sv rtl/ed_in_buf.sv) ;;
+  seed2_4|seed2_4_control|seed2_27|seed2_27_control|seed2_104|seed2_104_control|seed2_102|seed2_102_control)
+    miter=err_row_miter
+    sources=(rtl/ed_pkg.sv rtl/ed_clk_gate.sv rtl/ed_sram_1p_256x128.sv
+             models/ICGx1_ASAP7_75t_R.sv models/fakeram_256x128.sv rtl/ed_err_row.sv)
+    # The schedule counts cycles on clk, so the clock gates must open in the
+    # cycle of their enable. With clk left free as data, a gate could skip
+    # a cycle that the schedule counts.
+    clock_data="delete -port $miter/clk; connect -set clk 1'b0"
+    # A control differs only after a word is written and read back, some
+    # 260 cycles after the start, too deep for bounded model checking of
+    # both copies' SRAMs. Its miter runs without stalls or restarts at
+    # W = 64, a subset of the free one, and random simulation must find
+    # the difference.
+    if [[ $mutant == *_control ]]; then
+      clock_data+="; delete -port $miter/start; connect -set start 1'b0"
+      clock_data+="; delete -port $miter/advance; connect -set advance 1'b1"
+      clock_data+="; delete -port $miter/width_code; connect -set width_code 7'd1"
+      simulate="sim -n -F 400 -W 1 -T 600"
+    fi ;;
   *) fail "unknown mutant" ;;
 esac
+bmc=${FORMAL_BMC:-bmc3 -F 12 -T 1200}
 
 rm -rf "$build" && mkdir -p "$build"
 cd "$root"
@@ -64,6 +85,7 @@ timeout "$limit" yosys -q -l "$build/yosys.log" -p "
   select -assert-none t:\$*latch*
   select -assert-none t:\$*dff* %x:+[CLK] w:* %i w:clk %d
   formalff -clk2ff
+  $clock_data
   dffunmap
   techmap
   opt -keepdc -fast
@@ -77,6 +99,19 @@ timeout "$limit" yosys -q -l "$build/yosys.log" -p "
 python3 tests/formal/pair_init.py "$build/miter.aag" "$build/miter.map" "$build/miter.aig" \
   | tee "$build/pair_init.log" || fail "power-up pairing failed"
 rm -f "$build/miter.aag"
+
+# Restricted control: random simulation, and no proof is attempted
+if [ -n "$simulate" ]; then
+  (cd "$build" && timeout "$limit" yosys-abc -c "read_aiger miter.aig; print_stats; $simulate") \
+    > "$build/sim.log" 2>&1 || stopped $? simulation "$build/sim.log"
+  frame=$(sed -n 's/^Simulation of .* asserted output 0 in frame \([0-9]*\).*/\1/p' "$build/sim.log")
+  [ -n "$frame" ] || fail "random simulation found no difference, see $build/sim.log"
+  elapsed=$((SECONDS - start))
+  echo "prove_eco_mutant: $mutant: outputs differ, simulation fails in frame $frame ($elapsed s)" \
+    | tee "$build/verdict.txt"
+  [ "$expect" = different ] || fail "expected $expect"
+  exit 0
+fi
 
 # Engine 1: dprove
 (cd "$build" && timeout "$limit" yosys-abc -c "read_aiger miter.aig; print_stats; $dprove") \
