@@ -9,9 +9,147 @@ Allium-ED Release Notes
 Allium-ED is the phase-only error-diffusion encoder of a holographic near-eye
 display, in ASAP7 at 1.125 GHz. Release 1.0 is its first release. Release 1.1
 adds a horizontal mirror of each eye's codes and is made as a functional ECO
-on the routed top of release 1.0.
+on the routed top of release 1.0. Release 1.1.1 has exactly the function of
+release 1.1 and makes the same ECO in a smaller form, within its own bounds.
 
-1. Release 1.1
+1. Release 1.1.1
+================
+
+Release 1.1.1 reverses the codes of a mirrored segment once per eye, at the
+egress port register ``m_tdata`` after the merge of the two partitions, where
+release 1.1 reversed them ahead of each partition's code buffer. The column
+is replaced where it was in release 1.1. The function, the ports, the
+configuration bit and the partition are those of release 1.1, so a source or
+sink that works with release 1.1 works unchanged. The Allium-ED
+Specification, section 15.3, gives the new placement and section 15.5 the
+estimate by class.
+
+1.1 Release
+-----------
+
+The release is made from commit ``83fd0d2``. Its figures come from run 021,
+one ``make signoff`` from a clean checkout at ``THREADS=6``, with sign-off at
+12 threads, which rebuilt release 1.0 from RTL to GDS, signed off both of its
+levels, ran the ECO on the routed top, signed off the ECO's top and wrote
+the hand-off views of release 1.1.1. The release bars were then applied to
+the same build by ``signoff run --release`` at the partition and at the
+ECO's top. The verdicts are given below.
+
+======================  ==================================  =================================
+Level                   Sign-off, run 021                   Release bars, same build
+======================  ==================================  =================================
+``ed_part``             SIGNOFF PASS, 27 checks passed      SIGNOFF PASS, 28 checks passed
+``allium_ed`` (1.0)     SIGNOFF PASS, 28 checks passed      not run again (run 016)
+``allium_ed_mirror``    SIGNOFF PASS, 29 checks passed      SIGNOFF PASS, 30 checks passed
+======================  ==================================  =================================
+
+The project's own checks passed 11 of 11 on the ECO's top and 10 of 10 on the
+1.0 top. ``make handoff`` wrote the views of release 1.1.1 into
+``build/handoff_1.1.1`` (MANIFEST PASS, 221 files), and their stream-port
+timing lay within -9.9 to +15.6 ps of flat timing (bound +/-20 ps). The
+ECO's own goals, which sign-off judges, all passed, and ``signoff/pending``
+is empty, so release 1.1.1 is signed off. ``make handoff RELEASE=1.0`` on
+the same build gives release 1.0's 26 layout and view files with the same
+hashes as before.
+
+1.2 The ECO
+-----------
+
+The ECO starts from the routed 1.0 top before fill. It adds 448 gates and
+flops: the six mirror flops with copies of the load enables of the width and
+tag registers, beside those registers; the column's subtractor and selects
+for each partition; for each eye a rebuilt merge select, the mirrored flag
+of the partition it picks, four select buffers for each polarity and 128
+selects on the D nets of the port registers. Repair adds buffers on the
+long wires between a register's input logic and the select of the opposite
+code. No cell of the start is moved, resized or removed. The figures below
+are those of sign-off's frozen and goals checks.
+
+==========================================  ==============  ============  ==============  ============
+Figure                                      Estimate 1.1.1  Bound         Run 018 (1.1)   Run 021
+==========================================  ==============  ============  ==============  ============
+Cells added                                 about 500       838           803             644
+Nets rerouted                               about 1,130     1,625         1,976           1,405
+Start cells moved, resized or removed       none            0             0               0
+==========================================  ==============  ============  ==============  ============
+
+By the classes of the ECO stage's breakdown, the 1,406 nets that it counts
+are 421 driven by the new gates and flops (estimate about 466), 223 by repair
+buffers (about 30), 256 D nets of the port registers (256), 63 register
+outputs (about 72), 11 buffers shared with a scan input (about 14), 40 other
+changed nets, clock leaves and scan links (about 42) and 392 neighbours whose
+wiring alone changed (about 250). Repair and the router's neighbours took
+what the estimate had kept in hand. Sign-off counts one net fewer. The
+record of the attempt, with its slack reading and its three layouts, is
+``runs/019_mirror_eco_port_registers.rst``.
+
+1.3 What is closed
+------------------
+
+Every target of the specification holds at the ECO's layout. The main ones
+are given below, from run 021, beside those of release 1.1 (run 018).
+
+==========================================  ============  ================  ================
+Target                                      Limit         Run 021 (1.1.1)   Run 018 (1.1)
+==========================================  ============  ================  ================
+Setup, func, SS, flat                       at least 0    +26.7 ps          +33.2 ps
+Hold, FF, flat (func, shift)                at least 0    +8.9, +5.6 ps     +8.9, +5.7 ps
+Hold, shift, TT, top                        at least 0    +2.3 ps           +2.4 ps
+Throughput                                  11.9 Gpx/s    17.35 Gpx/s       17.35 Gpx/s
+Clock insertion, flat                       595 ps        373.6 ps          373.6 ps
+Clock skew, flat                            100 ps        31.0 ps           31.0 ps
+Port registers from the mean                30 ps         21.0 ps           21.0 ps
+SLVT share, top                             32%           5.4%              4.4%
+Static IR drop, top (VDD, VSS)              2.0%          1.65%, 1.10%      1.65%, 1.10%
+Static IR drop, summed (VDD, VSS)           3%            2.19%, 1.77%      2.19%, 1.77%
+Static IR drop, PLL pins                    2%            1.24%, 0.07%      1.24%, 0.07%
+Partition utilization                       52%           51.95%            51.95%
+DRC, LVS, routing                           clean         clean             clean
+==========================================  ============  ================  ================
+
+Paths that touch the SRAMs rest on their typical-only views, and power and IR
+on the macros' stated power, so those figures are estimates. The sign-off
+excerpts are in ``runs/excerpts_1.1.1.rst``, and the record of the run in
+``runs/021_make_signoff.rst``.
+
+The testbench of release 1.1.1 requires, in ``mirror_change`` and
+``mirror_backpressure``, that each eye hold a segment in its port register
+right after a segment of the other partition with the other mirror flag, in
+both directions. In ``mirror_backpressure`` a mirrored and an unmirrored
+sub-field run side by side on each eye, and ``mirror_widths`` adds a
+sub-field whose input segment comes 200 cycles late. The ``smallest`` run
+replays a mirrored case of the reference model (``eco/mirror/cases``), and
+every egress beat of every replayed case is compared bit for bit with its
+file.
+
+1.4 What is open
+----------------
+
+* With ``--seed 2``, sign-off's second mutant draw, the 1.1.1 bench catches
+  25 of 30 mutants (83.3%, under the 85% bar) and 17 of 20 control mutants,
+  against 24 of 30 with the bench of release 1.1. Every survivor is in the
+  logic of release 1.0. Mutant 25 is proved to change no output (``make
+  formal-mutants-eco``). The proofs of mutants 4 and 27 and of controls 102
+  and 104, extra or repeated accesses to the error-row buffer, end undecided
+  at their time limits, so ``make formal-mutants-eco-err-row`` fails.
+  Mutant 17 sets a strap bit that the PLL model ignores and has no proof.
+  Mutants 0 and 92 hold a credit count of one scheduler slot above 0; the
+  bench reaches that state and they still survive, so they need a better
+  test, whose stimulus is described in ``tests/formal/eco_proofs.rst``. The
+  default draw, which sign-off judges, catches 27 of 30 and 20 of 20.
+* The setup slack of the ECO's top fell from +35.3 ps to +26.7 ps at SS,
+  since the code selects sit after the port registers' input logic.
+* The mirror runs can't see the reset value of the mirror flag at the ports,
+  since a legal configuration always sets it, and do not observe which
+  partition a sub-field takes.
+* Sign-off's bench takes twelve runs, so six 1.0 runs are in the extra bench
+  of the ECO's configuration, which counts them for coverage and mutants but
+  not at a release. ``make check-bench-mirror`` runs all eighteen runs in
+  both simulators.
+* The weaknesses of release 1.0 below stand.
+
+
+2. Release 1.1
 ==============
 
 Bit 13 of a configuration beat is now the mirror flag M of its eye. With
@@ -33,10 +171,11 @@ and the patches of the mirror are applied to a copy in the build folder. The
 top is changed by an ECO on its routed database before fill, and is then
 filled again and signed off with its own configuration, ``allium_ed_mirror``.
 
-1.1 Release
+2.1 Release
 -----------
 
-The release is made from commit ``17770b2``. Its figures come from run 018,
+The release is made from commit ``17770b2``, and release 1.1 builds from that
+commit; the later head builds release 1.1.1. Its figures come from run 018,
 one ``make signoff`` from a clean checkout at ``THREADS=6``,
 with sign-off at 12 threads, which rebuilt release 1.0 from RTL to GDS,
 signed off both of its levels, ran the ECO on the routed top and signed off
@@ -56,7 +195,7 @@ Level                   Sign-off, run 018                   Release bars, same b
 
 The ECO's top passes every check that the top's locked limits set, and the
 project's own checks passed 11 of 11 on it. The one item that is not met is
-the ECO's own goal on the nets that it reroutes (section 1.2). It stands in
+the ECO's own goal on the nets that it reroutes (section 2.2). It stands in
 ``signoff/pending``, so ``make signoff`` gives SIGNOFF OPEN, and the release
 bars, which allow nothing open, fail on it. Release 1.1 is therefore not
 signed off. It goes on from the ECO's routed database of run 018, whose
@@ -64,7 +203,7 @@ hand-off views ``make handoff`` wrote into ``build/handoff_1.1`` (MANIFEST
 PASS, 221 files) and whose stream-port timing lay within -9.4 to +15.6 ps of
 flat timing (bound +/-20 ps).
 
-1.2 The ECO
+2.2 The ECO
 -----------
 
 The ECO starts from the routed 1.0 top before fill. It adds 672 gates and
@@ -89,7 +228,7 @@ shares with the code buffer, most of the repair buffers and the 292
 neighbouring nets that the router rewired (``runs/017_mirror_eco.rst``).
 The bound stays, and the miss is the one open item of the release.
 
-1.3 What is closed
+2.3 What is closed
 ------------------
 
 Every target of the specification holds at the ECO's layout. The main ones
@@ -123,7 +262,7 @@ eighteen bench runs in both simulators. The sign-off excerpts are in
 ``runs/excerpts_1.1.rst``, and the record of the run in
 ``runs/018_make_signoff.rst``.
 
-1.4 What is open
+2.4 What is open
 ----------------
 
 * The nets rerouted by the ECO, 1,976 against its own bound of 1,625, stand
@@ -146,14 +285,14 @@ eighteen bench runs in both simulators. The sign-off excerpts are in
 * The weaknesses of release 1.0 below stand, except that ``make signoff``
   now runs ``make equiv-part-final``.
 
-2. Release 1.0
+3. Release 1.0
 ==============
 
 Release 1.0 holds the RTL of both levels (frozen at commit ``7f253a3``), the
 layout of the partition ``ed_part`` and of the top ``allium_ed``, and the
 hand-off views that ``make handoff`` writes for chip integration.
 
-2.1 Release
+3.1 Release
 -----------
 
 The release is made from commit ``67dd112``. Its figures come from run 016,
@@ -189,7 +328,7 @@ eight registers can therefore reach no output and no SRAM. A
 register-by-register proof by the same tool leaves the same eight points
 undecided, so they are proved only through what they drive.
 
-2.2 What is closed
+3.2 What is closed
 ------------------
 
 Every target of the specification is met in run 016, among them the
@@ -222,7 +361,7 @@ testbench checkers. The formal proofs of two surviving mutants are kept. The
 hand-off views, partition budgets, integration notes and placed-cell report
 were added.
 
-2.3 What is open
+3.3 What is open
 ----------------
 
 Nothing is open in sign-off, and ``signoff/pending`` is empty. These

@@ -18,3 +18,4 @@ run,date,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,note
 018,2026-12-26,all,signoff,0.0332,0.000,0.0024,0,0,,140165,clean make signoff of bd659f0 (17770b2 from the ECO's sign-off on) with --record; ed_part and allium_ed SIGNOFF PASS; allium_ed_mirror SIGNOFF OPEN on nets_rerouted; mirror-checks 11 of 11; hand-off 1.1 timing within -9.4 to +15.6 ps
 019,2026-12-26,allium_ed_mirror,eco,0.0267,0.000,0.0023,,,,37618,reversal at the port registers' D nets; slack read on run 018 first (83.5 ps into m_tdata); three layouts (1364 1419 1406 nets); flops kept at their templates after a 67.8 ps clock slew; partial sign-off 644 cells added and 1405 nets rerouted
 020,2026-12-26,all,signoff,0.0267,0.000,0.0023,0,0,,140006,clean make signoff of 1837e23 (d5e16c2 from the ECO on); ed_part and allium_ed SIGNOFF PASS; allium_ed_mirror failed goals only on the stale pending row; mirror-checks 11 of 11
+021,2026-12-26,all,signoff,0.0267,0.000,0.0023,0,0,,140006,clean make signoff of 83fd0d2 with --record; ed_part allium_ed and allium_ed_mirror SIGNOFF PASS; 644 cells added and 1405 nets rerouted; mirror-checks 11 of 11; hand-off 1.1.1 timing within -9.9 to +15.6 ps; release 1.1.1

@@ -17,20 +17,20 @@ allium_ed,timed_endpoints,31488
 allium_ed,wire_length_um,438003
 allium_ed_mirror,bench_cycles,4250
 allium_ed_mirror,bench_pixels_per_cycle,15.42
-allium_ed_mirror,cell_area_um2,5601.3
+allium_ed_mirror,cell_area_um2,5576.57
 allium_ed_mirror,core_area_um2,119555
 allium_ed_mirror,die_area_um2,119646
 allium_ed_mirror,excepted_endpoints,88
 allium_ed_mirror,exceptions,22
-allium_ed_mirror,hold_slack_ns,0.002358
+allium_ed_mirror,hold_slack_ns,0.002335
 allium_ed_mirror,max_delays_ns,3.8888
 allium_ed_mirror,period_ns,20
-allium_ed_mirror,power_mw,149.606
-allium_ed_mirror,setup_slack_ns,0.035332
-allium_ed_mirror,synth_cells,24665
+allium_ed_mirror,power_mw,149.625
+allium_ed_mirror,setup_slack_ns,0.026711
+allium_ed_mirror,synth_cells,24146
 allium_ed_mirror,throughput_gpx_s,17.3475
 allium_ed_mirror,timed_endpoints,31512
-allium_ed_mirror,wire_length_um,463079
+allium_ed_mirror,wire_length_um,450764
 ed_part,bench_cycles,4250
 ed_part,bench_pixels_per_cycle,15.42
 ed_part,cell_area_um2,4076.63
