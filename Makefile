@@ -60,7 +60,14 @@ PART_JSON    := designs/ed_part.json
 PART_RTL     ?= $(shell python3 -c "import json; print(' '.join(json.load(open('$(PART_JSON)'))['files']))")
 PART_SDC     ?= constraints/ed_part_func.sdc
 PART_CLOCK_GATING ?= 0
-PART_COMMON  := flow/part/settings.tcl flow/common/open.tcl
+PART_COMMON  ?= flow/part/settings.tcl flow/common/open.tcl
+PART_SETTINGS ?= flow/part/settings.tcl
+PART_TOML    ?= signoff/ed_part.toml
+
+# A release's own stage scripts stand in PART_FLOW; stages that it leaves
+# alone run the 1.0 scripts.
+PART_FLOW    ?= flow/part
+part_script   = $(firstword $(wildcard $(PART_FLOW)/$(1).tcl) flow/part/$(1).tcl)
 
 PART_SYNTH_ENV = SYNTH_TOP=ed_part SYNTH_OUT=$(PART)/synth THREADS=$(THREADS) \
                  SYNTH_LIBS="$(SLOW_LIBS)" SYNTH_MACRO_LIBS="$(SRAM_LIBS)" \
@@ -100,12 +107,12 @@ $(PART)/synth/synth.v: $(PART)/stamps/synth
 # Layout stages: each reads the database of the one before and writes its own.
 # $(1) stage, $(2) its script, $(3) its input, $(4) further inputs
 define part_stage
-$(PART)/stamps/$(1): $(3) flow/part/$(2).tcl $(PART_COMMON) $(4) FORCE
+$(PART)/stamps/$(1): $(3) $(call part_script,$(2)) $(PART_COMMON) $(4) FORCE
 	$$(call content_stamp,$$^,$$(PART_LAYOUT_ENV) $$(TOOL_VERSIONS))
 
 $(PART)/$(1).odb: $(PART)/stamps/$(1)
 	@mkdir -p $(PART)/logs $(PART)/reports
-	$$(PART_LAYOUT_ENV) $$(call LAYOUT,flow/part/$(2).tcl,$(PART)/logs/$(1).log) > /dev/null \
+	$$(PART_LAYOUT_ENV) $$(call LAYOUT,$(call part_script,$(2)),$(PART)/logs/$(1).log) > /dev/null \
 	  || { tail -25 $(PART)/logs/$(1).log; exit 1; }
 	@if $$(call LAYOUT_SDC_FAULTS,$(PART)/logs/$(1).log); then echo "constraints that match nothing"; exit 1; fi
 endef
@@ -138,12 +145,12 @@ gds-part: $(PART)/final.gds
 
 # $(1) stage, $(2) its script, $(3) its input, $(4) further inputs
 define part_corners_stage
-$(PART)/stamps/$(1): $(3) flow/part/$(2).tcl flow/part/settings.tcl flow/common/open_corners.tcl $(PART_SDC) $(4) FORCE
+$(PART)/stamps/$(1): $(3) $(call part_script,$(2)) $(PART_SETTINGS) flow/common/open_corners.tcl $(PART_SDC) $(4) FORCE
 	$$(call content_stamp,$$^,$$(PART_CORNERS_ENV) $$(TOOL_VERSIONS))
 
 $(PART)/$(1).odb: $(PART)/stamps/$(1)
 	@mkdir -p $(PART)/logs $(PART)/reports
-	$$(PART_CORNERS_ENV) $$(call LAYOUT,flow/part/$(2).tcl,$(PART)/logs/$(1).log) > /dev/null \
+	$$(PART_CORNERS_ENV) $$(call LAYOUT,$(call part_script,$(2)),$(PART)/logs/$(1).log) > /dev/null \
 	  || { tail -25 $(PART)/logs/$(1).log; exit 1; }
 	@if $$(call LAYOUT_SDC_FAULTS,$(PART)/logs/$(1).log); then echo "constraints that match nothing"; exit 1; fi
 endef
@@ -175,12 +182,12 @@ VIEW_LIBS_ff = $(FAST_LIBS) $(SRAM_LIBS)
 views-part: $(PART_VIEWS)/ed_part.lef
 
 $(PART_VIEWS)/ed_part.lef $(foreach corner,ss tt ff,$(PART_VIEWS)/ed_part_$(corner).lib) &: \
-    $(PART)/final.odb flow/part/views.tcl flow/common/open.tcl $(PART_SDC)
+    $(PART)/final.odb $(call part_script,views) flow/common/open.tcl $(PART_SDC)
 	@mkdir -p $(PART_VIEWS) $(PART)/logs
 	$(foreach corner,ss tt ff,\
 	  RESULTS=$(PART) VIEWS=$(PART_VIEWS) VIEW_CORNER=$(corner) SDC=$(PART_SDC) \
 	  LIB_FILES="$(VIEW_LIBS_$(corner))" \
-	  $(call LAYOUT,flow/part/views.tcl,$(PART)/logs/views_$(corner).log) > /dev/null \
+	  $(call LAYOUT,$(call part_script,views),$(PART)/logs/views_$(corner).log) > /dev/null \
 	  || { tail -25 $(PART)/logs/views_$(corner).log; exit 1; };)
 
 # Sign-off on the routed partition, every check. SIGNOFF_FLAGS takes
@@ -191,7 +198,7 @@ SIGNOFF_FLAGS ?=
 SIGNOFF_THREADS ?= $(THREADS)
 
 signoff-part: $(PART)/final.gds sram-views-part
-	signoff run signoff/ed_part.toml -D build=$(BUILD) -j $(SIGNOFF_THREADS) --out $(PART_SIGNOFF) $(SIGNOFF_FLAGS)
+	signoff run $(PART_TOML) -D build=$(BUILD) -j $(SIGNOFF_THREADS) --out $(PART_SIGNOFF) $(SIGNOFF_FLAGS)
 
 # Checks on the placed partition
 check-part: $(PART)/5_place.odb
@@ -265,7 +272,7 @@ equiv-part-final: $(PART)/final.odb
 
 # Sign-off on the placed partition, without routing
 signoff-early-part: $(PART)/5_place.odb sram-views-part
-	signoff run signoff/ed_part.toml -D build=$(BUILD) -j $(THREADS) --out $(BUILD)/signoff/ed_part.early \
+	signoff run $(PART_TOML) -D build=$(BUILD) -j $(THREADS) --out $(BUILD)/signoff/ed_part.early \
 	  --early $(PART)/5_place.def
 
 # CI: synthesis and layout through placement, the floorplan check, the

@@ -7,7 +7,14 @@ TOP          := $(BUILD)/allium_ed
 TOP_JSON     := design.json
 TOP_SDC      := constraints/allium_ed_func.sdc
 TOP_SHIFT_SDC := constraints/allium_ed_shift.sdc
-TOP_COMMON   := flow/top/settings.tcl flow/common/open.tcl
+TOP_COMMON   ?= flow/top/settings.tcl flow/common/open.tcl
+TOP_SETTINGS ?= flow/top/settings.tcl
+TOP_TOML     ?= signoff/allium_ed.toml
+TOP_INCLUDE  ?= rtl
+
+# A release's own stage scripts stand in TOP_FLOW, as for the partition.
+TOP_FLOW     ?= flow/top
+top_script    = $(firstword $(wildcard $(TOP_FLOW)/$(1).tcl) flow/top/$(1).tcl)
 
 # The top's own RTL: the design's files less the partition's units. The
 # partition is a black box here, bound to its Liberty view.
@@ -62,7 +69,7 @@ TOP_SYNTH_ENV = SYNTH_TOP=allium_ed SYNTH_OUT=$(TOP)/synth THREADS=$(THREADS) \
                 SYNTH_DONT_USE="$(filter-out DFFASRHQN*,$(DONT_USE))" \
                 SYNTH_TIE_HIGH="TIEHIx1_ASAP7_75t_L H" SYNTH_TIE_LOW="TIELOx1_ASAP7_75t_L L" \
                 SYNTH_CLOCK_GATE="" SYNTH_CLOCK_GATE_MIN_BITS=4 \
-                SYNTH_INCLUDE=rtl SYNTH_RTL="$(TOP_RTL)" \
+                SYNTH_INCLUDE=$(TOP_INCLUDE) SYNTH_RTL="$(TOP_RTL)" \
                 SYNTH_SDC=$(TOP_SDC) SYNTH_SDC_DIR=/opt/signoff
 
 TOP_LAYOUT_ENV = RESULTS=$(TOP) LIB_FILES="$(SLOW_LIBS) $(PLL_LIB_SS) $(PART_LIB_SS)" \
@@ -91,12 +98,12 @@ $(TOP)/synth/synth.v: $(TOP)/stamps/synth
 # ============================================================================
 # $(1) stage, $(2) its script, $(3) its input, $(4) further inputs
 define top_stage
-$(TOP)/stamps/$(1): $(3) flow/top/$(2).tcl $(TOP_COMMON) $(4) FORCE
+$(TOP)/stamps/$(1): $(3) $(call top_script,$(2)) $(TOP_COMMON) $(4) FORCE
 	$$(call content_stamp,$$^,$$(TOP_LAYOUT_ENV) $$(TOOL_VERSIONS))
 
 $(TOP)/$(1).odb: $(TOP)/stamps/$(1)
 	@mkdir -p $(TOP)/logs $(TOP)/reports
-	$$(TOP_LAYOUT_ENV) $$(call LAYOUT,flow/top/$(2).tcl,$(TOP)/logs/$(1).log) > /dev/null \
+	$$(TOP_LAYOUT_ENV) $$(call LAYOUT,$(call top_script,$(2)),$(TOP)/logs/$(1).log) > /dev/null \
 	  || { tail -25 $(TOP)/logs/$(1).log; exit 1; }
 	@if $$(call LAYOUT_SDC_FAULTS,$(TOP)/logs/$(1).log); then echo "constraints that match nothing"; exit 1; fi
 endef
@@ -134,7 +141,7 @@ doc/img/allium_ed_placed.png: $(TOP)/5_place.odb flow/top/picture.tcl
 
 # Sign-off's early run on the placed top, both modes
 signoff-early-top: $(TOP)/5_place.odb
-	signoff run signoff/allium_ed.toml -D build=$(BUILD) -j $(THREADS) --out $(BUILD)/signoff/allium_ed.early --early $(TOP)/5_place.def
+	signoff run $(TOP_TOML) -D build=$(BUILD) -j $(THREADS) --out $(BUILD)/signoff/allium_ed.early --early $(TOP)/5_place.def
 
 ci-top: place-top check-top signoff-early-top check-bump-sources
 
@@ -160,13 +167,13 @@ gds-top: $(TOP)/final.gds
 
 # $(1) stage, $(2) its script, $(3) its input, $(4) further inputs
 define top_corners_stage
-$(TOP)/stamps/$(1): $(3) flow/top/$(2).tcl flow/top/settings.tcl flow/common/open_corners.tcl $(TOP_SDC) \
+$(TOP)/stamps/$(1): $(3) $(call top_script,$(2)) $(TOP_SETTINGS) flow/common/open_corners.tcl $(TOP_SDC) \
     $(PART_LIB_SS) $(PART_LIB_FF) $(4) FORCE
 	$$(call content_stamp,$$^,$$(TOP_CORNERS_ENV) $$(TOOL_VERSIONS))
 
 $(TOP)/$(1).odb: $(TOP)/stamps/$(1)
 	@mkdir -p $(TOP)/logs $(TOP)/reports
-	$$(TOP_CORNERS_ENV) $$(call LAYOUT,flow/top/$(2).tcl,$(TOP)/logs/$(1).log) > /dev/null \
+	$$(TOP_CORNERS_ENV) $$(call LAYOUT,$(call top_script,$(2)),$(TOP)/logs/$(1).log) > /dev/null \
 	  || { tail -25 $(TOP)/logs/$(1).log; exit 1; }
 	@if $$(call LAYOUT_SDC_FAULTS,$(TOP)/logs/$(1).log); then echo "constraints that match nothing"; exit 1; fi
 endef
@@ -215,7 +222,7 @@ TOP_SIGNOFF ?= $(BUILD)/signoff/allium_ed
 # which must be the ones that the power-grid stage drew.
 .PHONY: check-bump-sources
 check-bump-sources: $(TOP)/3_pdn.odb scripts/bump_sources.py
-	python3 scripts/bump_sources.py --check $(TOP)/bumps.txt signoff/allium_ed.toml
+	python3 scripts/bump_sources.py --check $(TOP)/bumps.txt $(TOP_TOML)
 
 # Drop maps of the core rails from sign-off's IR analysis
 .PHONY: ir-maps
@@ -227,7 +234,7 @@ ir-maps:
 
 .PHONY: signoff-top
 signoff-top: $(TOP)/final.gds check-route-top check-bump-sources
-	signoff run signoff/allium_ed.toml -D build=$(BUILD) -j $(SIGNOFF_THREADS) --out $(TOP_SIGNOFF) $(SIGNOFF_FLAGS)
+	signoff run $(TOP_TOML) -D build=$(BUILD) -j $(SIGNOFF_THREADS) --out $(TOP_SIGNOFF) $(SIGNOFF_FLAGS)
 
 # Picture of the routed top: partitions, spine, PLL with its halo, and the
 # clock trunk on M6 and M7
