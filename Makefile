@@ -294,6 +294,7 @@ include flow/checkers.mk
 include flow/formal.mk
 include flow/eco.mk
 include flow/eco_checks.mk
+include flow/measure.mk
 
 # ============================================================================
 # Continuous integration

@@ -25,6 +25,18 @@ if {[info exists ::env(FLAT_CLOCKS)] && $::env(FLAT_CLOCKS) eq "ideal"} {
     set ::clock_tree_built 1
 }
 read_sdc $::env(FLAT_SDC)
+
+# The timer passes no clock edge through a clock gate whose test enable is
+# held at 1, which leaves the partitions' gated registers untimed in shift.
+# There scan_en is held at the scan flops' SE pins alone.
+if {$::env(FLAT_MODE) eq "shift"} {
+    unset_case_analysis [get_ports scan_en]
+    set scan_enables {}
+    foreach flop [get_cells -hierarchical -filter "ref_name =~ SDF*"] {
+        lappend scan_enables [get_full_name $flop]/SE
+    }
+    set_case_analysis 1 [get_pins $scan_enables]
+}
 report_parasitic_annotation
 
 # ============================================================================
@@ -44,8 +56,12 @@ puts [format "FLAT %-20s WNS %9.1f ps  TNS %11.1f ps  (%s clocks)" $run $wns $tn
 if {[llength $estimate]} {
     puts "note: [join $estimate {, }], so the figures are estimates"
 }
-if {$wns < 0} {
-    puts "FLAT TIMING FAIL: $run"
+set floor 0.0
+if {[info exists ::env(FLAT_FLOOR)] && $::env(FLAT_FLOOR) ne ""} {
+    set floor $::env(FLAT_FLOOR)
+}
+if {$wns < $floor} {
+    puts [format "FLAT TIMING FAIL: %s, WNS under %.1f ps" $run $floor]
     exit 1
 }
 puts "FLAT TIMING PASS: $run"
