@@ -295,6 +295,7 @@ include flow/formal.mk
 include flow/eco.mk
 include flow/eco_checks.mk
 include flow/measure.mk
+include flow/r12.mk
 
 # ============================================================================
 # Continuous integration

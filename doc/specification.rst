@@ -946,3 +946,115 @@ select trees and ``sel``, so about 500 cells are added with repair. The changed 
 partition taken, and the configuration bit. The changed register inputs are
 the D nets of the 256 port registers, each of which gains the select of the
 opposite code.
+
+
+16. Area and power recovery (release 1.2)
+=========================================
+
+Release 1.2 has exactly the function of release 1.1.1. Both levels are laid
+out again from the 1.0 RTL with the mirror patch of section 15, so the mirror
+is no longer an ECO. The layout flow takes out repair that no limit asks for
+and carries spare cells, and the partition's outline is derived again from
+its routed area. The flow settings of release 1.2 stand in files of their own
+(``flow/r12/``), so the scripts that build releases 1.0 and 1.1.1 are
+unchanged.
+
+16.1 Starting point
+-------------------
+
+The cells and workload power of release 1.1.1 are given below by class, from
+the per-instance power of sign-off's run 021 (``make power-classes``). The
+partition's figures are for one copy, and the top's are its own cells. The
+partition's hold repair already used the kit's hold cells; the top's did not,
+since its dont_use list takes out every ``xp`` cell.
+
+=================================  ===============  ===============
+Class                              ed_part          allium_ed 1.1.1
+                                   cells, mW        cells, mW
+=================================  ===============  ===============
+clock tree and clock gates         275, 2.245       279, 3.890
+flops                              6,557, 6.740     7,131, 9.228
+hold buffers                       2,372, 0.302     3,798, 1.006
+slew and setup repair              2,232, 0.512     9,354, 5.404
+port buffers                       451, 0.196       745, 0.411
+logic, ties and ECO                13,710, 2.837    16,311, 2.152
+total                              25,597, 12.834   37,618, 22.091
+=================================  ===============  ===============
+
+Of the top's hold buffers, 3,516 lie on the ingress data path. Of its repair,
+5,579 buffers were put in on global routes for nets that run into or over a
+partition, which the repair sharpens although no slew or capacitance limit is
+broken. Flops and the clock tree take 70% of the partition's standard-cell
+power and 59% of the top's, and no measure below changes them.
+
+16.2 Hold margin
+----------------
+
+The repair's own hold estimate, on global-route parasitics, was compared with
+flat extracted timing of the die at FF and TT in both modes (``make
+hold-gap``, run 022). The worst gap, endpoint by endpoint among those near the
+margin, is given below with the margin that it gives, the gap plus 2 ps.
+
+==================  ===================  ===================
+Mode                ed_part              allium_ed
+==================  ===================  ===================
+func                8.7 ps (FF), 10.7    4.8 ps (TT), 6.8
+shift               8.8 ps (TT), 10.8    5.4 ps (TT), 7.4
+==================  ===================  ===================
+
+The partition's largest gaps sit at the scan inputs of the lane ring
+registers, whose chain hops crossed clock leaves, and repair never sees the
+TT corner. Release 1.2 repairs the top's hold with a margin of 6.5 ps and the
+partition's with 6.5 ps after its chains are restitched by leaf, and keeps
+10 ps on the SRAM inputs, whose views are typical only. Flat hold after
+routing decides whether these stand (section 16.6).
+
+16.3 Measures and estimate
+--------------------------
+
+The estimate of each measure, written from run 021's classes before the
+release 1.2 sign-off runs, is given below. A minus sign is a saving.
+
+========================================  ===============  ===============
+Measure                                   ed_part          allium_ed
+                                          cells, mW        cells, mW
+========================================  ===============  ===============
+hold cells HB1 to HB4 in the top's repair none             -1,900, -0.6
+hold margin 6.5 ps                        -400, -0.05      -400, -0.1
+scan chains restitched by clock leaf      -900, -0.05      -100, 0
+no sharpening of nets over partitions     none             -5,000, -1.0
+power recovery on global routes           0, -0.1          0, -0.1
+spare cells                               +250, 0          +300, 0
+total                                     -1,050, -0.2     -7,200, -1.8
+========================================  ===============  ===============
+
+With this estimate the die holds about 128,000 standard cells, taps, fill and
+spares aside, against the target of 130,000, and draws about 146.8 mW in the
+workload, against the target of 142.5 mW. The partition's estimate of
+30.6 mW misses its target of 29.5 mW, since flops and the clock tree are
+untouched.
+
+16.4 Spare cells
+----------------
+
+Spare cells stand in groups on a square grid over each level's standard-cell
+area, clear of the macros, their halos and the PLL's halo. A group holds two
+``INVx1``, two ``NAND2x1``, two ``NOR2x1``, one ``AO22x1``, one ``OA22x2``
+and one ``BUFx2`` (all RVT), with every input on the group's own
+``TIELOx1`` and every output open. The instances are named
+``spare_NNN_KIND_I``, their tie cell ``spare_NNN_tie``, and repair may
+neither size nor remove them. The groups are placed after the clock tree, so
+they join no tree. The partition's grid pitch is 21.6 um (32 groups,
+320 cells) and the top's 28 um (32 groups, 320 cells). No spare flops are
+carried, because a flop without a clock or scan connection would be an
+unclocked register at sign-off.
+
+16.5 Outline
+------------
+
+The partition's core keeps its height of 168.21 um and takes its width from
+release 1.2's routed cells and macros at 52%. The first release 1.2 layout at
+the 1.0 outline held 20,618.6 um² of cells and macros at 52%, which gives
+2,270 sites (122.58 um), 0.43 um narrower than release 1.0. The die follows
+from the partition's abstract with the same channel (12 um), spine (80 um)
+and PLL position, and the pins stay on the same edges in the same order.

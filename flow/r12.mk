@@ -1,0 +1,32 @@
+# ----------------------------------------------------------------------------
+# r12.mk - release 1.2 builds on new base layers
+# ----------------------------------------------------------------------------
+# Release 1.2 runs the targets of both levels again in a make of its own,
+# in the build folder's r12/, with its stage scripts and settings in
+# flow/r12/ and its sign-off configurations. Stages that 1.2 leaves alone
+# run the 1.0 scripts. The top is built from the patched sources that the
+# mirror ECO reads, copied into that folder.
+
+R12_BUILD := $(BUILD)/r12
+R12_SRC   := $(R12_BUILD)/allium_ed_mirror/src
+
+R12_VARS = BUILD=$(R12_BUILD) THREADS=$(THREADS) SIGNOFF_THREADS=$(SIGNOFF_THREADS) \
+           PART_FLOW=flow/r12/part PART_TOML=signoff/ed_part_r12.toml \
+           PART_SETTINGS="flow/part/settings.tcl flow/r12/part/settings.tcl flow/r12/common/restitch.tcl flow/r12/common/spares.tcl flow/r12/common/hold_pad.tcl" \
+           PART_COMMON="flow/part/settings.tcl flow/r12/part/settings.tcl flow/common/open.tcl" \
+           TOP_FLOW=flow/r12/top TOP_TOML=signoff/allium_ed_r12.toml \
+           TOP_SETTINGS="flow/top/settings.tcl flow/r12/top/settings.tcl flow/r12/common/restitch.tcl flow/r12/common/spares.tcl flow/r12/common/hold_pad.tcl" \
+           TOP_COMMON="flow/top/settings.tcl flow/r12/top/settings.tcl flow/common/open.tcl" \
+           TOP_INCLUDE=$(R12_SRC)/rtl \
+           FLAT_RUNS="func:SS:setup func:FF:hold func:TT:hold shift:SS:setup shift:FF:hold shift:TT:hold" \
+           FLAT_FLOOR_setup=25 FLAT_FLOOR_hold=2 \
+           TOP_RTL="$(patsubst rtl/%,$(R12_SRC)/rtl/%,$(TOP_RTL))"
+
+# make r12-TARGET runs TARGET of the release 1.2 build, for example
+# r12-cts-part, r12-signoff-part or r12-signoff-top.
+.PHONY: r12-src
+r12-src:
+	$(MAKE) --no-print-directory $(R12_VARS) mirror-src
+
+r12-%: r12-src
+	$(MAKE) --no-print-directory $(R12_VARS) $*
