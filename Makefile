@@ -311,10 +311,15 @@ ci:
 
 # Every level is rebuilt to GDS and judged, the partition's views written
 # and its routed netlist proved against the RTL before the top is built,
-# then the project's own checks run. The mirror ECO
-# of release 1.1 follows on the routed 1.0 top, with its own sign-off and
-# checks, and the hand-off views of 1.1 are written and compared with flat
-# timing. A failure does not stop the later steps.
+# then the project's own checks run. The mirror ECO of release 1.1.1
+# follows on the routed 1.0 top, with its own sign-off and checks. The
+# hand-off views of 1.0 and 1.1.1 are written and their hashes compared with
+# those of run 021, and 1.1.1's are compared with flat timing. Release 1.2
+# is then built, signed off at the release bars (R12_SIGNOFF_FLAGS) and
+# checked in its own make, and its hand-off views are written and compared
+# with flat timing. A failure does not stop the later steps.
+R12_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS) --release
+
 .PHONY: signoff
 signoff:
 	@status=0; \
@@ -324,5 +329,11 @@ signoff:
 	$(MAKE) --no-print-directory project-checks || status=1; \
 	$(MAKE) --no-print-directory signoff-mirror || status=1; \
 	$(MAKE) --no-print-directory mirror-checks || status=1; \
-	$(MAKE) --no-print-directory handoff check-handoff-timing || status=1; \
+	$(MAKE) --no-print-directory handoff check-handoff-hashes RELEASE=1.0 || status=1; \
+	$(MAKE) --no-print-directory handoff check-handoff-timing check-handoff-hashes RELEASE=1.1.1 || status=1; \
+	$(MAKE) --no-print-directory r12-signoff-part r12-views-part SIGNOFF_FLAGS="$(R12_SIGNOFF_FLAGS)" || status=1; \
+	$(MAKE) --no-print-directory r12-equiv-part-final || status=1; \
+	$(MAKE) --no-print-directory r12-signoff-top SIGNOFF_FLAGS="$(R12_SIGNOFF_FLAGS)" || status=1; \
+	$(MAKE) --no-print-directory r12-project-checks || status=1; \
+	$(MAKE) --no-print-directory handoff check-handoff-timing RELEASE=1.2 || status=1; \
 	exit $$status

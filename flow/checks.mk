@@ -52,13 +52,34 @@ check-channel:
 
 check-vt: check-vt-part check-vt-top
 
+VT_MAX_COUNT_PART ?=
+VT_MAX_COUNT_TOP  ?=
+
 check-vt-part:
 	@mkdir -p $(CHECKS)
-	python3 scripts/check_vt.py $(PART_FINAL_DEF) | tee $(CHECKS)/vt_part.txt
+	python3 scripts/check_vt.py $(PART_FINAL_DEF) $(if $(VT_MAX_COUNT_PART),--max-count $(VT_MAX_COUNT_PART)) \
+	  | tee $(CHECKS)/vt_part.txt
 
 check-vt-top:
 	@mkdir -p $(CHECKS)
-	python3 scripts/check_vt.py $(TOP_FINAL_DEF) | tee $(CHECKS)/vt_top.txt
+	python3 scripts/check_vt.py $(TOP_FINAL_DEF) $(if $(VT_MAX_COUNT_TOP),--max-count $(VT_MAX_COUNT_TOP)) \
+	  | tee $(CHECKS)/vt_top.txt
+
+# The die's standard cells, taps, fill and spares aside, and each level's
+# spare share
+DIE_CELLS_MAX ?= 130000
+
+.PHONY: check-die-cells fault-die-cells
+check-die-cells:
+	@mkdir -p $(CHECKS)
+	python3 scripts/check_die_cells.py --part $(PART_FINAL_DEF) --top $(TOP_FINAL_DEF) --max $(DIE_CELLS_MAX) \
+	  | tee $(CHECKS)/die_cells.txt
+
+# the same layouts against a bound that they exceed
+fault-die-cells:
+	@mkdir -p $(FAULTS)
+	$(call expect_failure,die_cells_bound,DIE CELLS FAIL: the die holds,\
+	  python3 scripts/check_die_cells.py --part $(PART_FINAL_DEF) --top $(TOP_FINAL_DEF) --max 100000)
 
 check-ir-sum:
 	@mkdir -p $(CHECKS)
@@ -119,12 +140,14 @@ inputs_vt-part     = $(PART_FINAL_DEF)
 inputs_vt-top      = $(TOP_FINAL_DEF)
 inputs_ir-sum      = $(PART_REPORT) $(TOP_REPORT)
 inputs_clock-tree  = $(TOP_FINAL_V) $(PART_FINAL_V) $(TOP_SPEF_DIR)/SS.spef $(PART_SPEF_DIR)/SS.spef
-inputs_flat-timing = $(inputs_clock-tree) $(TOP_SPEF_DIR)/FF.spef $(PART_SPEF_DIR)/FF.spef
+inputs_flat-timing = $(inputs_clock-tree) $(foreach corner,$(sort $(foreach run,$(FLAT_RUNS),$(word 2,$(subst :, ,$(run))))),\
+                       $(TOP_SPEF_DIR)/$(corner).spef $(PART_SPEF_DIR)/$(corner).spef)
 inputs_scan-part   = $(PART_FINAL_V)
 inputs_scan-top    = $(PART_FINAL_V) $(TOP_FINAL_V)
 inputs_xprop       =
+inputs_die-cells   = $(PART_FINAL_DEF) $(TOP_FINAL_DEF)
 
-PROJECT_CHECKS := utilization channel vt-part vt-top ir-sum clock-tree flat-timing scan-part scan-top xprop
+PROJECT_CHECKS ?= utilization channel vt-part vt-top ir-sum clock-tree flat-timing scan-part scan-top xprop
 
 project-checks:
 	@passed=0; failed=0; \

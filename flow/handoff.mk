@@ -13,8 +13,10 @@
 # hand-off folder. Release 1.1.1 is the mirror ECO on the routed 1.0 top,
 # with the partitions and the PLL of 1.0. Release 1.0 keeps the folders that
 # it was first handed off in. Release 1.1, whose ECO reversed the codes at the
-# code buffers, builds from its own commit.
-RELEASE ?= 1.1.1
+# code buffers, builds from its own commit. Release 1.2 is handed off by the
+# release 1.2 make (flow/r12.mk), whose build folder is the r12/ of this one
+# and whose top and partition are its own.
+RELEASE ?= 1.2
 
 release_layout_1.0  = $(TOP)
 release_signoff_1.0 = $(TOP_SIGNOFF)
@@ -28,8 +30,19 @@ release_checks_1.1.1  = $(MIRROR_CHECKS)/*.log $(MIRROR_CHECKS)/*.txt
 release_gds_1.1.1     = gds-mirror (flow/top/merge_gds.py)
 release_folder_1.1.1  = $(BUILD)/handoff_1.1.1
 
+release_layout_1.2  = $(TOP)
+release_signoff_1.2 = $(TOP_SIGNOFF)
+release_checks_1.2  = $(CHECKS)/*.log $(CHECKS)/*.txt $(TOP)/reports/final_check_halo.txt
+release_gds_1.2     = gds-top, release 1.2 (flow/top/merge_gds.py)
+release_folder_1.2  = $(BUILD)/handoff_1.2
+
 ifeq ($(release_folder_$(RELEASE)),)
-$(error RELEASE=$(RELEASE): the hand-off knows releases 1.0 and 1.1.1)
+$(error RELEASE=$(RELEASE): the hand-off knows releases 1.0, 1.1.1 and 1.2)
+endif
+
+# From the root make, release 1.2's targets run in the release 1.2 make.
+ifeq ($(RELEASE)$(R12_MAKE),1.2)
+HANDOFF_DELEGATED := 1
 endif
 
 HANDOFF_LAYOUT        ?= $(release_layout_$(RELEASE))
@@ -107,6 +120,10 @@ signoff_of_allium_ed = $(HANDOFF_SIGNOFF)
 HANDOFF_GDS_CHECK = klayout -b -zz -r scripts/check_handoff_gds.py -rd top=allium_ed \
                     -rd blocks="ed_part=4=$(HANDOFF)/ed_part.gds" -rd placeholders="ed_pll=1"
 
+ifdef HANDOFF_DELEGATED
+handoff check-handoff-timing check-handoff-timing-fault check-handoff-gds-fault:
+	$(MAKE) --no-print-directory $(R12_VARS) RELEASE=1.2 $@
+else
 handoff:
 	@missing=$$(for file in $(HANDOFF_INPUTS); do [ -f $$file ] || echo $$file; done); \
 	 if [ -n "$$missing" ]; then echo "handoff: FAIL, missing" $$missing; exit 1; fi
@@ -149,6 +166,11 @@ handoff:
 	python3 scripts/handoff_manifest.py --folder $(HANDOFF) --build $(BUILD) --release $(RELEASE) \
 	  --run top=$(HANDOFF_SIGNOFF) --run part=$(PART_SIGNOFF) --reports reports \
 	  $(HANDOFF_ENTRIES)
+
+# The views of a release handed off before keep the hashes of run 021.
+.PHONY: check-handoff-hashes
+check-handoff-hashes:
+	python3 scripts/handoff_hashes.py check $(HANDOFF)/MANIFEST.txt runs/021_handoff_$(RELEASE).sha256
 
 # The check of the GDS must fail on a top without the PLL's placeholder.
 .PHONY: check-handoff-gds-fault
@@ -217,3 +239,4 @@ check-handoff-timing-fault:
 	$(call expect_failure,setup_short,HANDOFF TIMING FAIL: .*tt s_axis_l data setup,\
 	  $(call handoff_timing_compare,tt,$(HANDOFF_FAULT)))
 	@grep -E "s_axis_l data|HANDOFF TIMING" $(FAULTS)/setup_short.log
+endif

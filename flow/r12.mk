@@ -10,7 +10,7 @@
 R12_BUILD := $(BUILD)/r12
 R12_SRC   := $(R12_BUILD)/allium_ed_mirror/src
 
-R12_VARS = BUILD=$(R12_BUILD) THREADS=$(THREADS) SIGNOFF_THREADS=$(SIGNOFF_THREADS) \
+R12_VARS = R12_MAKE=1 BUILD=$(R12_BUILD) THREADS=$(THREADS) SIGNOFF_THREADS=$(SIGNOFF_THREADS) \
            PART_FLOW=flow/r12/part PART_TOML=signoff/ed_part_r12.toml \
            PART_SETTINGS="flow/part/settings.tcl flow/r12/part/settings.tcl flow/r12/common/restitch.tcl flow/r12/common/spares.tcl flow/r12/common/hold_pad.tcl" \
            PART_COMMON="flow/part/settings.tcl flow/r12/part/settings.tcl flow/common/open.tcl" \
@@ -19,8 +19,11 @@ R12_VARS = BUILD=$(R12_BUILD) THREADS=$(THREADS) SIGNOFF_THREADS=$(SIGNOFF_THREA
            TOP_COMMON="flow/top/settings.tcl flow/r12/top/settings.tcl flow/common/open.tcl" \
            TOP_INCLUDE=$(R12_SRC)/rtl \
            FLAT_RUNS="func:SS:setup func:FF:hold func:TT:hold shift:SS:setup shift:FF:hold shift:TT:hold" \
-           FLAT_FLOOR_setup=25 FLAT_FLOOR_hold=2 \
+           FLAT_FLOOR_setup=25 FLAT_FLOOR_hold=2 VT_MAX_COUNT_PART=2189 VT_MAX_COUNT_TOP=2015 \
+           PROJECT_CHECKS="utilization channel vt-part vt-top die-cells ir-sum clock-tree flat-timing scan-part scan-top xprop" \
            TOP_RTL="$(patsubst rtl/%,$(R12_SRC)/rtl/%,$(TOP_RTL))"
+
+# Run 021's SLVT counts (release 1.1.1) bound those of 1.2 at each level.
 
 # make r12-TARGET runs TARGET of the release 1.2 build, for example
 # r12-cts-part, r12-signoff-part or r12-signoff-top.

@@ -2,14 +2,15 @@
 # ----------------------------------------------------------------------------
 # check_vt.py - SLVT share of the standard cells of one level
 # ----------------------------------------------------------------------------
-"""Usage: check_vt.py LAYOUT.def [--max PCT]
+"""Usage: check_vt.py LAYOUT.def [--max PCT] [--max-count N]
 
 Counts the standard cells in the COMPONENTS of one level's DEF by threshold
 voltage, from the ASAP7 name suffix (_L, _R, _SL). Every logic, sequential,
 clock, buffer, hold and tie cell is counted. Taps, fill and decap are
 physical only and left out, as are macros and hardened partitions (masters
 without an ASAP7 suffix), which are listed. Fails when the SLVT share is
-over --max (default 32), or when the DEF can't be read.
+over --max (default 32), when the SLVT cells number more than --max-count,
+or when the DEF can't be read.
 """
 
 import argparse
@@ -24,6 +25,7 @@ def main(argv):
     parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
     parser.add_argument("layout")
     parser.add_argument("--max", type=float, default=32.0)
+    parser.add_argument("--max-count", type=int)
     args = parser.parse_args(argv[1:])
 
     try:
@@ -71,7 +73,11 @@ def main(argv):
     if slvt > args.max:
         print(f"VT FAIL: SLVT {slvt:.1f}% is over {args.max:g}%")
         return 1
-    print(f"VT PASS: SLVT {slvt:.1f}%, at most {args.max:g}%")
+    if args.max_count is not None and vts["SLVT"] > args.max_count:
+        print(f"VT FAIL: {vts['SLVT']} SLVT cells, more than {args.max_count}")
+        return 1
+    count = f", {vts['SLVT']} cells, at most {args.max_count}" if args.max_count is not None else ""
+    print(f"VT PASS: SLVT {slvt:.1f}%, at most {args.max:g}%{count}")
     return 0
 
 

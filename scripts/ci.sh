@@ -68,6 +68,11 @@ step top_check  make BUILD="$build" THREADS="$threads" check-top
 step top_early  make BUILD="$build" THREADS="$threads" signoff-early-top
 step top_bumps  make BUILD="$build" THREADS="$threads" check-bump-sources
 
+# release 1.2: the partition to its views, the top through its clock stage
+step r12_part   make BUILD="$build" THREADS="$threads" r12-views-part
+step r12_top    make BUILD="$build" THREADS="$threads" r12-cts-top
+step r12_bumps  make BUILD="$build" THREADS="$threads" r12-check-bump-sources
+
 echo
 if [ "$failed" -ne 0 ]; then
   echo "failed steps: ${failures[*]}"

@@ -41,6 +41,7 @@ HOLD = re.compile(r"^hold\d")
 PORT_BUFFERS = re.compile(r"^(input|output)\d")
 LINKS = re.compile(r"^scan_link_")
 ECO = re.compile(r"^eco_")
+SPARES = re.compile(r"^spare_")
 
 ROWS = [
     ("clock tree", "clock tree buffers and inverters"),
@@ -58,6 +59,7 @@ ROWS = [
     ("ports", "port buffers"),
     ("ties", "tie cells"),
     ("logic", "ECO logic"),
+    ("spares", "spare cells and their ties"),
     ("logic", "logic"),
     ("physical", "taps and fill"),
     ("macros", "macros"),
@@ -386,7 +388,9 @@ def classify(design, power, clock_ports, clock_pins):
             rules.append("slew and setup repair")
         if PORT_BUFFERS.match(name):
             rules.append("port buffers")
-        if TIES.match(cell):
+        if SPARES.match(name):
+            rules.append("spare cells and their ties")
+        elif TIES.match(cell):
             rules.append("tie cells")
         if ECO.match(name):
             rules.append("ECO logic")

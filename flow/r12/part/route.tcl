@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# route.tcl - release 1.2 routing and power recovery of ed_part
+# route.tcl - release 1.2 global and detailed routing of ed_part
 # ----------------------------------------------------------------------------
 
 set ::clock_tree_built 1
@@ -23,14 +23,13 @@ report_worst_slack -max >  $reports/7_groute_before_repair.txt
 report_worst_slack -min >> $reports/7_groute_before_repair.txt
 
 # ============================================================================
-# Repair and power recovery
+# Repair
 # ============================================================================
 global_route -start_incremental
 repair_design
 if {[sta::worst_slack -max] < $route_setup_margin} {
     repair_timing -setup -setup_margin $route_setup_margin
 }
-repair_timing -recover_power 100 -setup_margin $recover_setup_margin
 repair_timing -hold -hold_margin [expr {min($hold_margin_func, $hold_margin_shift)}]
 detailed_placement
 pad_hold [hold_pins $block sram] $hold_margin_sram $hold_cell 2 sram_route -global_routing

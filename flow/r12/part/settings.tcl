@@ -42,6 +42,3 @@ set hold_margin_shift  6.5
 set hold_margin_sram   10
 set hold_cell          HB1xp67_ASAP7_75t_R
 set route_setup_margin 10
-# Cells with slack are taken down in size and up in threshold voltage after
-# global routing while setup keeps this much.
-set recover_setup_margin 30

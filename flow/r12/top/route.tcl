@@ -33,7 +33,6 @@ report_tns              >> $reports/7_groute_before_repair.txt
 set_dont_use $repair_dont_use
 global_route -start_incremental
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -recover_power 100 -setup_margin $recover_setup_margin
 
 # A load pin still over its slew limit lies at the end of a long static net
 # (test_mode at the partitions). It gets a chain of repeaters back towards

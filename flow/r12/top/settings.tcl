@@ -28,7 +28,6 @@ set restitch_strip   10.0
 set hold_cells        {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 set hold_margin_func  6.5
 set hold_margin_shift 6.5
-set recover_setup_margin 30
 # Repeaters on a long static net: a BUFx4 drives about 300 um of M5 within
 # the 320 ps slew limit at the slow corner.
 set repeater_step    150.0
