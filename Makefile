@@ -296,6 +296,7 @@ include flow/eco.mk
 include flow/eco_checks.mk
 include flow/measure.mk
 include flow/r12.mk
+include flow/bench12.mk
 
 # ============================================================================
 # Continuous integration

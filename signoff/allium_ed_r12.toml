@@ -44,6 +44,13 @@ files    = ["$build/allium_ed_mirror/src/tb/ed_tb_pkg.sv", "$build/allium_ed_mir
 plusargs = ["+test=full_width", "+test=three_groups", "+test=saturate",
             "+test=config_in_flight", "+test=backpressure", "+test=single_subfield"]
 
+# Input credits of the row slots under long egress stalls, 32 stalls per
+# partition with the start stepped by 4 cycles
+[[extra_bench]]
+top      = "ed_credit_tb"
+files    = ["$build/allium_ed_mirror/src/tb/ed_tb_pkg.sv", "tests/credit/ed_credit_tb.sv"]
+plusargs = ["+steps=32 +step=4"]
+
 # ------------------------------------------------------------------
 # Modes
 # ------------------------------------------------------------------
