@@ -11,7 +11,7 @@ R12_BUILD := $(BUILD)/r12
 R12_SRC   := $(R12_BUILD)/allium_ed_mirror/src
 
 R12_VARS = R12_MAKE=1 BUILD=$(R12_BUILD) THREADS=$(THREADS) SIGNOFF_THREADS=$(SIGNOFF_THREADS) \
-           PART_FLOW=flow/r12/part PART_TOML=signoff/ed_part_r12.toml \
+           PART_FLOW=flow/r12/part PART_TOML=signoff/ed_part_r12.toml PART_CLOCK_GATING=1 \
            PART_SETTINGS="flow/part/settings.tcl flow/r12/part/settings.tcl flow/r12/common/restitch.tcl flow/r12/common/spares.tcl flow/r12/common/hold_pad.tcl" \
            PART_COMMON="flow/part/settings.tcl flow/r12/part/settings.tcl flow/common/open.tcl" \
            TOP_FLOW=flow/r12/top TOP_TOML=signoff/allium_ed_r12.toml \

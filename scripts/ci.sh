@@ -72,6 +72,7 @@ step top_bumps  make BUILD="$build" THREADS="$threads" check-bump-sources
 step r12_part   make BUILD="$build" THREADS="$threads" r12-views-part
 step r12_top    make BUILD="$build" THREADS="$threads" r12-cts-top
 step r12_bumps  make BUILD="$build" THREADS="$threads" r12-check-bump-sources
+step r12_credit make BUILD="$build" THREADS="$threads" check-bench-credit
 
 echo
 if [ "$failed" -ne 0 ]; then

@@ -8,7 +8,7 @@ source flow/part/settings.tcl
 # ============================================================================
 # Outline
 # ============================================================================
-set core_sites         2270
+set core_sites         2264
 
 set core_width         [expr {$core_sites * $site_width}]
 set die_width          [expr {$core_width + 2 * $core_margin}]
@@ -26,7 +26,8 @@ set spare_tie          TIELOx1_ASAP7_75t_R
 # ============================================================================
 # Clock tree
 # ============================================================================
-set clock_buffers      {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+# Leaves of BUFx8 at most: 362 of them drew 0.09 mW less than 229 of BUFx12f.
+set clock_buffers      {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L}
 set clock_root_buffer  BUFx12f_ASAP7_75t_L
 set max_skew           30
 
