@@ -14,7 +14,8 @@ architecture were reviewed the same way (L1 to L5), and the findings on what
 had landed after the first full sign-off are C1 to C5. The mirror of release
 1.1 was reviewed before its ECO ran (E1 to E5), and E2 needs no change. The
 plan of release 1.1.1, which moves the code reversal, was reviewed the same
-way (G1 to G4). Testbench runs are named as ``+test=NAME``, the project's own
+way (G1 to G4), and so was the plan of release 1.2, which lays both levels
+out again for area and power (H1 to H5). Testbench runs are named as ``+test=NAME``, the project's own
 flow checks by their script, and sign-off checks by their name. The mirror's
 runs are those of its patched testbench.
 
@@ -328,3 +329,58 @@ The findings, their fixes and the runs that cover them are listed below.
        ``in_entry_q`` must go on the D pin's own net.
      - ``scan_shift_sim.sh`` through all 20 chains on the ECO's netlist
        (``make mirror-checks``, runs 020 and 021)
+   * - H1
+     - The hold margin was first set from the gap between the repair's
+       estimate and the level's own sign-off, about 0.5 ps. Flat timing was
+       said to read hold inside a partition 4 to 6 ps worse, so flat shift
+       hold at FF would land near -2 ps.
+     - high
+     - The gap was measured endpoint by endpoint against flat extracted
+       timing at FF and TT in both modes (run 022). The partition's gap
+       equals its gap against its own sign-off, largest at scan inputs whose
+       hops crossed leaves, and the flat worst of 1.1.1 lay at the top's
+       strap registers. Release 1.2 repairs both levels to 6.5 ps after the
+       restitch, SRAM inputs to 10 ps, and flat hold is read at FF and TT
+       in both modes with a 2 ps floor.
+     - ``check_flat_timing.tcl`` at FF and TT in both modes, ``make
+       hold-gap`` (runs 022 to 024)
+   * - H2
+     - An 80 ps tree bound would spread the port registers past sign-off's
+       30 ps and add boundary and scan hold buffers.
+     - high
+     - The bounds stay: 30 ps in the partition, 20 ps on the top's leaves.
+       Clock gates in the top's synthesis were tried and dropped because
+       their registers spread the flat skew to 144 ps and the port registers
+       to 46 ps from the mean.
+     - ``check_clock_tree.tcl``, ``signoff`` clocks (port skew), flat setup
+       (runs 023 and 024)
+   * - H3
+     - A restitch after the top's clock stage would rewire around the two
+       scan links between the reference and core trees, whose delay buffers
+       the clock stage places, or make more crossings.
+     - medium
+     - The top restitches inside its clock stage, after the tap trees and
+       their balance and before the link buffers and repair, with the
+       reference registers as one run in the middle of the first chain. The
+       stage still stops unless it finds exactly two links.
+     - Flat shift hold at TT on every run (+12.5 ps, run 023), and
+       ``scan_shift_sim.sh`` through all 20 chains (``make
+       r12-project-checks``)
+   * - H4
+     - Taking about 2,200 non-SLVT buffers out of a partition raises its
+       SLVT share with no SLVT cell added.
+     - medium
+     - The goal is a count of SLVT cells no higher than run 021's at each
+       level, and the 32% share is still checked.
+     - ``check_vt.py --max-count`` in ``make r12-project-checks`` (1,981
+       and 994 against 2,189 and 2,015, run 023)
+   * - H5
+     - Building only 1.2 leaves 1.1.1 unverified, and editing the scripts
+       that 1.0 reads breaks the promised equal hashes.
+     - medium
+     - Release 1.2's scripts and settings stand in ``flow/r12/``, and stages
+       it leaves alone run the 1.0 scripts unchanged. ``make signoff``
+       builds 1.0, the 1.1.1 ECO and 1.2, and compares the hashes of 1.0's
+       and 1.1.1's hand-off view files with run 021's.
+     - ``make -n`` of the 1.0 targets unchanged, ``check-handoff-hashes``
+       for releases 1.0 and 1.1.1 (run 024)

@@ -1034,6 +1034,20 @@ workload, against the target of 142.5 mW. The partition's estimate of
 30.6 mW misses its target of 29.5 mW, since flops and the clock tree are
 untouched.
 
+The first layouts (run 023) changed the measures as follows. Power recovery
+was taken back by repair and is not run. The partition's power was attempted
+twice more, and both stay in the release: clock-gate inference in synthesis
+(0.11 mW) and leaf buffers of BUFx8 at most (0.09 mW). Clock gates in the
+top's synthesis saved 2.96 mW, but the tree builder left their registers 40
+to 130 ps after the others, against the tree bounds, and the top stays
+ungated. The top's route stage calls ``repair_design`` on global routes only
+if a slew, capacitance or fanout limit is broken, and a load pin still over
+its slew limit gets repeaters every 150 um back towards its driver, the
+length that a BUFx4 drives on M5 within the 320 ps limit with room to spare.
+At the buses' delay-optimum spacing, the square root of 2R(C_in + C_out) over
+rc, BUFx4 on M5 (19.3 ohm and 0.17 fF per um) repeats every 25 um or so,
+which is what setup repair builds where a path needs it.
+
 16.4 Spare cells
 ----------------
 
@@ -1054,7 +1068,11 @@ unclocked register at sign-off.
 
 The partition's core keeps its height of 168.21 um and takes its width from
 release 1.2's routed cells and macros at 52%. The first release 1.2 layout at
-the 1.0 outline held 20,618.6 um² of cells and macros at 52%, which gives
-2,270 sites (122.58 um), 0.43 um narrower than release 1.0. The die follows
-from the partition's abstract with the same channel (12 um), spine (80 um)
-and PLL position, and the pins stay on the same edges in the same order.
+the 1.0 outline held 20,618.6 um² of cells and macros at 52%, which gave
+2,270 sites. With the clock gates and leaf buffers of section 16.3 the cells
+shrank, and the width was found again at 2,264 sites (122.26 um), where the
+routed layout fills 52.0%, 0.76 um narrower than release 1.0. The die
+follows from the partition's abstract with the same channel (12 um), spine
+(80 um) and PLL position, and the pins stay on the same edges in the same
+order, so the die is 1.52 um narrower and release 1.2's hand-off LEF differs
+from release 1.1.1's.

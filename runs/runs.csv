@@ -19,3 +19,5 @@ run,date,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,note
 019,2026-12-26,allium_ed_mirror,eco,0.0267,0.000,0.0023,,,,37618,reversal at the port registers' D nets; slack read on run 018 first (83.5 ps into m_tdata); three layouts (1364 1419 1406 nets); flops kept at their templates after a 67.8 ps clock slew; partial sign-off 644 cells added and 1405 nets rerouted
 020,2026-12-26,all,signoff,0.0267,0.000,0.0023,0,0,,140006,clean make signoff of 1837e23 (d5e16c2 from the ECO on); ed_part and allium_ed SIGNOFF PASS; allium_ed_mirror failed goals only on the stale pending row; mirror-checks 11 of 11
 021,2026-12-26,all,signoff,0.0267,0.000,0.0023,0,0,,140006,clean make signoff of 83fd0d2 with --record; ed_part allium_ed and allium_ed_mirror SIGNOFF PASS; 644 cells added and 1405 nets rerouted; mirror-checks 11 of 11; hand-off 1.1.1 timing within -9.9 to +15.6 ps; release 1.1.1
+022,2026-12-26,all,measure,,,,,,,140006,power by cell class and hold gap of run 021's build; top repair 9354 cells (5579 put in on global routes for nets into or over partitions); partition hold gap up to 8.7 ps at leaf-crossing scan inputs; flat shift check made to time gated registers
+023,2026-12-26,all,signoff,0.0287,0.000,0.0044,0,0,,128670,release 1.2 first layouts on the run 021 build; partition 30.88 mW (attempts: gating 30.78; BUFx8 leaves 30.79; both 30.71); top without sharpening buffers 32726 cells; top clock gating 2.96 mW lower but 144 ps skew (dropped); all technical checks pass; power goals open
