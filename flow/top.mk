@@ -239,9 +239,11 @@ signoff-top: $(TOP)/final.gds check-route-top check-bump-sources
 # Picture of the routed top: partitions, spine, PLL with its halo, and the
 # clock trunk on M6 and M7
 .PHONY: picture-routed-top
-picture-routed-top: doc/img/allium_ed_routed.png
+TOP_ROUTED_PNG ?= doc/img/allium_ed_routed.png
 
-doc/img/allium_ed_routed.png: $(TOP)/final.odb flow/top/picture_routed.tcl
+picture-routed-top: $(TOP_ROUTED_PNG)
+
+$(TOP_ROUTED_PNG): $(TOP)/final.odb flow/top/picture_routed.tcl
 	@mkdir -p $(@D)
 	QT_QPA_PLATFORM=offscreen DEF=$(TOP)/final.def IMAGE=$(TOP)/reports/final.png \
 	  MACRO_LEFS="$(PLL_LEF) $(PART_LEF)" \
