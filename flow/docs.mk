@@ -6,7 +6,10 @@
 # The figures name the run given by RUN, by default the last row of
 # runs/runs.csv.
 
-DOC_GEN      := doc/generated
+DOC_GEN      ?= doc/generated
+BUMP_MAP_PNG ?= doc/img/bump_map.png
+EXCERPTS_OUT ?= runs/excerpts.rst
+DOC_TOP_RTL  ?= rtl/allium_ed.sv
 RUN          ?= $(shell tail -n 1 runs/runs.csv | cut -d, -f1)
 DOC_LEFS     = $(SC_LEFS) $(SRAM_LEFS) $(PLL_LEF) $(PART_LEF)
 TOP_BUMPS    ?= $(TOP)/bumps.txt
@@ -25,7 +28,7 @@ docs: cell-report bump-map budgets integration-tables excerpts
 cell-report:
 	@mkdir -p $(DOC_GEN)
 	python3 scripts/cell_report.py --part-def $(PART_FINAL_DEF) --top-def $(TOP_FINAL_DEF) \
-	  $(foreach lef,$(DOC_LEFS),--lef $(lef)) --top-netlist $(TOP_SYNTH_V) --rtl rtl/allium_ed.sv \
+	  $(foreach lef,$(DOC_LEFS),--lef $(lef)) --top-netlist $(TOP_SYNTH_V) --rtl $(DOC_TOP_RTL) \
 	  --run $(RUN) --out $(DOC_GEN)/cells.rst --units $(DOC_GEN)/cells_top.rst
 
 # ============================================================================
@@ -34,7 +37,7 @@ cell-report:
 bump-map:
 	@mkdir -p $(DOC_GEN) doc/img
 	python3 scripts/bump_map.py --bumps $(TOP_BUMPS) --def $(TOP_FINAL_DEF) \
-	  --lef $(PLL_LEF) --lef $(PART_LEF) --run $(RUN) --out $(DOC_GEN)/bumps.rst --image doc/img/bump_map.png
+	  --lef $(PLL_LEF) --lef $(PART_LEF) --run $(RUN) --out $(DOC_GEN)/bumps.rst --image $(BUMP_MAP_PNG)
 
 integration-tables:
 	@mkdir -p $(DOC_GEN)
@@ -55,7 +58,7 @@ budgets:
 
 excerpts:
 	python3 scripts/signoff_excerpts.py --part-signoff $(PART_SIGNOFF) --top-signoff $(TOP_SIGNOFF) \
-	  --checks $(CHECKS) --halo $(HALO_REPORT) --run $(RUN) --out runs/excerpts.rst
+	  --checks $(CHECKS) --halo $(HALO_REPORT) --run $(RUN) --out $(EXCERPTS_OUT)
 
 # ============================================================================
 # Faults
