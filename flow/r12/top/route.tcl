@@ -8,6 +8,7 @@ source flow/r12/top/settings.tcl
 set input $::env(RESULTS)/6_cts.odb
 source flow/common/open_corners.tcl
 source flow/top/clock_report.tcl
+source flow/r12/common/hold_pad.tcl
 set_propagated_clock [all_clocks]
 
 set reports $::env(RESULTS)/reports
@@ -104,6 +105,20 @@ if {[llength $pins]} {
 }
 unset_dont_use $hold_cells
 repair_timing -hold  -hold_margin  [expr {min($hold_margin_func, $hold_margin_shift)}]
+
+# The strap registers take pll_cfg with no delay, and their hold in shift
+# mode is 4 to 6 ps thinner at TT than at FF, the corner that repair sees.
+# They are padded further; the straps are static, so setup is not at stake.
+set strap_pins {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match $strap_registers [$inst getName]] && [string match SDF* [[$inst getMaster] getName]]} {
+        lappend strap_pins [string map {\\ ""} "[$inst getName]/D"]
+    }
+}
+if {![llength $strap_pins]} {
+    error "no strap register matches $strap_registers"
+}
+pad_hold $strap_pins $strap_hold_margin [lindex $hold_cells 0] 4 strap -global_routing
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/7_congestion_repair.rpt
 check_placement

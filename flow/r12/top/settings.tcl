@@ -28,6 +28,9 @@ set restitch_strip   10.0
 set hold_cells        {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 set hold_margin_func  6.5
 set hold_margin_shift 6.5
+# strap registers: hold in shift at TT, which repair does not load
+set strap_registers   u_clk_rst.pll_strap*
+set strap_hold_margin 20.0
 # Repeaters on a long static net: a BUFx4 drives about 300 um of M5 within
 # the 320 ps slew limit at the slow corner.
 set repeater_step    150.0
