@@ -316,10 +316,11 @@ ci:
 # follows on the routed 1.0 top, with its own sign-off and checks. The
 # hand-off views of 1.0 and 1.1.1 are written and their hashes compared with
 # those of run 021, and 1.1.1's are compared with flat timing. Release 1.2
-# is then built, signed off at the release bars (R12_SIGNOFF_FLAGS) and
+# is then built, signed off and
 # checked in its own make, and its hand-off views are written and compared
-# with flat timing. A failure does not stop the later steps.
-R12_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS) --release
+# with flat timing. Sign-off refuses --record with --release, so the release
+# bars of 1.2 are a run of their own on the same build, in folders of their
+# own. A failure does not stop the later steps.
 
 .PHONY: signoff
 signoff:
@@ -332,9 +333,13 @@ signoff:
 	$(MAKE) --no-print-directory mirror-checks || status=1; \
 	$(MAKE) --no-print-directory handoff check-handoff-hashes RELEASE=1.0 || status=1; \
 	$(MAKE) --no-print-directory handoff check-handoff-timing check-handoff-hashes RELEASE=1.1.1 || status=1; \
-	$(MAKE) --no-print-directory r12-signoff-part r12-views-part SIGNOFF_FLAGS="$(R12_SIGNOFF_FLAGS)" || status=1; \
+	$(MAKE) --no-print-directory r12-views-part || status=1; \
+	$(MAKE) --no-print-directory r12-signoff-part || status=1; \
 	$(MAKE) --no-print-directory r12-equiv-part-final || status=1; \
-	$(MAKE) --no-print-directory r12-signoff-top SIGNOFF_FLAGS="$(R12_SIGNOFF_FLAGS)" || status=1; \
+	$(MAKE) --no-print-directory r12-signoff-top || status=1; \
 	$(MAKE) --no-print-directory r12-project-checks || status=1; \
 	$(MAKE) --no-print-directory handoff check-handoff-timing RELEASE=1.2 || status=1; \
+	$(MAKE) --no-print-directory -k r12-signoff-part r12-signoff-top SIGNOFF_FLAGS=--release \
+	  PART_SIGNOFF=$(BUILD)/r12/signoff/ed_part.release TOP_SIGNOFF=$(BUILD)/r12/signoff/allium_ed.release \
+	  || status=1; \
 	exit $$status
