@@ -37,6 +37,7 @@ KINDS = [
     ("rebuilt", "timing repair, rebuilt logic"),
     ("hold", "hold repair buffers"),
     ("design", "design repair buffers"),
+    ("spare", "spare cells and their ties"),
     ("tap", "tap cells"),
     ("fill", "fill and decap cells"),
 ]
@@ -62,8 +63,9 @@ NAME_PREFIXES = [
     (r"(input|output)\d+$|[a-z_]+_buffer\d*$", "port"),
     (r"rebuffer\d+|split\d+|clone\d+", "timing"),
     (r"remap\d+", "rebuilt"),
-    (r"hold\d+|scan_link_", "hold"),
-    (r"load_slew\d+|max_length\d+|max_cap\d+|wire\d+|fanout\d+", "design"),
+    (r"hold\d+|hold_[a-z]+\d*$|scan_link_", "hold"),
+    (r"load_slew\d+|max_length\d+|max_cap\d+|wire\d+|fanout\d+|repeater_", "design"),
+    (r"spare_\d+_", "spare"),
     (r"TAP_|PHY_EDGE_|FILLER_|DECAP_", "physical"),
 ]
 
@@ -99,7 +101,7 @@ def cell_kind(name, master, macros):
                 return family, family
             if family in PHYSICAL:
                 raise Unclassified(f"{name} ({master}) is a physical cell with a logic name")
-            if kind != "rebuilt" and family not in ("buffer", "gate"):
+            if kind not in ("rebuilt", "spare") and family not in ("buffer", "gate"):
                 raise Unclassified(f"{name} is named as a {kind} buffer but is a {master}")
             return kind, family
     if family in PHYSICAL:
