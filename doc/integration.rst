@@ -21,6 +21,20 @@ and those of release 1.0 by ``make handoff RELEASE=1.0`` into
 ``build/handoff``. The figures of run 016 given here hold for release 1.1.1
 within the differences that section 8 and the release notes give.
 
+Release 1.2 has the function, ports, protocols, straps, resets and supplies
+of release 1.1.1 on new base layers. Its die is 333.2 x 357.5 um, 1.52 um
+narrower, so its hand-off LEF differs from release 1.1.1's and it is not a
+drop-in replacement in a floorplan made for 1.1.1. The pins keep their edges
+and order, and the bump arrays their pitch and their symmetry about the die's
+centre lines, so pins and bumps move along x only: those of the spine and
+the bumps by 0.72 to 0.80 um, on their grids, and those on the east edge by
+1.51 um (run 024).
+``make handoff`` writes its views into ``build/r12/handoff_1.2``. Its own
+tables of bumps, pins, supplies, stream timing and scan chains are in
+``doc/generated/r12/``, from run 024, and each level of it carries 32 groups
+of spare gates for metal-only changes (Allium-ED Specification, section
+16.4).
+
 
 1. Clocks
 =========
@@ -207,6 +221,12 @@ the chains of release 1.1.1 are those given below. The longest chain keeps
 1789 flops.
 
 .. include:: generated/scan_chains_1.1.1.rst
+
+Release 1.2 walks every chain again by clock leaf after the clock tree, and
+the top's chains keep the reference registers as one run in the middle of
+chain 16. Its chains are those given below.
+
+.. include:: generated/r12/scan_chains.rst
 
 
 9. Figures that are estimates

@@ -11,8 +11,146 @@ display, in ASAP7 at 1.125 GHz. Release 1.0 is its first release. Release 1.1
 adds a horizontal mirror of each eye's codes and is made as a functional ECO
 on the routed top of release 1.0. Release 1.1.1 has exactly the function of
 release 1.1 and makes the same ECO in a smaller form, within its own bounds.
+Release 1.2 has exactly the function of release 1.1.1 on new base layers at
+both levels, with less repair, less power and spare cells.
 
-1. Release 1.1.1
+1. Release 1.2
+==============
+
+Release 1.2 lays out both levels again from the 1.0 RTL with the mirror
+patch, so the mirror is no longer an ECO. The function, the ports, the
+protocols and the configuration are those of release 1.1.1, so a source or
+sink that works with release 1.1.1 works unchanged. The outline is new: the
+partition is 0.76 um narrower and the die 1.52 um narrower, so the hand-off
+LEF of release 1.2 differs from release 1.1.1's and the block is not a
+drop-in replacement in a floorplan. The pins keep their edges and order and
+the bump arrays their pitch and symmetry. The Allium-ED Specification,
+section 16, gives the measures and their estimate.
+
+1.1 Release
+-----------
+
+The release is made from commit ``282823e``. Run 024 cloned commit
+``f4337ca`` into an empty folder and ran ``make signoff`` at ``THREADS=6``,
+with sign-off at 12 threads. It rebuilt and signed off releases 1.0 and
+1.1.1, whose hand-off views kept the hashes of run 021, and then stopped at
+release 1.2, because sign-off refuses ``--record`` with ``--release``. Commit
+``282823e`` changed only those flags in the recipe, and its release 1.2 steps
+were run on the same build. The verdicts are given below.
+
+======================  ==================================================
+Level                   Sign-off, run 024
+======================  ==================================================
+``ed_part_r12``         SIGNOFF OPEN, 26 checks passed, the power goal open
+``allium_ed_r12``       SIGNOFF OPEN, 26 checks passed, the power goal and
+                        the partition's verdict open
+======================  ==================================================
+
+Every check of the locked limits passes at both levels, and the project's
+own checks of release 1.2 passed 11 of 11: flat setup and flat hold at FF
+and TT in both modes with their floors, clock tree, utilization, channel,
+SLVT counts, the die's cells and spares, summed IR, the scan shift through
+all 20 chains and the four-state run. The release bars were not applied,
+since they allow nothing open. ``make handoff`` writes the views of release
+1.2 into ``build/r12/handoff_1.2``: its manifest passed with 224 files, and
+the stream-port timing of its views lay within -8.0 to +15.3 ps of flat
+timing (bound +/-20 ps).
+
+1.2 What changed
+----------------
+
+The measures and what each gave are listed below, from the classes of
+sign-off's per-instance power (``make power-classes``) and the layouts of
+runs 023 and 024.
+
+========================================  ==========================================
+Measure                                   Result
+========================================  ==========================================
+HB1 to HB4 hold cells in the top's        the top's hold buffers 3,798 to 2,487,
+repair, margin 6.5 ps at both levels,     2,287 of them on the ingress path
+SRAM inputs 10 ps
+scan chains restitched by clock leaf      the partition's scan-input hold buffers
+after the tree                            1,178 to 100; 94% of hops on one leaf
+no sharpening buffers on global routes    the top's repair cells 9,354 to 4,617,
+at the top, repeaters on a static net     no limit broken
+over its slew limit
+clock gates inferred in the partition's   0.11 mW a partition
+synthesis
+partition clock leaves of BUFx8 at most   0.09 mW a partition
+strap registers padded to 20 ps at FF     shift hold at TT kept above the floor
+spare cells, 32 groups a level            320 cells at each level, about 1%
+outline from the routed area at 52%       2,264 sites, 52.0%
+========================================  ==========================================
+
+Power recovery on global routes was tried and taken back by repair, and
+clock gates in the top's synthesis (2.96 mW less at the top) were dropped,
+since their registers came 40 to 130 ps after the others, against the tree
+bounds and the port rule. Both are recorded in ``runs/023_r12_layouts.rst``.
+
+1.3 What is closed
+------------------
+
+Every target of the specification holds at release 1.2, and so do its own
+targets but power. The figures are given below, from run 024, beside those of
+release 1.1.1 (run 021).
+
+==========================================  ==================  ================  ================
+Target                                      Limit               Run 024 (1.2)     Run 021 (1.1.1)
+==========================================  ==================  ================  ================
+Die cells, taps, fill and spares aside      at most 130,000     128,769           140,006
+Power, partition, workload                  at most 29.5 mW     30.76 mW (open)   30.83 mW
+Power, die, workload                        at most 142.5 mW    147.9 mW (open)   149.6 mW
+Setup, func, SS, flat                       at least +25 ps     +39.7 ps          +26.7 ps
+Hold, every corner and mode, sign-off       at least +2 ps      +7.4 ps           +2.3 ps
+Hold, FF and TT, both modes, flat           at least +2 ps      +7.4 ps           +5.6 ps (FF)
+SLVT cells, partition and top               run 021's counts    2,066 and 626     2,189 and 2,015
+SLVT share, partition and top               at most 32%         8.4%, 1.9%        8.6%, 5.4%
+Partition utilization                       52%                 52.0%             51.95%
+Spare cells, partition and top              about 1%            1.30%, 1.00%      none
+Throughput                                  11.9 Gpx/s          17.35 Gpx/s       17.35 Gpx/s
+Clock insertion and skew, flat              595 ps, 100 ps      376.0, 29.5 ps    373.6, 31.0 ps
+Port registers from the mean                30 ps               21.3 ps           21.0 ps
+Static IR drop, summed (VDD, VSS)           3%                  2.09%, 1.53%      2.19%, 1.77%
+DRC, LVS, routing                           clean               clean             clean
+==========================================  ==================  ================  ================
+
+By class of sign-off's power (``make power-classes``), the top's own cells
+draw 20.65 mW against 22.09 mW in release 1.1.1. Paths that touch the
+SRAMs rest on their typical-only views, and power and IR on the macros'
+stated power, so those figures are estimates. The sign-off excerpts are in
+``runs/excerpts_1.2.rst``, and the record of the run in
+``runs/024_make_signoff.rst``.
+
+1.4 What is open
+----------------
+
+* The partition draws 30.76 mW in the workload against the target of
+  29.5 mW, and the die 147.9 mW against 142.5 mW. Both goals stand in
+  ``signoff/pending``. Flops and the clock tree and gates draw 8.9 of the
+  partition's 12.8 mW of standard-cell power, and none of the plan's
+  measures changes them. Three attempts on the partition (the plan's
+  measures, clock gates inferred in synthesis, leaf buffers of BUFx8 at
+  most) gave 0.07 mW in all against release 1.1.1 (runs 023 and 024). Clock
+  gates in the top's synthesis saved 2.96 mW at the top but broke the tree
+  bounds and were dropped.
+* Release 1.2 was not signed off at the release bars: they allow nothing
+  open, and their run, which ``make signoff`` now makes on its own, was not
+  made in run 024.
+* Run 024 built releases 1.0 and 1.1.1 in one clean ``make signoff``, but
+  release 1.2 in the same build after a fix of the recipe's sign-off flags
+  (``runs/024_make_signoff.rst``).
+* With ``--seed 2`` the bench of release 1.2 (that of 1.1.1 with the credit
+  testbench) catches 25 of 30 mutants (83.3%, under the 85% bar) and 17 of
+  20 controls, as in release 1.1.1. The credit testbench catches a scheduler
+  that sends without a credit on slots 9 to 15, but mutants 0 and 92 (slots
+  8 and 5) survive, since under a legal source the slot that runs out first
+  in a stall is always one of slots 9 to 15 (``tests/formal/eco_proofs.rst``,
+  section 4.2). The other survivors are those of release 1.1.1.
+* The weaknesses of releases 1.1.1 and 1.0 below stand, except that both
+  levels of release 1.2 carry spare cells.
+
+
+2. Release 1.1.1
 ================
 
 Release 1.1.1 reverses the codes of a mirrored segment once per eye, at the
@@ -24,7 +162,7 @@ sink that works with release 1.1 works unchanged. The Allium-ED
 Specification, section 15.3, gives the new placement and section 15.5 the
 estimate by class.
 
-1.1 Release
+2.1 Release
 -----------
 
 The release is made from commit ``83fd0d2``. Its figures come from run 021,
@@ -52,7 +190,7 @@ is empty, so release 1.1.1 is signed off. ``make handoff RELEASE=1.0`` on
 the same build gives release 1.0's 26 layout and view files with the same
 hashes as before.
 
-1.2 The ECO
+2.2 The ECO
 -----------
 
 The ECO starts from the routed 1.0 top before fill. It adds 448 gates and
@@ -83,7 +221,7 @@ what the estimate had kept in hand. Sign-off counts one net fewer. The
 record of the attempt, with its slack reading and its three layouts, is
 ``runs/019_mirror_eco_port_registers.rst``.
 
-1.3 What is closed
+2.3 What is closed
 ------------------
 
 Every target of the specification holds at the ECO's layout. The main ones
@@ -122,7 +260,7 @@ replays a mirrored case of the reference model (``eco/mirror/cases``), and
 every egress beat of every replayed case is compared bit for bit with its
 file.
 
-1.4 What is open
+2.4 What is open
 ----------------
 
 * With ``--seed 2``, sign-off's second mutant draw, the 1.1.1 bench catches
@@ -149,7 +287,7 @@ file.
 * The weaknesses of release 1.0 below stand.
 
 
-2. Release 1.1
+3. Release 1.1
 ==============
 
 Bit 13 of a configuration beat is now the mirror flag M of its eye. With
@@ -171,7 +309,7 @@ and the patches of the mirror are applied to a copy in the build folder. The
 top is changed by an ECO on its routed database before fill, and is then
 filled again and signed off with its own configuration, ``allium_ed_mirror``.
 
-2.1 Release
+3.1 Release
 -----------
 
 The release is made from commit ``17770b2``, and release 1.1 builds from that
@@ -195,7 +333,7 @@ Level                   Sign-off, run 018                   Release bars, same b
 
 The ECO's top passes every check that the top's locked limits set, and the
 project's own checks passed 11 of 11 on it. The one item that is not met is
-the ECO's own goal on the nets that it reroutes (section 2.2). It stands in
+the ECO's own goal on the nets that it reroutes (section 3.2). It stands in
 ``signoff/pending``, so ``make signoff`` gives SIGNOFF OPEN, and the release
 bars, which allow nothing open, fail on it. Release 1.1 is therefore not
 signed off. It goes on from the ECO's routed database of run 018, whose
@@ -203,7 +341,7 @@ hand-off views ``make handoff`` wrote into ``build/handoff_1.1`` (MANIFEST
 PASS, 221 files) and whose stream-port timing lay within -9.4 to +15.6 ps of
 flat timing (bound +/-20 ps).
 
-2.2 The ECO
+3.2 The ECO
 -----------
 
 The ECO starts from the routed 1.0 top before fill. It adds 672 gates and
@@ -228,7 +366,7 @@ shares with the code buffer, most of the repair buffers and the 292
 neighbouring nets that the router rewired (``runs/017_mirror_eco.rst``).
 The bound stays, and the miss is the one open item of the release.
 
-2.3 What is closed
+3.3 What is closed
 ------------------
 
 Every target of the specification holds at the ECO's layout. The main ones
@@ -262,7 +400,7 @@ eighteen bench runs in both simulators. The sign-off excerpts are in
 ``runs/excerpts_1.1.rst``, and the record of the run in
 ``runs/018_make_signoff.rst``.
 
-2.4 What is open
+3.4 What is open
 ----------------
 
 * The nets rerouted by the ECO, 1,976 against its own bound of 1,625, stand
@@ -285,14 +423,14 @@ eighteen bench runs in both simulators. The sign-off excerpts are in
 * The weaknesses of release 1.0 below stand, except that ``make signoff``
   now runs ``make equiv-part-final``.
 
-3. Release 1.0
+4. Release 1.0
 ==============
 
 Release 1.0 holds the RTL of both levels (frozen at commit ``7f253a3``), the
 layout of the partition ``ed_part`` and of the top ``allium_ed``, and the
 hand-off views that ``make handoff`` writes for chip integration.
 
-3.1 Release
+4.1 Release
 -----------
 
 The release is made from commit ``67dd112``. Its figures come from run 016,
@@ -328,7 +466,7 @@ eight registers can therefore reach no output and no SRAM. A
 register-by-register proof by the same tool leaves the same eight points
 undecided, so they are proved only through what they drive.
 
-3.2 What is closed
+4.2 What is closed
 ------------------
 
 Every target of the specification is met in run 016, among them the
@@ -361,7 +499,7 @@ testbench checkers. The formal proofs of two surviving mutants are kept. The
 hand-off views, partition budgets, integration notes and placed-cell report
 were added.
 
-3.3 What is open
+4.3 What is open
 ----------------
 
 Nothing is open in sign-off, and ``signoff/pending`` is empty. These

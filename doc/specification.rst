@@ -1076,3 +1076,38 @@ follows from the partition's abstract with the same channel (12 um), spine
 (80 um) and PLL position, and the pins stay on the same edges in the same
 order, so the die is 1.52 um narrower and release 1.2's hand-off LEF differs
 from release 1.1.1's.
+
+16.6 Results
+------------
+
+The measured figures of release 1.2, from the classes of sign-off's power in
+run 024, are given below against run 021 (release 1.1.1). The partition's
+figures are for one copy, and the top's are its own cells.
+
+========================================  ================  ================
+Class                                     ed_part           allium_ed
+                                          cells, mW         cells, mW
+========================================  ================  ================
+clock tree and clock gates                511, 2.321        376, 4.000
+flops                                     6,557, 6.631      7,131, 9.707
+hold buffers                              1,053, 0.197      2,487, 0.264
+slew and setup repair                     1,790, 0.504      4,617, 3.823
+port buffers                              451, 0.214        776, 0.389
+logic and ties                            13,877, 2.895     16,420, 2.465
+spare cells and their ties                320, 0            320, 0
+total                                     24,559, 12.762    32,133, 20.649
+change from run 021                       -1,038, -0.072    -5,485, -1.442
+========================================  ================  ================
+
+The die holds 128,769 standard cells, taps, fill and spares aside, against
+the estimate of about 128,000 and the target of 130,000. The top's cells
+draw 1.44 mW less, close to the estimate of 1.8 mW, but the partition's draw
+0.07 mW less, against an estimate of 0.2 mW, since its clock tree grew by
+212 buffers and 24 gates: so the partition draws 30.76 mW against its
+target of 29.5 mW and the die 147.9 mW against 142.5 mW. Both power targets
+stay open after three attempts each, because flops and the clock tree and
+gates draw 8.95 of the partition's 12.76 mW and 13.71 of the top's 20.65 mW,
+and no measure of the plan changes them. Flat hold after routing reads at
+least +7.4 ps at FF and TT in both modes, and sign-off's hold at least
++7.4 ps at either level, so the 6.5 ps margins stand. Flat setup at SS is
++39.7 ps. Every other figure is given in the release notes.

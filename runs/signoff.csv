@@ -31,6 +31,22 @@ allium_ed_mirror,synth_cells,24146
 allium_ed_mirror,throughput_gpx_s,17.3475
 allium_ed_mirror,timed_endpoints,31512
 allium_ed_mirror,wire_length_um,450764
+allium_ed_r12,bench_cycles,4250
+allium_ed_r12,bench_pixels_per_cycle,15.42
+allium_ed_r12,cell_area_um2,5127.07
+allium_ed_r12,core_area_um2,119015
+allium_ed_r12,die_area_um2,119105
+allium_ed_r12,excepted_endpoints,88
+allium_ed_r12,exceptions,22
+allium_ed_r12,hold_slack_ns,0.007387
+allium_ed_r12,max_delays_ns,3.8888
+allium_ed_r12,period_ns,20
+allium_ed_r12,power_mw,147.896
+allium_ed_r12,setup_slack_ns,0.041568
+allium_ed_r12,synth_cells,23892
+allium_ed_r12,throughput_gpx_s,17.3475
+allium_ed_r12,timed_endpoints,31512
+allium_ed_r12,wire_length_um,447757
 ed_part,bench_cycles,4250
 ed_part,bench_pixels_per_cycle,15.42
 ed_part,cell_area_um2,4076.63
@@ -45,3 +61,17 @@ ed_part,setup_slack_ns,0.048668
 ed_part,synth_cells,20650
 ed_part,timed_endpoints,28204
 ed_part,wire_length_um,162462
+ed_part_r12,bench_cycles,4250
+ed_part_r12,bench_pixels_per_cycle,15.42
+ed_part_r12,cell_area_um2,4019.43
+ed_part_r12,core_area_um2,17412.8
+ed_part_r12,die_area_um2,21838.2
+ed_part_r12,excepted_endpoints,0
+ed_part_r12,exceptions,4
+ed_part_r12,hold_slack_ns,0.008281
+ed_part_r12,period_ns,0.8888
+ed_part_r12,power_mw,30.7618
+ed_part_r12,setup_slack_ns,0.041708
+ed_part_r12,synth_cells,20675
+ed_part_r12,timed_endpoints,28252
+ed_part_r12,wire_length_um,170521

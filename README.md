@@ -10,92 +10,107 @@ own PLL, in ASAP7. Releases 1.1 and 1.1.1 can mirror each eye's codes
 horizontally, for a modulator that is mounted mirrored. The specification is
 `doc/specification.rst`, the ports and protocols are in `doc/interface.rst`.
 
-![routed top level: four partitions either side of the spine, PLL and halo at the south end](doc/img/allium_ed_routed.png)
+![routed top level of release 1.2: four partitions either side of the spine, PLL and halo at the south end, the clock trunk on M6 and M7](doc/img/allium_ed_r12_routed.png)
 
+The picture of release 1.0's routed top is `doc/img/allium_ed_routed.png`.
 The static drop maps of run 016 are `doc/img/allium_ed_ir_vdd_run016.png` and
 `doc/img/allium_ed_ir_vss_run016.png`; those of run 014, before the top's
 grid was mended, are beside them.
 
 ## Status
 
-The current release is **1.1.1**. Like release 1.1 it adds a horizontal
-mirror of each eye's codes (bit 13 of a configuration beat) as a functional
-ECO on the routed 1.0 top, and it makes that ECO within its own bounds by
-reversing the codes once per eye, at the egress port registers. One `make
-signoff` from a clean checkout of commit `83fd0d2` (run 021) rebuilt release
-1.0 and then the ECO, and gave:
+The current release is **1.2**. It has exactly the function of release
+1.1.1 (the horizontal mirror of each eye's codes) and lays both levels out
+again, so the mirror is no longer an ECO, with less repair, less power and
+spare cells at each level (Allium-ED Specification, section 16). One `make
+signoff` from a clean checkout of commit `f4337ca` (run 024) rebuilt
+release 1.0, the 1.1.1 ECO and release 1.2, and gave:
 
-| Level | Verdict, run 021 | Release bars, same build |
-|---|---|---|
-| Partition `ed_part` | SIGNOFF PASS, 27 checks | SIGNOFF PASS, 28 checks |
-| Top `allium_ed`, release 1.0 | SIGNOFF PASS, 28 checks | passed in run 016 |
-| Top `allium_ed_mirror`, release 1.1.1 | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks |
+| Level | Verdict, run 024 |
+|---|---|
+| Partition `ed_part`, releases 1.0 and 1.1.1 | SIGNOFF PASS, 27 checks |
+| Top `allium_ed`, release 1.0 | SIGNOFF PASS, 28 checks |
+| Top `allium_ed_mirror`, release 1.1.1 | SIGNOFF PASS, 29 checks |
+| Partition `ed_part_r12`, release 1.2 | SIGNOFF OPEN, 26 checks passed, its power goal open |
+| Top `allium_ed_r12`, release 1.2 | SIGNOFF OPEN, 26 checks passed, its power goal and the partition's verdict open |
 
-The project's own checks passed 10 of 10 on the 1.0 top and 11 of 11 on the
-ECO's top, and the hand-off timing check passed on the 1.1.1 views (-9.9 to
-+15.6 ps of flat timing). Release 1.1.1 is signed off on every level. One
-bench item falls short: with sign-off's second mutant draw (`--seed 2`),
-which sign-off does not judge, the bench catches 25 of 30, under the 85% bar
-(see the weaknesses below).
+Release 1.2's levels were signed off in the same build after one fix of
+the recipe's sign-off flags (commit `282823e`), since sign-off refused
+`--record` with `--release`; no layout script changed
+(`runs/024_make_signoff.rst`). The hand-off views of releases 1.0 and 1.1.1
+keep the SHA-256 of run 021, file for file.
 
-Release 1.1 (commit `17770b2`, run 018) stays recorded in
-`doc/release_notes.rst`: it was open on the ECO's rerouted nets, 1,976
-against the bound of 1,625. Release 1.1.1 reroutes 1,405 and adds 644 cells
-(bound 838). Release 1.0 stays signed off and buildable (run 016).
+Release 1.2 meets every target of the specification and its own targets on
+cells, timing, SLVT count, utilization and spare cells. Its two power
+targets are open after three attempts each and stand in `signoff/pending`:
+the partition draws 30.76 mW against at most 29.5 mW, and the die
+147.9 mW against at most 142.5 mW. Flops and the clock tree draw 70% of
+a partition's standard-cell power, and none of the plan's measures changes
+them (runs 023 and 024). So release 1.2 is not signed off at the release
+bars, which allow nothing open; releases 1.1.1 and 1.0 stay signed off, and
+their hand-off views keep the hashes of run 021.
+
+The outline of release 1.2 is new (the die is 1.52 um narrower), so its
+hand-off LEF differs from 1.1.1's. Release 1.1 (commit `17770b2`, run 018)
+stays recorded in `doc/release_notes.rst`.
 
 RTL freeze of 1.0 is at commit `7f253a3`. The 1.0 RTL, testbench, model and
 scripts are unchanged by the mirror, whose RTL, testbench and model changes
 are the patches in `eco/mirror/`, applied by make to a copy in the build
-folder.
+folder. Release 1.2's flow scripts and settings are in `flow/r12/`, and its
+make in `flow/r12.mk`, so the scripts that build 1.0 and 1.1.1 are unchanged.
 
 | Item | State |
 |---|---|
-| Specification, interface, reference model | written, with the mirror of 1.1 and its 1.1.1 placement marked as new; the model's own tests pass on both versions |
+| Specification, interface, reference model | written, with the mirror of 1.1 and the measures of 1.2; the model's own tests pass on both versions |
 | RTL, both levels, `LANES` = 4 | frozen at 1.0; the mirror is a patch of `ed_cfg`, `ed_egress` and the top module |
-| Testbench | 12 runs for 1.0; 18 for 1.1.1, in Verilator and in four-state simulation, with a mirrored case of the reference model replayed bit for bit |
-| Partition `ed_part` | SIGNOFF PASS, every check (run 021, equal to run 016) |
-| Top, release 1.0 | SIGNOFF PASS, every check (runs 016 and 021) |
-| Top, release 1.1.1 ECO | SIGNOFF PASS, every check, within its own bounds (run 021) |
-| Project's own checks | 10 of 10 on 1.0, 11 of 11 on 1.1.1 (run 021) |
-| Hand-off views | `make handoff` writes 1.1.1, `make handoff RELEASE=1.0` writes 1.0; views within 20 ps of flat timing |
+| Testbench | 12 runs for 1.0; 18 for 1.1.1 and 1.2, with a mirrored case of the reference model replayed bit for bit; a credit testbench of long egress stalls in 1.2's extra bench |
+| Partition `ed_part` (1.0, 1.1.1) | SIGNOFF PASS, every check (run 024, equal to run 021) |
+| Top, release 1.0 | SIGNOFF PASS, every check (runs 021 and 024) |
+| Top, release 1.1.1 ECO | SIGNOFF PASS, every check, within its own bounds (runs 021 and 024) |
+| Release 1.2, both levels | every check passes but the power goals, which are open (run 024) |
+| Project's own checks | 10 of 10 on 1.0, 11 of 11 on 1.1.1, 11 of 11 on 1.2 with flat hold at FF and TT, SLVT counts and the die's cells (run 024) |
+| Hand-off views | `make handoff` writes 1.2, `RELEASE=1.1.1` and `RELEASE=1.0` the earlier ones, whose 26 view files keep run 021's hashes |
 
 ## Targets and results
 
-The targets are the specification's. Timing of every path that touches an
-SRAM rests on the SRAMs' typical-only views (with the 10% derate), and power
-and IR on the macros' stated power, so those figures are estimates. The
-figures are from run 021, on the ECO's top where the releases differ, with
-release 1.0's figures of run 016 beside them.
+The targets are the specification's, and release 1.2 adds its own (Allium-ED
+Specification, section 16). Timing of every path that touches an SRAM rests
+on the SRAMs' typical-only views (with the 10% derate), and power and IR on
+the macros' stated power, so those figures are estimates. The figures of
+releases 1.2 and 1.1.1 are from run 024, those of 1.1.1 equal to run 021's.
 
-| Target | Limit | Release 1.1.1, run 021 | Release 1.0, run 016 |
+| Target | Limit | Release 1.2, run 024 | Release 1.1.1, run 024 |
 |---|---|---|---|
-| Core clock setup, SS 0.63 V 100 C, 5% OCV, flat | 0.8888 ns, WNS at least 0 | +26.7 ps flat (top +26.7 ps) | +33.4 ps flat (top +35.6 ps) |
-| Hold at FF, flat | at least 0 | +8.9 ps func, +5.6 ps shift | +8.9 ps func, +5.5 ps shift |
-| Hold at TT, shift, top | at least 0 | +2.3 ps (thin, kept) | +2.0 ps |
-| Scan shift, 100 MHz | setup and hold met | +720.4 ps setup, +5.6 ps hold | +720.4 ps, +5.5 ps |
+| Core clock setup, SS 0.63 V 100 C, 5% OCV, flat | 0.8888 ns, WNS at least 0 (1.2: +25 ps) | +39.7 ps flat (top +41.6 ps) | +26.7 ps flat (top +26.7 ps) |
+| Hold, flat, FF and TT | at least 0 (1.2: +2 ps) | func +7.4 and +13.4 ps, shift +7.4 and +13.4 ps | func +8.9 ps, shift +5.6 ps at FF |
+| Hold, sign-off, every corner and mode | at least 0 (1.2: +2 ps) | +7.4 ps top, +8.3 ps partition | +2.3 ps (shift, TT, top) |
+| Scan shift, 100 MHz | setup and hold met | +691.3 ps setup | +720.4 ps setup |
 | Uncertainty | 25 ps setup, 8 ps hold | applied in every mode | applied in every mode |
-| Throughput | at least 11.9 Gpx/s | 17.35 Gpx/s (15.42 pixels per cycle, also with one eye mirrored) | 17.35 Gpx/s |
-| Clock insertion, PLL output to any flop | at most 595 ps | 373.6 ps flat, slow corner, late derate | 373.6 ps |
-| Clock skew | at most 100 ps | 31.0 ps flat | 31.0 ps |
-| Stream port registers from the mean arrival | 30 ps (sign-off's rule) | 21.0 ps | 21.5 ps |
-| SLVT share | at most 32% | 8.6% partition, 5.4% top | 8.6%, 4.2% |
-| Partition utilization | 52% | 51.95% | 51.95% |
-| Die area | 21,980 um2 partition, 119,700 um2 top | 21,969 um2, 119,646 um2 | the same |
+| Throughput | at least 11.9 Gpx/s | 17.35 Gpx/s (15.42 pixels per cycle) | 17.35 Gpx/s |
+| Clock insertion, PLL output to any flop | at most 595 ps | 376.0 ps flat | 373.6 ps |
+| Clock skew | at most 100 ps | 29.5 ps flat | 31.0 ps |
+| Stream port registers from the mean arrival | 30 ps (sign-off's rule) | 21.3 ps | 21.0 ps |
+| SLVT cells | at most 32% (1.2: no more than run 021's) | 2,066 (8.4%) partition, 626 (1.9%) top | 2,189 (8.6%), 2,015 (5.4%) |
+| Partition utilization | 52% | 52.0% (2,264 sites) | 51.95% |
+| Die area | 21,980 um2 partition, 119,700 um2 top | 21,838 um2, 119,105 um2 | 21,969 um2, 119,646 um2 |
 | Channel between partitions | at most 12 um | 11.88 um | 11.88 um |
 | Layers | partitions M1-M6, top M1-M7 | met (sign-off routing) | met |
 | PLL halo clear of cells and foreign wires | clear | clear (`scripts/check_halo.py`) | clear |
-| Static IR drop, partition | 1.0% | VDD 0.54%, VSS 0.67% | the same |
-| Static IR drop, top | 2.0% | VDD 1.65%, VSS 1.10% | VDD 1.65%, VSS 1.10% |
-| Static IR drop, summed per core rail | 3% | VDD 2.19%, VSS 1.77% | VDD 2.19%, VSS 1.77% |
+| Static IR drop, partition | 1.0% | VDD 0.43%, VSS 0.46% | VDD 0.54%, VSS 0.67% |
+| Static IR drop, top | 2.0% | VDD 1.66%, VSS 1.07% | VDD 1.65%, VSS 1.10% |
+| Static IR drop, summed per core rail | 3% | VDD 2.09%, VSS 1.53% | VDD 2.19%, VSS 1.77% |
 | Static IR drop, PLL supply pins | 2% | 1.24% (VDD_PLL), 0.07% (VSS_PLL) | the same |
 | DRC, LVS, routing | clean | clean at every level | clean |
-| Partition cells | about 26,000 (limit 52,000) | 20,650 synthesized, 25,597 placed | the same |
-| Top cells | about 13,000 (limit 26,000) | 24,146 synthesized, 37,618 placed | 23,272, 36,974 |
-| Die, placed standard cells | about 117,000 | 140,006 (taps and fill aside) | 139,362 |
-| Coverage, mutants | 90%, 85% and 70% | 100% lines and branches; 90% and 100% | 100%; 86.7% and 100% |
+| Power, workload | 1.2: partition 29.5 mW, die 142.5 mW | 30.76 mW, 147.9 mW (open) | 30.83 mW, 149.6 mW |
+| Die, placed standard cells | about 117,000 (1.2: at most 130,000, spares aside) | 128,769 | 140,006 |
+| Partition cells | about 26,000 (limit 52,000) | 24,559 placed, 320 of them spare | 20,650 synthesized, 25,597 placed |
+| Top cells | about 13,000 (limit 26,000) | 23,892 synthesized, 32,133 placed, 320 of them spare | 24,146 synthesized, 37,618 placed |
+| Spare cells | 1.2: about 1% of each level | 1.30% partition, 1.00% top | none |
+| Coverage, mutants | 90%, 85% and 70% | 100% lines and branches; 90% and 100% | 100%; 90% and 100% |
 
-Placed counts leave out taps and fill, and include the clock tree and every
-repair buffer. The figures of the ECO against its estimates (Allium-ED
+Placed counts leave out taps and fill, and include the clock tree, every
+repair buffer and the spare cells. The figures of the ECO against its estimates (Allium-ED
 Specification, section 15.5) and bounds are given below, from the ECO's
 sign-off.
 
@@ -121,22 +136,30 @@ fails at a write-data pin of an error-row SRAM (`runs/016_make_signoff.rst`).
 
 ## Open items and weaknesses
 
-Nothing is open in sign-off, and `signoff/pending` is empty. These are known weaknesses, each written down where it is
-handled.
+Three rows stand in `signoff/pending`, all of release 1.2's power: the
+partition's goal (30.76 mW against 29.5 mW), the top's goal (147.9 mW
+against 142.5 mW), and the top's levels check, which reads the partition's
+open verdict. Releases 1.0 and 1.1.1 have nothing open. These are the known
+weaknesses, each written down where it is handled.
 
 | Item | State |
 |---|---|
-| Thin margins | shift hold at TT +2.3 ps at the top, and the port registers' 21.0 ps spread against 30 ps; kept, reported each run |
-| Setup of the ECO's top | +26.7 ps at SS against +35.3 ps in release 1.1: the code selects add a buffer and a select after the port registers' input logic, and the worst path runs from the occupancy counts through the merge, the code table and the select of the opposite code |
-| Top cell count | 23,272 synthesized against the plan's 13,000 (24,146 with the mirror): registers the interface needs and repair on the spine's buses (Allium-ED Specification, section 9) |
-| Surviving mutants | at the bar in both releases; each of 1.0's shown to change no output, two by kept formal proofs (`make formal-mutants`, outside CI) |
-| Second mutant draw of the mirror bench | with `--seed 2` the 1.1.1 bench catches 25 of 30 (83.3%, under the 85% bar) and 17 of 20 control mutants, all survivors in 1.0's logic: 25 proved to change no output (`make formal-mutants-eco`); the proofs of 4, 27 and controls 102 and 104 in the error-row buffer end undecided (`make formal-mutants-eco-err-row` fails); 17, a strap bit that the PLL model ignores, has no proof; 0 and 92 reach their state in the bench and still survive, so they need a better test (`tests/formal/eco_proofs.rst`) |
+| Power of release 1.2 | flops and the clock tree and gates draw 8.9 of a partition's 12.8 mW of standard-cell power, and none of the plan's measures changes them; three attempts on the partition gave 0.07 mW in all, and clock gates at the top, which saved 2.96 mW there, broke the tree bounds (runs 023 and 024) |
+| Release bars of 1.2 | not run in run 024; they allow nothing open, so they would fail on the power goals |
+| Run 024 | releases 1.0 and 1.1.1 came from one clean `make signoff`; release 1.2 from the same build after a fix of the recipe's sign-off flags |
+| Thin margins | release 1.1.1: shift hold at TT +2.3 ps at the top, the port registers' 21.0 ps spread against 30 ps; release 1.2: the partition's setup at SS (+41.7 ps at the level) and the port registers' 21.3 ps spread |
+| Hold at TT | the layout's repair loads only the slow and fast corners; release 1.2 pads the strap registers, whose shift hold is thinnest at TT, and reads flat hold at TT in both modes every run |
+| Setup of the ECO's top | +26.7 ps at SS against +35.3 ps in release 1.1: the code selects add a buffer and a select after the port registers' input logic |
+| Top cell count | 23,892 synthesized in release 1.2 against the plan's 13,000: registers the interface needs; release 1.2 places 32,133 where 1.1.1 placed 37,618 |
+| Surviving mutants | at the bar in every release; each of 1.0's shown to change no output, two by kept formal proofs (`make formal-mutants`, outside CI) |
+| Second mutant draw of the mirror bench | with `--seed 2` the benches of 1.1.1 and 1.2 catch 25 of 30 (83.3%, under the 85% bar) and 17 of 20 control mutants: 25 proved to change no output; the proofs of 4, 27, 102 and 104 end undecided; 17, a strap bit that the PLL model ignores, has no proof; 0 and 92 (scheduler slots 8 and 5) survive the credit testbench, since under a legal source the slot that runs out first in a stall is always one of slots 9 to 15 (`tests/formal/eco_proofs.rst`) |
 | Mirror bench runs | the reset value of the mirror flag can't be seen at the ports, since a legal configuration always sets it; the bench does not observe which partition a sub-field takes |
-| Bench runs in sign-off | sign-off's bench takes twelve runs, so six 1.0 runs are in the extra bench of the ECO's configuration, which counts them for coverage and mutants; `make check-bench-mirror` runs all eighteen |
+| Bench runs in sign-off | sign-off's bench takes twelve runs, so six 1.0 runs (and in 1.2 the credit testbench) are in the extra bench, which counts them for coverage and mutants; `make check-bench-mirror` runs all eighteen |
 | Partition checkers | run in the project's bench runs and unit testbench only, since sign-off's bench may not reach inside the design |
 | PLL | a behavioural model and abstract; its own layout must replace the placeholder cell (`doc/integration.rst`, section 10) |
 | Quantizer registers of the partition | eight are proved only through the outputs and SRAM pins they reach, by `make equiv-part-final` |
-| Spare cells | none at either level, and every free site holds plain fill, so any later metal-only change needs new base layers as well |
+| Spare cells | none in releases 1.0 and 1.1.1; release 1.2 carries 32 groups of gates at each level, but no spare flops |
+| Flat shift checks before run 022 | held scan_en at its port, so the partitions' gated registers were untimed in flat shift timing up to run 021 |
 | ECO breakdown | `scripts/eco_net_breakdown.py` counts 1,406 rerouted nets where sign-off counts 1,405; it is a diagnosis, and sign-off's goals judge |
 
 ## Building and testing
@@ -152,10 +175,12 @@ figures here were made with `THREADS=6`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the landing checks, the test command of CI (about 16 minutes at `THREADS=4`) |
-| `make signoff` | both levels of 1.0 from RTL to GDS, sign-off on each and the project's own checks, then the mirror ECO of 1.1.1 with its sign-off and checks, and the 1.1.1 hand-off views with their timing check (about 1 hour 40 minutes at `THREADS=6 SIGNOFF_THREADS=12`) |
+| `make ci` | the landing checks, the test command of CI (about 20 minutes at `THREADS=4`) |
+| `make signoff` | both levels of 1.0 from RTL to GDS, sign-off on each and the project's own checks, then the mirror ECO of 1.1.1 with its sign-off and checks, the hand-off views of 1.0 and 1.1.1 with their hashes against run 021, then both levels of 1.2 with sign-off at the release bars, its checks and its hand-off views (about 3 hours at `THREADS=6 SIGNOFF_THREADS=12`) |
+| `make r12-TARGET` | any target of either level in release 1.2's build (`build/r12/`), for example `make r12-place-part`, `make r12-signoff-top`, `make r12-project-checks` |
+| `make power-classes`, `make hold-gap` | sign-off's power by cell class, and the repair's hold estimate against sign-off and flat timing |
 | `make place-part`, `make place-top` | synthesis and layout of a level through placement |
-| `make views-part`, `make gds-part`, `make gds-top`, `make handoff` | partition views, GDS, and the hand-off folder (`RELEASE=1.0` or 1.1.1) |
+| `make views-part`, `make gds-part`, `make gds-top`, `make handoff` | partition views, GDS, and the hand-off folder (release 1.2, or `RELEASE=1.0` or 1.1.1) |
 | `make mirror-src`, `make eco-mirror`, `make signoff-mirror`, `make mirror-checks` | the patched sources of the mirror, the ECO on the routed 1.0 top with its breakdown of changed nets, its sign-off and the project's checks on it |
 | `make eco-path-slack`, `make check-mirror-cases` | flat slack of the egress paths on the signed-off 1.0 top; the mirrored reference case against the patched model |
 | `make project-checks`, `make check-faults` | the project's own checks, and each check on its planted fault |
@@ -172,18 +197,22 @@ checks on the ECO's configuration; both
 levels through placement with the floorplan, scan and halo checks; the
 equivalence proof of the placed partition against the RTL; sign-off's early
 run on both levels; and the check that sign-off's IR feed points are the
-power-grid stage's bumps. It ends with a line `ci: N passed, N failed`.
+power-grid stage's bumps; and release 1.2's partition to its views, its top
+through the clock stage, its bump feed points and the credit testbench. It
+ends with a line `ci: N passed, N failed`.
 
 ## Hand-off views
 
-`make handoff` writes every view of release 1.1.1 for chip integration into
-`build/handoff_1.1.1` from the ECO's signed-off layout, with a manifest of each
+`make handoff` writes every view of release 1.2 for chip integration into
+`build/r12/handoff_1.2` from its sign-off layouts, with a manifest of each
 file's stage, sign-off run, commit and hash: the top's GDS with the
 partitions merged and the PLL as a placeholder cell, the top's LEF and its
 Liberty and SPEF at SS, TT and FF, both levels' netlists and SDCs, and the
 partition's and PLL's views. The full sign-off reports and the project's
-flat checks are copied under `reports/`. `make handoff RELEASE=1.0` writes
-release 1.0 into `build/handoff`. `make check-handoff-timing` compares the
+flat checks are copied under `reports/`. `make handoff RELEASE=1.1.1` writes
+release 1.1.1 into `build/handoff_1.1.1` and `make handoff RELEASE=1.0`
+release 1.0 into `build/handoff`; `make check-handoff-hashes` compares their
+view files with run 021's. `make check-handoff-timing` compares the
 top's views with flat timing. The integration notes are `doc/integration.rst`
 and the partition budgets `doc/budgets.rst`.
 
@@ -197,7 +226,7 @@ and the partition budgets `doc/budgets.rst`.
 | `model/` | the bit-exact reference model |
 | `tests/` | cases, unit testbenches, scan and fault tests, the bench runner |
 | `constraints/` | SDC by level and mode |
-| `flow/` | floorplan, scan, power grid, placement, clock tree, routing, views, the mirror ECO |
+| `flow/` | floorplan, scan, power grid, placement, clock tree, routing, views, the mirror ECO; release 1.2's scripts and settings in `flow/r12/` |
 | `tools/` | tool command lines, the synthesis script, tool versions |
 | `views/` | the PLL's abstract and timing views and their generator |
 | `signoff/` | sign-off configurations, locked limits and open items |
