@@ -23,8 +23,9 @@ The current release is **1.2**. It has exactly the function of release
 1.1.1 (the horizontal mirror of each eye's codes) and lays both levels out
 again, so the mirror is no longer an ECO, with less repair, less power and
 spare cells at each level (Allium-ED Specification, section 16). One `make
-signoff` from a clean checkout of commit `f4337ca` (run 024) rebuilt
-release 1.0, the 1.1.1 ECO and release 1.2, and gave:
+signoff` from a clean checkout of commit `f4337ca` (run 024) rebuilt and
+signed off release 1.0 and the 1.1.1 ECO and laid out release 1.2, whose
+sign-off then ran on the same build, and gave:
 
 | Level | Verdict, run 024 |
 |---|---|
