@@ -292,6 +292,7 @@ include flow/docs.mk
 include flow/handoff.mk
 include flow/checkers.mk
 include flow/formal.mk
+include flow/formal_induct.mk
 include flow/eco.mk
 include flow/eco_checks.mk
 include flow/measure.mk

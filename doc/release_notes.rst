@@ -145,7 +145,11 @@ stated power, so those figures are estimates. The sign-off excerpts are in
   that sends without a credit on slots 9 to 15, but mutants 0 and 92 (slots
   8 and 5) survive, since under a legal source the slot that runs out first
   in a stall is always one of slots 9 to 15 (``tests/formal/eco_proofs.rst``,
-  section 4.2). The other survivors are those of release 1.1.1.
+  section 4.2). The other survivors are those of release 1.1.1. Mutants 4
+  and 27 and controls 102 and 104, whose bit-level proofs end undecided,
+  are proved to change no output by induction on a word-level model of the
+  error-row buffer (``make formal-mutants-eco-err-row-induct``), and each
+  control ends in a counterexample.
 * The weaknesses of releases 1.1.1 and 1.0 below stand, except that both
   levels of release 1.2 carry spare cells.
 

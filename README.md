@@ -153,7 +153,7 @@ weaknesses, each written down where it is handled.
 | Setup of the ECO's top | +26.7 ps at SS against +35.3 ps in release 1.1: the code selects add a buffer and a select after the port registers' input logic |
 | Top cell count | 23,892 synthesized in release 1.2 against the plan's 13,000: registers the interface needs; release 1.2 places 32,133 where 1.1.1 placed 37,618 |
 | Surviving mutants | at the bar in every release; each of 1.0's shown to change no output, two by kept formal proofs (`make formal-mutants`, outside CI) |
-| Second mutant draw of the mirror bench | with `--seed 2` the benches of 1.1.1 and 1.2 catch 25 of 30 (83.3%, under the 85% bar) and 17 of 20 control mutants: 25 proved to change no output; the proofs of 4, 27, 102 and 104 end undecided; 17, a strap bit that the PLL model ignores, has no proof; 0 and 92 (scheduler slots 8 and 5) survive the credit testbench, since under a legal source the slot that runs out first in a stall is always one of slots 9 to 15 (`tests/formal/eco_proofs.rst`) |
+| Second mutant draw of the mirror bench | with `--seed 2` the benches of 1.1.1 and 1.2 catch 25 of 30 (83.3%, under the 85% bar) and 17 of 20 control mutants: 25 proved to change no output, and 4, 27, 102 and 104 too, by induction (`make formal-mutants-eco-err-row-induct`, outside CI), where their bit-level proofs end undecided; 17, a strap bit that the PLL model ignores, has no proof; 0 and 92 (scheduler slots 8 and 5) survive the credit testbench, since under a legal source the slot that runs out first in a stall is always one of slots 9 to 15 (`tests/formal/eco_proofs.rst`) |
 | Mirror bench runs | the reset value of the mirror flag can't be seen at the ports, since a legal configuration always sets it; the bench does not observe which partition a sub-field takes |
 | Bench runs in sign-off | sign-off's bench takes twelve runs, so six 1.0 runs (and in 1.2 the credit testbench) are in the extra bench, which counts them for coverage and mutants; `make check-bench-mirror` runs all eighteen |
 | Partition checkers | run in the project's bench runs and unit testbench only, since sign-off's bench may not reach inside the design |
