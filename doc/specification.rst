@@ -1015,18 +1015,18 @@ routing decides whether these stand (section 16.6).
 The estimate of each measure, written from run 021's classes before the
 release 1.2 sign-off runs, is given below. A minus sign is a saving.
 
-========================================  ===============  ===============
-Measure                                   ed_part          allium_ed
-                                          cells, mW        cells, mW
-========================================  ===============  ===============
-hold cells HB1 to HB4 in the top's repair none             -1,900, -0.6
-hold margin 6.5 ps                        -400, -0.05      -400, -0.1
-scan chains restitched by clock leaf      -900, -0.05      -100, 0
-no sharpening of nets over partitions     none             -5,000, -1.0
-power recovery on global routes           0, -0.1          0, -0.1
-spare cells                               +250, 0          +300, 0
-total                                     -1,050, -0.2     -7,200, -1.8
-========================================  ===============  ===============
+==========================================  ===============  ===============
+Measure                                     ed_part          allium_ed
+                                            cells, mW        cells, mW
+==========================================  ===============  ===============
+hold cells HB1 to HB4 in the top's repair   none             -1,900, -0.6
+hold margin 6.5 ps                          -400, -0.05      -400, -0.1
+scan chains restitched by clock leaf        -900, -0.05      -100, 0
+no sharpening of nets over partitions       none             -5,000, -1.0
+power recovery on global routes             0, -0.1          0, -0.1
+spare cells                                 +250, 0          +300, 0
+total                                       -1,050, -0.2     -7,200, -1.8
+==========================================  ===============  ===============
 
 With this estimate the die holds about 128,000 standard cells, taps, fill and
 spares aside, against the target of 130,000, and draws about 146.8 mW in the

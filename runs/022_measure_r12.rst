@@ -53,14 +53,14 @@ partition and 10.40 ps at the top, against 10.06 and 10.33 ps in the route
 stage's reports. The worst slacks of the three views, in ps, are given below
 for the 1.1.1 top.
 
-======  ======  ========  ========  ========  =======  =======  ========
-Mode    Corner  Part est  Part s/o  Part flat Top est  Top s/o  Top flat
-======  ======  ========  ========  ========  =======  =======  ========
-func    FF      10.05     9.61      9.61      10.40    8.86     8.86
-func    TT      15.46     15.11     15.11     17.97    17.13    17.13
-shift   FF      10.05     9.61      10.19     9.09     6.43     5.64
-shift   TT      15.46     15.11     15.11     6.30     2.33     4.29
-======  ======  ========  ========  ========  =======  =======  ========
+======  ======  ========  ========  =========  =======  =======  ========
+Mode    Corner  Part est  Part s/o  Part flat  Top est  Top s/o  Top flat
+======  ======  ========  ========  =========  =======  =======  ========
+func    FF      10.05     9.61      9.61       10.40    8.86     8.86
+func    TT      15.46     15.11     15.11      17.97    17.13    17.13
+shift   FF      10.05     9.61      10.19      9.09     6.43     5.64
+shift   TT      15.46     15.11     15.11      6.30     2.33     4.29
+======  ======  ========  ========  =========  =======  =======  ========
 
 Endpoint by endpoint, over those whose estimate lay within 15 ps of the
 10 ps margin, the largest gap from estimate to flat was 8.72 ps in the

@@ -95,26 +95,26 @@ The project's checks of release 1.2 (``make r12-project-checks``) passed
 on this build. Flat timing includes the partitions' gated registers in
 shift since run 022.
 
-==================================  ==============  ==============
-Figure                              Run 021, 1.1.1  Run 023, 1.2
-==================================  ==============  ==============
-Setup WNS, func, SS (sign-off top)  +26.7 ps        +49.8 ps
-Setup WNS, func, SS (flat)          +26.7 ps        +28.7 ps
-Hold, func, FF / TT (flat)          +8.9 / n.r.     +4.4 / +12.3 ps
-Hold, shift, FF / TT (flat)         +5.6 / n.r.     +7.0 / +12.5 ps
-Hold, shift, TT (sign-off top)      +2.3 ps         +11.8 ps
-Clock skew, flat                    31.0 ps         36.7 ps
-Port registers from the mean        21.0 ps         14.1 ps
-Power, partition                    30.83 mW        30.88 mW
-Power, die                          149.6 mW        148.8 mW
-Top's own cells, power              22.09 mW        21.09 mW
-Partition cells (spares)            25,597          24,386 (320)
-Top cells (spares)                  37,618          32,726 (320)
-Die cells, taps, fill, spares aside 140,006         128,670
-SLVT cells, partition / top         2,189 / 2,015   1,981 / 994
-Partition utilization               51.95%          51.9%
-Static IR, summed VDD / VSS         2.19 / 1.77%    2.15 / 1.54%
-==================================  ==============  ==============
+====================================  ==============  ==============
+Figure                                Run 021, 1.1.1  Run 023, 1.2
+====================================  ==============  ==============
+Setup WNS, func, SS (sign-off top)    +26.7 ps        +49.8 ps
+Setup WNS, func, SS (flat)            +26.7 ps        +28.7 ps
+Hold, func, FF / TT (flat)            +8.9 / n.r.     +4.4 / +12.3 ps
+Hold, shift, FF / TT (flat)           +5.6 / n.r.     +7.0 / +12.5 ps
+Hold, shift, TT (sign-off top)        +2.3 ps         +11.8 ps
+Clock skew, flat                      31.0 ps         36.7 ps
+Port registers from the mean          21.0 ps         14.1 ps
+Power, partition                      30.83 mW        30.88 mW
+Power, die                            149.6 mW        148.8 mW
+Top's own cells, power                22.09 mW        21.09 mW
+Partition cells (spares)              25,597          24,386 (320)
+Top cells (spares)                    37,618          32,726 (320)
+Die cells, taps, fill, spares aside   140,006         128,670
+SLVT cells, partition / top           2,189 / 2,015   1,981 / 994
+Partition utilization                 51.95%          51.9%
+Static IR, summed VDD / VSS           2.19 / 1.77%    2.15 / 1.54%
+====================================  ==============  ==============
 
 n.r.: not reported by run 021's checks. Power and IR rest on the macros'
 stated power and the SRAMs' typical-only views, so they are estimates.

@@ -70,29 +70,29 @@ at 4 threads before the run, and the partition's power equals that build's.
 The release bars were not applied to release 1.2: they allow nothing open.
 The figures are given below against run 021.
 
-==================================  ==============  ==============
-Figure                              Run 021, 1.1.1  Run 024, 1.2
-==================================  ==============  ==============
-Setup WNS, func, SS (sign-off top)  +26.7 ps        +41.6 ps
-Setup WNS, func, SS (flat)          +26.7 ps        +39.7 ps
-Hold, sign-off, worst of all        +2.3 ps         +7.4 ps
-Hold, func, FF / TT (flat)          +8.9 ps / -     +7.4 / +13.4 ps
-Hold, shift, FF / TT (flat)         +5.6 ps / -     +7.4 / +13.4 ps
-Clock insertion, skew (flat)        373.6, 31.0 ps  376.0, 29.5 ps
-Port registers from the mean        21.0 ps         21.3 ps
-Power, partition                    30.83 mW        30.76 mW
-Power, die                          149.6 mW        147.9 mW
-Top's own cells, power              22.09 mW        20.65 mW
-Partition cells (spares)            25,597          24,559 (320)
-Top cells (spares)                  37,618          32,133 (320)
-Die cells, taps, fill, spares aside 140,006         128,769
-SLVT cells, partition / top         2,189 / 2,015   2,066 / 626
-Partition utilization               51.95%          52.0%
-Partition core width                2,278 sites     2,264 sites
-Static IR, summed VDD / VSS         2.19 / 1.77%    2.09 / 1.53%
-Throughput                          17.35 Gpx/s     17.35 Gpx/s
-Mutants, default draw               90%, 100%       90%, 100%
-==================================  ==============  ==============
+====================================  ==============  ==============
+Figure                                Run 021, 1.1.1  Run 024, 1.2
+====================================  ==============  ==============
+Setup WNS, func, SS (sign-off top)    +26.7 ps        +41.6 ps
+Setup WNS, func, SS (flat)            +26.7 ps        +39.7 ps
+Hold, sign-off, worst of all          +2.3 ps         +7.4 ps
+Hold, func, FF / TT (flat)            +8.9 ps / -     +7.4 / +13.4 ps
+Hold, shift, FF / TT (flat)           +5.6 ps / -     +7.4 / +13.4 ps
+Clock insertion, skew (flat)          373.6, 31.0 ps  376.0, 29.5 ps
+Port registers from the mean          21.0 ps         21.3 ps
+Power, partition                      30.83 mW        30.76 mW
+Power, die                            149.6 mW        147.9 mW
+Top's own cells, power                22.09 mW        20.65 mW
+Partition cells (spares)              25,597          24,559 (320)
+Top cells (spares)                    37,618          32,133 (320)
+Die cells, taps, fill, spares aside   140,006         128,769
+SLVT cells, partition / top           2,189 / 2,015   2,066 / 626
+Partition utilization                 51.95%          52.0%
+Partition core width                  2,278 sites     2,264 sites
+Static IR, summed VDD / VSS           2.19 / 1.77%    2.09 / 1.53%
+Throughput                            17.35 Gpx/s     17.35 Gpx/s
+Mutants, default draw                 90%, 100%       90%, 100%
+====================================  ==============  ==============
 
 Power and IR rest on the macros' stated power and paths that touch the SRAMs
 on their typical-only views, so those figures are estimates. The sign-off
