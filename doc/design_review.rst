@@ -383,4 +383,5 @@ The findings, their fixes and the runs that cover them are listed below.
        builds 1.0, the 1.1.1 ECO and 1.2, and compares the hashes of 1.0's
        and 1.1.1's hand-off view files with run 021's.
      - ``make -n`` of the 1.0 targets unchanged, ``check-handoff-hashes``
-       for releases 1.0 and 1.1.1 (run 024)
+       for releases 1.0 and 1.1.1 (runs 024 and 025), all three releases
+       from one clean ``make signoff`` (run 025)

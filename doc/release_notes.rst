@@ -30,28 +30,32 @@ section 16, gives the measures and their estimate.
 1.1 Release
 -----------
 
-The release is made from commit ``282823e``. Run 024 cloned commit
-``f4337ca`` into an empty folder and ran ``make signoff`` at ``THREADS=6``,
-with sign-off at 12 threads. It rebuilt and signed off releases 1.0 and
-1.1.1, whose hand-off views kept the hashes of run 021, and then stopped at
-release 1.2, because sign-off refuses ``--record`` with ``--release``. Commit
-``282823e`` changed only those flags in the recipe, and its release 1.2 steps
-were run on the same build. The verdicts are given below.
+The release is made from commit ``cb2be03``. Run 025 cloned it into an
+empty folder and ran ``make signoff`` at ``THREADS=6``, with sign-off at 12
+threads. In one run it rebuilt and signed off releases 1.0 and 1.1.1, whose
+hand-off views kept the hashes of run 021, built and signed off release
+1.2, and signed off both 1.2 levels again at the release bars. Every final
+DEF and GDS equals that of run 024, which made release 1.2 from commit
+``282823e`` on a build of ``f4337ca`` after a fix of the recipe's sign-off
+flags. The verdicts are given below.
 
 ======================  ==================================================
-Level                   Sign-off, run 024
+Level                   Sign-off, run 025
 ======================  ==================================================
 ``ed_part_r12``         SIGNOFF OPEN, 26 checks passed, the power goal open
 ``allium_ed_r12``       SIGNOFF OPEN, 26 checks passed, the power goal and
                         the partition's verdict open
+Both, release bars      SIGNOFF FAIL, 27 checks passed, failed on the same
+                        items alone
 ======================  ==================================================
 
 Every check of the locked limits passes at both levels, and the project's
 own checks of release 1.2 passed 11 of 11: flat setup and flat hold at FF
 and TT in both modes with their floors, clock tree, utilization, channel,
 SLVT counts, the die's cells and spares, summed IR, the scan shift through
-all 20 chains and the four-state run. The release bars were not applied,
-since they allow nothing open. ``make handoff`` writes the views of release
+all 20 chains and the four-state run. The release bars allow nothing open,
+so both levels fail there on the power goals and the partition's verdict,
+and on nothing else. ``make handoff`` writes the views of release
 1.2 into ``build/r12/handoff_1.2``: its manifest passed with 224 files, and
 the stream-port timing of its views lay within -8.0 to +15.3 ps of flat
 timing (bound +/-20 ps).
@@ -91,8 +95,8 @@ bounds and the port rule. Both are recorded in ``runs/023_r12_layouts.rst``.
 ------------------
 
 Every target of the specification holds at release 1.2, and so do its own
-targets but power. The figures are given below, from run 024, beside those of
-release 1.1.1 (run 021).
+targets but power. The figures are given below, from run 024 (equal in run
+025), beside those of release 1.1.1 (run 021).
 
 ==========================================  ==================  ================  ================
 Target                                      Limit               Run 024 (1.2)     Run 021 (1.1.1)
@@ -133,12 +137,8 @@ stated power, so those figures are estimates. The sign-off excerpts are in
   most) gave 0.07 mW in all against release 1.1.1 (runs 023 and 024). Clock
   gates in the top's synthesis saved 2.96 mW at the top but broke the tree
   bounds and were dropped.
-* Release 1.2 was not signed off at the release bars: they allow nothing
-  open, and their run, which ``make signoff`` now makes on its own, was not
-  made in run 024.
-* Run 024 built releases 1.0 and 1.1.1 in one clean ``make signoff``, but
-  release 1.2 in the same build after a fix of the recipe's sign-off flags
-  (``runs/024_make_signoff.rst``).
+* Release 1.2 is not signed off at the release bars, which allow nothing
+  open: both levels fail there on the power goals alone (run 025).
 * With ``--seed 2`` the bench of release 1.2 (that of 1.1.1 with the credit
   testbench) catches 25 of 30 mutants (83.3%, under the 85% bar) and 17 of
   20 controls, as in release 1.1.1. The credit testbench catches a scheduler

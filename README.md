@@ -23,23 +23,24 @@ The current release is **1.2**. It has exactly the function of release
 1.1.1 (the horizontal mirror of each eye's codes) and lays both levels out
 again, so the mirror is no longer an ECO, with less repair, less power and
 spare cells at each level (Allium-ED Specification, section 16). One `make
-signoff` from a clean checkout of commit `f4337ca` (run 024) rebuilt and
-signed off release 1.0 and the 1.1.1 ECO and laid out release 1.2, whose
-sign-off then ran on the same build, and gave:
+signoff` from a clean checkout of commit `cb2be03` (run 025) rebuilt and
+signed off release 1.0, the 1.1.1 ECO and release 1.2, and then signed off
+both levels of release 1.2 again at the release bars, and gave:
 
-| Level | Verdict, run 024 |
+| Level | Verdict, run 025 |
 |---|---|
 | Partition `ed_part`, releases 1.0 and 1.1.1 | SIGNOFF PASS, 27 checks |
 | Top `allium_ed`, release 1.0 | SIGNOFF PASS, 28 checks |
 | Top `allium_ed_mirror`, release 1.1.1 | SIGNOFF PASS, 29 checks |
 | Partition `ed_part_r12`, release 1.2 | SIGNOFF OPEN, 26 checks passed, its power goal open |
 | Top `allium_ed_r12`, release 1.2 | SIGNOFF OPEN, 26 checks passed, its power goal and the partition's verdict open |
+| Both levels of release 1.2 at the release bars | SIGNOFF FAIL, 27 checks passed, failed on the same items alone |
 
-Release 1.2's levels were signed off in the same build after one fix of
-the recipe's sign-off flags (commit `282823e`), since sign-off refused
-`--record` with `--release`; no layout script changed
-(`runs/024_make_signoff.rst`). The hand-off views of releases 1.0 and 1.1.1
-keep the SHA-256 of run 021, file for file.
+The run ended with exit code 2, from the release bars alone
+(`runs/025_make_signoff.rst`). Every final DEF and GDS equals run 024's
+byte for byte, and so do sign-off's record and the generated tables. The
+hand-off views of releases 1.0 and 1.1.1 keep the SHA-256 of run 021, file
+for file.
 
 Release 1.2 meets every target of the specification and its own targets on
 cells, timing, SLVT count, utilization and spare cells. Its two power
@@ -47,9 +48,9 @@ targets are open after three attempts each and stand in `signoff/pending`:
 the partition draws 30.76 mW against at most 29.5 mW, and the die
 147.9 mW against at most 142.5 mW. Flops and the clock tree draw 70% of
 a partition's standard-cell power, and none of the plan's measures changes
-them (runs 023 and 024). So release 1.2 is not signed off at the release
-bars, which allow nothing open; releases 1.1.1 and 1.0 stay signed off, and
-their hand-off views keep the hashes of run 021.
+them (runs 023 and 024). So release 1.2 fails the release bars, which allow
+nothing open, on these rows alone; releases 1.1.1 and 1.0 stay signed off,
+and their hand-off views keep the hashes of run 021.
 
 The outline of release 1.2 is new (the die is 1.52 um narrower), so its
 hand-off LEF differs from 1.1.1's. Release 1.1 (commit `17770b2`, run 018)
@@ -66,11 +67,11 @@ make in `flow/r12.mk`, so the scripts that build 1.0 and 1.1.1 are unchanged.
 | Specification, interface, reference model | written, with the mirror of 1.1 and the measures of 1.2; the model's own tests pass on both versions |
 | RTL, both levels, `LANES` = 4 | frozen at 1.0; the mirror is a patch of `ed_cfg`, `ed_egress` and the top module |
 | Testbench | 12 runs for 1.0; 18 for 1.1.1 and 1.2, with a mirrored case of the reference model replayed bit for bit; a credit testbench of long egress stalls in 1.2's extra bench |
-| Partition `ed_part` (1.0, 1.1.1) | SIGNOFF PASS, every check (run 024, equal to run 021) |
-| Top, release 1.0 | SIGNOFF PASS, every check (runs 021 and 024) |
-| Top, release 1.1.1 ECO | SIGNOFF PASS, every check, within its own bounds (runs 021 and 024) |
-| Release 1.2, both levels | every check passes but the power goals, which are open (run 024) |
-| Project's own checks | 10 of 10 on 1.0, 11 of 11 on 1.1.1, 11 of 11 on 1.2 with flat hold at FF and TT, SLVT counts and the die's cells (run 024) |
+| Partition `ed_part` (1.0, 1.1.1) | SIGNOFF PASS, every check (run 025, equal to runs 021 and 024) |
+| Top, release 1.0 | SIGNOFF PASS, every check (runs 021, 024 and 025) |
+| Top, release 1.1.1 ECO | SIGNOFF PASS, every check, within its own bounds (runs 021, 024 and 025) |
+| Release 1.2, both levels | every check passes but the power goals, which are open (runs 024 and 025) |
+| Project's own checks | 10 of 10 on 1.0, 11 of 11 on 1.1.1, 11 of 11 on 1.2 with flat hold at FF and TT, SLVT counts and the die's cells (runs 024 and 025) |
 | Hand-off views | `make handoff` writes 1.2, `RELEASE=1.1.1` and `RELEASE=1.0` the earlier ones, whose 26 view files keep run 021's hashes |
 
 ## Targets and results
@@ -79,7 +80,9 @@ The targets are the specification's, and release 1.2 adds its own (Allium-ED
 Specification, section 16). Timing of every path that touches an SRAM rests
 on the SRAMs' typical-only views (with the 10% derate), and power and IR on
 the macros' stated power, so those figures are estimates. The figures of
-releases 1.2 and 1.1.1 are from run 024, those of 1.1.1 equal to run 021's.
+releases 1.2 and 1.1.1 are from run 024 on commit `f4337ca`, and run 025 on
+commit `cb2be03` gave the same layouts and figures; those of 1.1.1 equal run
+021's.
 
 | Target | Limit | Release 1.2, run 024 | Release 1.1.1, run 024 |
 |---|---|---|---|
@@ -146,8 +149,7 @@ weaknesses, each written down where it is handled.
 | Item | State |
 |---|---|
 | Power of release 1.2 | flops and the clock tree and gates draw 8.9 of a partition's 12.8 mW of standard-cell power, and none of the plan's measures changes them; three attempts on the partition gave 0.07 mW in all, and clock gates at the top, which saved 2.96 mW there, broke the tree bounds (runs 023 and 024) |
-| Release bars of 1.2 | not run in run 024; they allow nothing open, so they would fail on the power goals |
-| Run 024 | releases 1.0 and 1.1.1 came from one clean `make signoff`; release 1.2 from the same build after a fix of the recipe's sign-off flags |
+| Release bars of 1.2 | run in run 025: both levels fail on the three rows of `signoff/pending` and on nothing else |
 | Thin margins | release 1.1.1: shift hold at TT +2.3 ps at the top, the port registers' 21.0 ps spread against 30 ps; release 1.2: the partition's setup at SS (+41.7 ps at the level) and the port registers' 21.3 ps spread |
 | Hold at TT | the layout's repair loads only the slow and fast corners; release 1.2 pads the strap registers, whose shift hold is thinnest at TT, and reads flat hold at TT in both modes every run |
 | Setup of the ECO's top | +26.7 ps at SS against +35.3 ps in release 1.1: the code selects add a buffer and a select after the port registers' input logic |
