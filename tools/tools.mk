@@ -56,3 +56,20 @@ budget_wall_s: $(5)
 report_json: 'report.json'
 log_file: 'eqcheck.log'
 endef
+
+# Two netlists of one top, register by register. Several clocks come in, so
+# the rule on clock and reset controls is off.
+define EQUIV_NETLIST_JOB
+input_paths: ['in/golden.v', 'in/net.v']
+verilog_design1_top: '$(1)'
+verilog_design2_top: '$(1)'
+liberty_files: [$(subst $(space),$(comma) ,$(foreach l,$(2),'in/$(notdir $(l:.gz=))'))]
+mode: strict
+clock: [$(subst $(space),$(comma) ,$(foreach c,$(3),'$(c)'))]
+constants: {$(4): 0}
+control_rule: off
+threads: $(THREADS)
+budget_wall_s: $(5)
+report_json: 'report.json'
+log_file: 'eqcheck.log'
+endef
