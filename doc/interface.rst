@@ -127,9 +127,11 @@ any other effect. The rules below apply to each eye on its own.
 2. A segment with first = 1 opens sub-field ``tag`` if a configuration is in
    force, row = 0, col = 0, color ≤ 2 and ``tag`` is not already open.
    Otherwise it is discarded. When it can open but neither partition of the
-   eye is free, the beat waits with tready low. The free partition with the
-   lower index is taken. The first segment is itself delivered as row 0,
-   col 0.
+   eye is free, the beat waits with tready low. From release 1.2.1 it also
+   waits while a sub-field with the same ``tag`` is still held in one of the
+   eye's partitions, until that sub-field's tlast segment has been
+   transferred on ``m_axis`` (rule 6). The free partition with the lower
+   index is taken. The first segment is itself delivered as row 0, col 0.
 3. A segment with first = 0 and ``tag`` open is delivered to that sub-field's
    partition if row < H and col < W/8, and discarded otherwise. Its color field
    is ignored. A segment with first = 0 and ``tag`` not open is discarded.
@@ -396,10 +398,15 @@ busy                                          the eye until a partition is free.
                                               reset, so the source sends a new first segment only after the
                                               last segment of an open sub-field.
 first segment with a tag that is open         Discarded. The open sub-field is not affected.
-tag used again after it closed                Allowed. The new sub-field can run on the other partition
-                                              while code segments of the old one are still leaving, and
-                                              both carry the same tag on ``m_axis``. A sink that must tell
-                                              them apart waits for the old tlast before it reuses the tag.
+tag used again after it closed                Release 1.2.1: the new first segment waits with tready low
+                                              until the old sub-field's tlast segment has been transferred,
+                                              so the code segments of two sub-fields with one tag never
+                                              interleave on ``m_axis`` and a sink may key on the tag alone.
+                                              A source that rotates two or more tags over sub-fields that
+                                              finish in the order they opened never waits longer than in
+                                              release 1.2. Releases 1.0 to 1.2: allowed at once, and both
+                                              sub-fields carry the same tag on ``m_axis`` while the old one
+                                              drains.
 input credit returned and segment sent, same  Both are counted, the count is unchanged.
 slot, same cycle
 output credit returned and segment sent,      Both are counted.
