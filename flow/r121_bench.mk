@@ -44,28 +44,45 @@ check-bench-credit-r121: r121-src
 	  tests/run_bench.sh all
 
 # ============================================================================
-# Fault
+# Faults
 # ============================================================================
-# The RTL copy with the interlock term taken out of the scheduler's hold, so
-# that a first segment opens beside a sub-field that still carries its tag.
-# The scoreboard first reports the beats taken in behind the held first
-# segment, so the run goes on past that error until the tag interleave
-# check fires on m_axis.
-R121_FAULT_DIR := $(R121_FAULTS)/no_interlock
-R121_FAULT_RUN := +test=interlock_beside +max_errors=20
-R121_FAULT_RTL  = $$( { ls $(R121_FAULT_DIR)/rtl/ed_pkg.sv; ls $(R121_FAULT_DIR)/rtl/*.sv \
-                    | grep -v -e '/ed_pkg.sv$$' -e '/ed_pll.sv$$'; ls models/*.sv; } | tr '\n' ' ')
+# Each fault runs on an RTL copy in both simulators, which must fail on the
+# text given.
+#   no_interlock    the interlock term taken out of the scheduler's hold, so
+#                   that a first segment opens beside a sub-field that still
+#                   carries its tag. In the last round of interlock_wait the
+#                   new sub-field's codes then leave among the old one's.
+#                   The scoreboard first reports the beats taken in behind
+#                   the first segment, so the run goes on past those errors.
+#   credit_reload   the count of partition 1, slot 8 loaded with 4 in every
+#                   cycle, the change of mutant 0 of the second draw. No code
+#                   changes, and only the input credit checker sees it.
+R121_FAULT_DIRS    := $(R121_FAULTS)/no_interlock $(R121_FAULTS)/credit_reload
+R121_INTERLOCK_RUN := +test=interlock_wait +max_errors=50
+R121_CREDIT_RUN    := +test=smallest
+
+# $(1) folder of an RTL copy
+r121_fault_rtl = $$( { ls $(1)/rtl/ed_pkg.sv; ls $(1)/rtl/*.sv | grep -v -e '/ed_pkg.sv$$' -e '/ed_pll.sv$$'; ls models/*.sv; } | tr '\n' ' ')
+
+# $(1) folder of an RTL copy, $(2) verilator or fourstate, $(3) run
+r121_fault_run = ( DESIGN_FILE=$(R121_JSON) BUILD_DIR=$(1)/bench THREADS=$(THREADS) RTL_FILES="$(call r121_fault_rtl,$(1))" \
+                   tests/run_bench.sh $(2) "$(3)"; status=$$?; cat $(1)/bench/$(2)/run.*.log; exit $$status )
 
 .PHONY: fault-bench-r121
 fault-bench-r121: FAULTS := $(R121_FAULTS)
 fault-bench-r121: r121-src
-	rm -rf $(R121_FAULT_DIR) && mkdir -p $(R121_FAULT_DIR)
-	cp -r $(R121_SRC)/rtl $(R121_FAULT_DIR)/rtl
-	sed -i 's/(first & (~any_free | inflight))/(first \& ~any_free)/' $(R121_FAULT_DIR)/rtl/ed_sched.sv
-	@if grep -q 'any_free | inflight' $(R121_FAULT_DIR)/rtl/ed_sched.sv \
-	    || ! grep -q 'assign hold *= (first & ~any_free) |' $(R121_FAULT_DIR)/rtl/ed_sched.sv; then \
+	rm -rf $(R121_FAULT_DIRS) && mkdir -p $(R121_FAULT_DIRS)
+	cp -r $(R121_SRC)/rtl $(R121_FAULTS)/no_interlock/rtl
+	sed -i 's/(first & (~any_free | inflight))/(first \& ~any_free)/' $(R121_FAULTS)/no_interlock/rtl/ed_sched.sv
+	@if grep -q 'any_free | inflight' $(R121_FAULTS)/no_interlock/rtl/ed_sched.sv \
+	    || ! grep -q 'assign hold *= (first & ~any_free) |' $(R121_FAULTS)/no_interlock/rtl/ed_sched.sv; then \
 	  echo "fault-bench-r121: the interlock term was not found in ed_sched.sv"; exit 1; fi
-	$(call expect_failure,no_interlock,ERROR .*interleave on m_axis with tag,\
-	  ( DESIGN_FILE=$(R121_JSON) BUILD_DIR=$(R121_FAULT_DIR)/bench THREADS=$(THREADS) RTL_FILES="$(R121_FAULT_RTL)" \
-	    tests/run_bench.sh verilator "$(R121_FAULT_RUN)"; status=$$?; \
-	    cat $(R121_FAULT_DIR)/bench/verilator/run.*.log; exit $$status ))
+	python3 tests/credit/plant_credit_fault.py reload:1:8 $(R121_SRC)/rtl $(R121_FAULTS)/credit_reload/rtl
+	$(call expect_failure,no_interlock_verilator,ERROR .*interleave on m_axis with tag,\
+	  $(call r121_fault_run,$(R121_FAULTS)/no_interlock,verilator,$(R121_INTERLOCK_RUN)))
+	$(call expect_failure,no_interlock_fourstate,ERROR .*interleave on m_axis with tag,\
+	  $(call r121_fault_run,$(R121_FAULTS)/no_interlock,fourstate,$(R121_INTERLOCK_RUN)))
+	$(call expect_failure,credit_reload_verilator,input_credits: partition 1.* slot 8: a segment sent without a credit,\
+	  $(call r121_fault_run,$(R121_FAULTS)/credit_reload,verilator,$(R121_CREDIT_RUN)))
+	$(call expect_failure,credit_reload_fourstate,input_credits: partition 1.* slot 8: a segment sent without a credit,\
+	  $(call r121_fault_run,$(R121_FAULTS)/credit_reload,fourstate,$(R121_CREDIT_RUN)))
