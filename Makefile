@@ -298,6 +298,8 @@ include flow/eco_checks.mk
 include flow/measure.mk
 include flow/r12.mk
 include flow/bench12.mk
+include flow/r121.mk
+include flow/r121_bench.mk
 
 # ============================================================================
 # Continuous integration
@@ -317,11 +319,14 @@ ci:
 # follows on the routed 1.0 top, with its own sign-off and checks. The
 # hand-off views of 1.0 and 1.1.1 are written and their hashes compared with
 # those of run 021, and 1.1.1's are compared with flat timing. Release 1.2
-# is then built, signed off and
-# checked in its own make, and its hand-off views are written and compared
-# with flat timing. Sign-off refuses --record with --release, so the release
-# bars of 1.2 are a run of their own on the same build, in folders of their
-# own. A failure does not stop the later steps.
+# is then built, signed off and checked in its own make, and its hand-off
+# views are written, compared with flat timing and with the hashes of run
+# 025. The 1.2.1 ECO follows on the final 1.2 top in the same make: its hand
+# patch is proved, its layout made, signed off and checked, and its
+# hand-off views compared with flat timing and, where they must be kept,
+# with those of 1.2. Sign-off refuses --record with --release, so the
+# release bars of 1.2 and 1.2.1 are a run of their own on the same build,
+# in folders of their own. A failure does not stop the later steps.
 
 .PHONY: signoff
 signoff:
@@ -339,8 +344,13 @@ signoff:
 	$(MAKE) --no-print-directory r12-equiv-part-final || status=1; \
 	$(MAKE) --no-print-directory r12-signoff-top || status=1; \
 	$(MAKE) --no-print-directory r12-project-checks || status=1; \
-	$(MAKE) --no-print-directory handoff check-handoff-timing RELEASE=1.2 || status=1; \
-	$(MAKE) --no-print-directory -k r12-signoff-part r12-signoff-top SIGNOFF_FLAGS=--release \
+	$(MAKE) --no-print-directory handoff check-handoff-timing check-handoff-hashes RELEASE=1.2 || status=1; \
+	$(MAKE) --no-print-directory r12-r121-equiv-patch || status=1; \
+	$(MAKE) --no-print-directory r12-signoff-r121 || status=1; \
+	$(MAKE) --no-print-directory r12-r121-checks || status=1; \
+	$(MAKE) --no-print-directory handoff check-handoff-timing check-handoff-kept RELEASE=1.2.1 || status=1; \
+	$(MAKE) --no-print-directory r12-r121-faults || status=1; \
+	$(MAKE) --no-print-directory -k r12-signoff-part r12-signoff-top r12-signoff-r121 SIGNOFF_FLAGS=--release \
 	  PART_SIGNOFF=$(BUILD)/r12/signoff/ed_part.release TOP_SIGNOFF=$(BUILD)/r12/signoff/allium_ed.release \
-	  || status=1; \
+	  R121_SIGNOFF=$(BUILD)/r12/signoff/allium_ed_r121.release || status=1; \
 	exit $$status

@@ -15,8 +15,10 @@
 # it was first handed off in. Release 1.1, whose ECO reversed the codes at the
 # code buffers, builds from its own commit. Release 1.2 is handed off by the
 # release 1.2 make (flow/r12.mk), whose build folder is the r12/ of this one
-# and whose top and partition are its own.
-RELEASE ?= 1.2
+# and whose top and partition are its own. Release 1.2.1 is the interlock ECO
+# on the final 1.2 top, with the partitions and the PLL of 1.2, and is handed
+# off by the same make.
+RELEASE ?= 1.2.1
 
 release_layout_1.0  = $(TOP)
 release_signoff_1.0 = $(TOP_SIGNOFF)
@@ -36,13 +38,27 @@ release_checks_1.2  = $(CHECKS)/*.log $(CHECKS)/*.txt $(TOP)/reports/final_check
 release_gds_1.2     = gds-top, release 1.2 (flow/top/merge_gds.py)
 release_folder_1.2  = $(BUILD)/handoff_1.2
 
+release_layout_1.2.1  = $(R121)
+release_signoff_1.2.1 = $(R121_SIGNOFF)
+release_checks_1.2.1  = $(R121_CHECK_DIR)/*.log $(R121_CHECK_DIR)/*.txt $(R121)/reports/masks.txt
+release_gds_1.2.1     = r121-gds (flow/top/merge_gds.py)
+release_folder_1.2.1  = $(BUILD)/handoff_1.2.1
+
 ifeq ($(release_folder_$(RELEASE)),)
-$(error RELEASE=$(RELEASE): the hand-off knows releases 1.0, 1.1.1 and 1.2)
+$(error RELEASE=$(RELEASE): the hand-off knows releases 1.0, 1.1.1, 1.2 and 1.2.1)
 endif
 
-# From the root make, release 1.2's targets run in the release 1.2 make.
-ifeq ($(RELEASE)$(R12_MAKE),1.2)
+# The views of each release before 1.2.1 keep the hashes of their record
+release_hashes_1.0   = runs/021_handoff_1.0.sha256
+release_hashes_1.1.1 = runs/021_handoff_1.1.1.sha256
+release_hashes_1.2   = runs/025_handoff_1.2.sha256
+
+# From the root make, the targets of releases 1.2 and 1.2.1 run in the
+# release 1.2 make.
+ifneq ($(filter 1.2 1.2.1,$(RELEASE)),)
+ifeq ($(R12_MAKE),)
 HANDOFF_DELEGATED := 1
+endif
 endif
 
 HANDOFF_LAYOUT        ?= $(release_layout_$(RELEASE))
@@ -121,8 +137,9 @@ HANDOFF_GDS_CHECK = klayout -b -zz -r scripts/check_handoff_gds.py -rd top=alliu
                     -rd blocks="ed_part=4=$(HANDOFF)/ed_part.gds" -rd placeholders="ed_pll=1"
 
 ifdef HANDOFF_DELEGATED
-handoff check-handoff-timing check-handoff-timing-fault check-handoff-gds-fault:
-	$(MAKE) --no-print-directory $(R12_VARS) RELEASE=1.2 $@
+handoff check-handoff-timing check-handoff-timing-fault check-handoff-gds-fault check-handoff-hashes \
+check-handoff-kept check-handoff-kept-fault:
+	$(MAKE) --no-print-directory $(R12_VARS) RELEASE=$(RELEASE) $@
 else
 handoff:
 	@missing=$$(for file in $(HANDOFF_INPUTS); do [ -f $$file ] || echo $$file; done); \
@@ -167,10 +184,42 @@ handoff:
 	  --run top=$(HANDOFF_SIGNOFF) --run part=$(PART_SIGNOFF) --reports reports \
 	  $(HANDOFF_ENTRIES)
 
-# The views of a release handed off before keep the hashes of run 021.
+# The views of a release handed off before keep the hashes of its record.
 .PHONY: check-handoff-hashes
 check-handoff-hashes:
-	python3 scripts/handoff_hashes.py check $(HANDOFF)/MANIFEST.txt runs/021_handoff_$(RELEASE).sha256
+	@if [ -z "$(release_hashes_$(RELEASE))" ]; then echo "HANDOFF HASHES FAIL: release $(RELEASE) has no recorded hashes"; exit 1; fi
+	python3 scripts/handoff_hashes.py check $(HANDOFF)/MANIFEST.txt $(release_hashes_$(RELEASE))
+
+# Release 1.2.1 changes the top's layout, netlist, timing views and
+# parasitics. Its abstract, its constraints and every view of the partition
+# and the PLL must keep the hashes of release 1.2.
+HANDOFF_CHANGED := allium_ed.gds allium_ed.v $(foreach corner,$(HANDOFF_CORNERS),allium_ed_$(corner).lib allium_ed_$(corner).spef)
+
+# $(1) hand-off folder
+define handoff_kept
+	@kept=0; differ=0; \
+	for name in $$(awk '!/^#/ && NF == 2 {print $$2}' runs/025_handoff_1.2.sha256); do \
+	  case " $(HANDOFF_CHANGED) " in *" $$name "*) continue ;; esac; \
+	  want=$$(awk -v name=$$name '$$2 == name {print $$1}' runs/025_handoff_1.2.sha256); \
+	  have=$$(sha256sum $(1)/$$name 2>/dev/null | cut -d' ' -f1); \
+	  if [ "$$want" = "$$have" ]; then kept=$$((kept + 1)); else echo "differs: $$name"; differ=$$((differ + 1)); fi; \
+	done; \
+	if [ $$differ -ne 0 ] || [ $$kept -eq 0 ]; then \
+	  echo "HANDOFF KEPT FAIL: $$differ files differ from release 1.2, $$kept kept"; exit 1; fi; \
+	echo "HANDOFF KEPT PASS: $$kept files as in release 1.2, allium_ed.lef among them"
+endef
+
+.PHONY: check-handoff-kept check-handoff-kept-fault
+check-handoff-kept:
+	@[ -f $(HANDOFF)/allium_ed.lef ] || { echo "HANDOFF KEPT FAIL: no $(HANDOFF)/allium_ed.lef"; exit 1; }
+	$(call handoff_kept,$(HANDOFF))
+
+# The abstract with one more line must be refused
+check-handoff-kept-fault:
+	@mkdir -p $(FAULTS)
+	rm -rf $(FAULTS)/kept && cp -r $(HANDOFF) $(FAULTS)/kept
+	echo "# planted" >> $(FAULTS)/kept/allium_ed.lef
+	$(call expect_failure,kept_lef,differs: allium_ed.lef,( $(call handoff_kept,$(FAULTS)/kept) ))
 
 # The check of the GDS must fail on a top without the PLL's placeholder.
 .PHONY: check-handoff-gds-fault

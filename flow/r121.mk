@@ -221,12 +221,9 @@ R121_KEPT_MASKS := M1 M6 V6 M7
 R121_MASKS      := $(R121)/reports/masks.txt
 
 # $(1) 1.2.1 GDS, $(2) report, $(3) extra klayout options
-define r121_masks
-	klayout -b -zz -r scripts/gds_layer_diff.py -rd a=$(TOP)/final.gds -rd b=$(1) -rd top=allium_ed \
-	  -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd out=$(2) -rd kept="$(R121_KEPT_MASKS)" $(3) \
-	  > $(2).log 2>&1 || { tail -5 $(2).log; exit 1; }
-	cat $(2)
-endef
+r121_masks = klayout -b -zz -r scripts/gds_layer_diff.py -rd a=$(TOP)/final.gds -rd b=$(1) -rd top=allium_ed \
+               -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd out=$(2) -rd kept="$(R121_KEPT_MASKS)" $(3) \
+               > $(2).log 2>&1 || { cat $(2).log; exit 1; }; cat $(2)
 
 # The checks never rebuild the layout that they read, so r121-checks
 # empties R121_ROUTED.
@@ -285,3 +282,26 @@ inputs_bench-credit-r121 =
 r121-checks:
 	$(MAKE) --no-print-directory project-checks PROJECT_CHECKS="$(R121_CHECK_LIST)" $(R121_CHECK_VARS) \
 	  | sed -u 's/^project-checks:/r121-checks:/'
+
+# The function checks alone, on the patched sources
+.PHONY: signoff-r121-function
+signoff-r121-function: r121-src
+	signoff run $(R121_TOML) -D build=$(BUILD) -j $(THREADS) --only lock,design,bench \
+	  --out $(BUILD)/signoff/allium_ed_r121.function
+
+# ============================================================================
+# Faults
+# ============================================================================
+# Each check that release 1.2.1 adds, on its planted fault
+.PHONY: r121-faults
+r121-faults: fault-r121-equiv-patch fault-masks-r121 fault-bench-r121
+	$(MAKE) --no-print-directory check-handoff-kept-fault RELEASE=1.2.1
+
+# ============================================================================
+# Documents
+# ============================================================================
+# The excerpts of the ECO's sign-off and checks, beside the 1.2 partition's
+.PHONY: docs-r121
+docs-r121: picture-r121
+	python3 scripts/signoff_excerpts.py --part-signoff $(PART_SIGNOFF) --top-signoff $(R121_SIGNOFF) \
+	  --checks $(R121_CHECK_DIR) --halo $(R121_HALO) --run $(RUN) --build $(BUILD) --out runs/excerpts_1.2.1.rst

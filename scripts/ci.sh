@@ -74,6 +74,11 @@ step r12_top    make BUILD="$build" THREADS="$threads" r12-cts-top
 step r12_bumps  make BUILD="$build" THREADS="$threads" r12-check-bump-sources
 step r12_credit make BUILD="$build" THREADS="$threads" check-bench-credit
 
+# function of release 1.2.1, on the patched copy of the sources
+step r121_src      make BUILD="$build" THREADS="$threads" r12-r121-src
+step r121_model    python3 "$build/r12/allium_ed_r121/src/model/test_model.py"
+step r121_function make BUILD="$build" THREADS="$threads" r12-signoff-r121-function
+
 echo
 if [ "$failed" -ne 0 ]; then
   echo "failed steps: ${failures[*]}"
