@@ -58,7 +58,7 @@ budgets:
 
 excerpts:
 	python3 scripts/signoff_excerpts.py --part-signoff $(PART_SIGNOFF) --top-signoff $(TOP_SIGNOFF) \
-	  --checks $(CHECKS) --halo $(HALO_REPORT) --run $(RUN) --out $(EXCERPTS_OUT)
+	  --checks $(CHECKS) --halo $(HALO_REPORT) --run $(RUN) --build $(BUILD) --out $(EXCERPTS_OUT)
 
 # ============================================================================
 # Faults

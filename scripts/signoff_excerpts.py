@@ -3,16 +3,18 @@
 # signoff_excerpts.py - short excerpts of both levels' sign-off
 # ----------------------------------------------------------------------------
 """Usage: signoff_excerpts.py --part-signoff DIR --top-signoff DIR --checks DIR --halo FILE
-                           --out RST [--run NAME]
+                           --out RST [--run NAME] [--build DIR]
 
 Collects the verdicts, the slack of each mode and corner, the IR drop of
 every rail, the routed halo check and the flat clock figures of the last
 sign-off into one reST page. Fails when a report or any of these sections
-is missing or can't be parsed.
+is missing or can't be parsed. A path into the build folder is printed
+relative to it, as --build names it, whatever the folder's real place.
 """
 
 import argparse
 import json
+import os
 import re
 import sys
 import textwrap
@@ -45,7 +47,12 @@ def load(path):
     return report
 
 
-def verdict(report):
+def relative(text, build):
+    root = os.path.realpath(build)
+    return re.sub(rf"{re.escape(root)}(?=/|\b)", build.rstrip("/"), text)
+
+
+def verdict(report, build):
     """The verdict line in sign-off's own form, and each failed check with
     its failed items."""
     by_status = {}
@@ -72,7 +79,7 @@ def verdict(report):
         items = report["checks"][name].get("items", [])
         passed = sum(1 for entry in items if entry["status"] == "pass")
         lines.append(f"{report['checks'][name]['status'].upper():5} {name:12} {passed} of {len(items)} items passed")
-        lines += [f"        {entry['status']} {entry['name']}: {entry['text']}"
+        lines += [f"        {entry['status']} {entry['name']}: {relative(entry['text'], build)}"
                   for entry in items if entry["status"] in ("fail", "error")]
     return lines
 
@@ -167,13 +174,14 @@ def main(argv):
     parser.add_argument("--halo", required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("--run", default="")
+    parser.add_argument("--build", default="build")
     args = parser.parse_args(argv[1:])
 
     try:
         part = load(f"{args.part_signoff}/report.json")
         top = load(f"{args.top_signoff}/report.json")
         reports = (part, top)
-        verdicts = verdict(part) + verdict(top)
+        verdicts = verdict(part, args.build) + verdict(top, args.build)
         slacks = slack_rows(reports)
         flats = flat_rows(args.checks)
         irs, ir_result = ir_rows(reports, args.checks)
