@@ -126,7 +126,9 @@ fault-r121-equiv-patch: $(R121)/synth/synth.v
 # ============================================================================
 # The spares are assigned from the 1.2 DEF, joined to the new nets, and the
 # changed nets are routed in a scratch session whose wiring is spliced into
-# the patched DEF. No cell is added, moved or resized.
+# the patched DEF. No cell is added, moved or resized. The database is read
+# from that DEF with its pins in the 1.2 database's order, so that the
+# abstract and netlist keep 1.2's order of terminals.
 R121_LAYOUT_ENV = RESULTS=$(R121) MACRO_LEFS="$(PLL_LEF) $(PART_LEF)"
 
 .PHONY: r121-eco r121-gds
@@ -135,7 +137,8 @@ r121-gds: $(R121)/final.gds
 
 $(R121)/stamps/eco: $(TOP)/final.def $(TOP)/final.v $(TOP)/final.gds $(PART)/final.gds $(R121_HASHES) \
     eco/interlock/patch.txt eco/interlock/groups.txt scripts/interlock_patch.py scripts/interlock_splice.py scripts/eco_net_breakdown.py \
-    flow/r121/connect.tcl flow/r121/route.tcl flow/r121/finish.tcl $(PLL_LEF) $(PART_LEF) FORCE
+    flow/r121/connect.tcl flow/r121/route.tcl flow/r121/finish.tcl flow/r121/pin_order.tcl scripts/def_pin_order.py \
+    $(TOP)/final.odb $(PLL_LEF) $(PART_LEF) FORCE
 	$(call content_stamp,$^,$(R121_LAYOUT_ENV) $(TOOL_VERSIONS))
 
 $(R121)/final.def: $(R121)/stamps/eco
@@ -153,7 +156,11 @@ $(R121)/final.def: $(R121)/stamps/eco
 	  || { tail -25 $(R121)/logs/route.log; exit 1; }
 	python3 scripts/interlock_splice.py $(R121)/patched.def $(R121)/scratch.def $(R121)/branched.txt $(R121)/spliced.def
 	mv $(R121)/spliced.def $@
-	CHECK_DEF=$@ $(R121_LAYOUT_ENV) $(call LAYOUT,flow/r121/finish.tcl,$(R121)/logs/finish.log) > /dev/null \
+	START_DB=$(TOP)/final.odb PIN_ORDER=$(R121)/pin_order.txt \
+	  $(call LAYOUT,flow/r121/pin_order.tcl,$(R121)/logs/pin_order.log) > /dev/null \
+	  || { tail -25 $(R121)/logs/pin_order.log; rm -f $@; exit 1; }
+	python3 scripts/def_pin_order.py $@ $(R121)/pin_order.txt $(R121)/ordered.def || { rm -f $@; exit 1; }
+	CHECK_DEF=$(R121)/ordered.def $(R121_LAYOUT_ENV) $(call LAYOUT,flow/r121/finish.tcl,$(R121)/logs/finish.log) > /dev/null \
 	  || { tail -25 $(R121)/logs/finish.log; rm -f $@; exit 1; }
 	@mkdir -p $(R121)/start
 	CHECK_DEF=$(TOP)/final.def CHECK_ONLY=1 $(R121_LAYOUT_ENV) RESULTS=$(R121)/start \
