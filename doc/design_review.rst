@@ -15,7 +15,9 @@ had landed after the first full sign-off are C1 to C5. The mirror of release
 1.1 was reviewed before its ECO ran (E1 to E5), and E2 needs no change. The
 plan of release 1.1.1, which moves the code reversal, was reviewed the same
 way (G1 to G4), and so was the plan of release 1.2, which lays both levels
-out again for area and power (H1 to H5). Testbench runs are named as ``+test=NAME``, the project's own
+out again for area and power (H1 to H5), and the plan of release 1.2.1,
+which adds a tag interlock as a metal-only ECO on 1.2's spares (I1 to I3).
+Testbench runs are named as ``+test=NAME``, the project's own
 flow checks by their script, and sign-off checks by their name. The mirror's
 runs are those of its patched testbench.
 
@@ -385,3 +387,50 @@ The findings, their fixes and the runs that cover them are listed below.
      - ``make -n`` of the 1.0 targets unchanged, ``check-handoff-hashes``
        for releases 1.0 and 1.1.1 (runs 024 and 025), all three releases
        from one clean ``make signoff`` (run 025)
+   * - I1
+     - The router holds neither frozen masks nor untouched wiring. Signals
+       and clock leaves run on M2 to M7 at the top, so a plain incremental
+       route of the final database reroutes every tapped net whole, moves
+       neighbours and clock trunks, and breaks the frozen layers, the clock
+       tree and the 200-net bound.
+     - high
+     - The ECO stage holds every net that keeps its pins as special wiring
+       in a scratch session, routes only the changed nets on M2 to M5, keeps
+       the wiring of a net that only gains a load and adds a branch, and
+       splices the result into the patched DEF. The assignment lists the
+       1.2 layers of every changed net before routing.
+     - ``reports/assignment.txt`` and ``interlock_splice.py`` (16 nets kept
+       their wiring), sign-off's frozen ``clock_tree`` and ``layers`` items
+       and ``nets_rerouted`` goal (58 nets, run 027), ``make
+       r12-check-masks-r121`` (M1, M6, V6 and M7 unchanged, run 027)
+   * - I2
+     - A resynthesized cone is not the patch, and every copy of the hold
+       term must change. A patch on ``send`` alone pops a waiting first
+       segment with no open, and one on ``seg_ready`` alone lets it open at
+       once. The new branch is several x1 spare levels deep with no
+       resizing allowed.
+     - high
+     - The patch is made by hand at the five pins where the busy flags enter
+       the hold cone, one cell per eye that feeds both sides, with
+       ``busy_q[0]``'s other loads left alone, and is proved equivalent to
+       the synthesis of the patched RTL before spares are assigned. The SS
+       slack through those pins was read on 1.2 first (specification,
+       section 17.2), and the compares take the tag through taps beside its
+       registers.
+     - ``make r12-r121-equiv-patch`` (EQUIVALENT) and its fault with one pin
+       left (NOT-EQUIVALENT), ``+test=interlock_wait`` (waits of 3 cycles
+       and more, one open, credit probe, no lost segment, ``part_free`` in a
+       waiting cycle), ``+test=interlock_beside``, sign-off setup +37.9 ps
+       (run 027)
+   * - I3
+     - ``make signoff`` must keep 1.0 and 1.1.1, and 1.2 had no recorded
+       hashes, so a rebuilt 1.2 with other base layers would pass every
+       frozen check.
+     - medium
+     - ``make signoff`` keeps 1.0, 1.1.1 and 1.2 and adds 1.2.1. The hashes
+       of 1.2's 26 hand-off view files, both GDS files among them, are
+       committed from run 025's manifest, and the ECO stage stops unless the
+       1.2 top and partition match them.
+     - ``make r12-r121-check-start`` on the rebuilt 1.2 (equal), and
+       ``check-handoff-hashes`` for 1.0, 1.1.1 and 1.2 in ``make signoff``
+       (a clean ``make signoff`` with 1.2.1 has not run yet)

@@ -35,6 +35,15 @@ tables of bumps, pins, supplies, stream timing and scan chains are in
 of spare gates for metal-only changes (Allium-ED Specification, section
 16.4).
 
+Release 1.2.1 is a drop-in replacement for release 1.2. It changes the top's
+metal and vias only, on the spares of release 1.2, so its outline, pins, pin
+order, bumps, abstract (``allium_ed.lef``), constraints, partition and PLL
+views are those of release 1.2 with equal hashes, and a floorplan or power
+plan made for 1.2 takes it unchanged. Its one change of function is the tag
+interlock of section 12. ``make handoff`` writes its views into
+``build/r12/handoff_1.2.1``, and ``make handoff RELEASE=1.2`` those of
+release 1.2.
+
 
 1. Clocks
 =========
@@ -286,7 +295,37 @@ stay ignored. The port list and the pins are unchanged. Release 1.1.1 has
 exactly the function of release 1.1.
 
 
-12. Weaknesses
+12. Tag interlock (new in release 1.2.1)
+========================================
+
+In release 1.2.1 a first segment whose tag is still carried by a sub-field
+that one of its eye's partitions holds waits with tready low until that
+sub-field's tlast segment has been transferred on ``m_axis`` (Allium-ED
+Interface Specification, section 2.3, rule 2). The code segments of two
+sub-fields with one tag then never interleave on an eye's ``m_axis``, so a
+sink may key on the tag alone. A source that rotates two or more tags over
+sub-fields that finish in the order they opened never sees the new wait.
+The ports, the configuration and every other rule are those of release 1.2.
+
+12.1 Masks to be made again
+---------------------------
+
+Release 1.2.1 reuses the base layers of release 1.2, so wafers held before
+the first metal take it. A layer-by-layer XOR of the two releases' merged top
+GDS (``make r12-check-masks-r121``, run 027) gives the masks below.
+
+=============================  ===============================================
+Masks                          Layers
+=============================  ===============================================
+made again                     V1, M2, V2, M3, V3, M4, V4, M5
+kept                           every base layer, M1, V5, M6, V6, M7, V7, M8,
+                               V8, M9
+=============================  ===============================================
+
+The partition's GDS is that of release 1.2, and so are its masks.
+
+
+13. Weaknesses
 ==============
 
 Neither level has spare cells, and every free site of both holds plain fill.

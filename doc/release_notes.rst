@@ -12,9 +12,164 @@ adds a horizontal mirror of each eye's codes and is made as a functional ECO
 on the routed top of release 1.0. Release 1.1.1 has exactly the function of
 release 1.1 and makes the same ECO in a smaller form, within its own bounds.
 Release 1.2 has exactly the function of release 1.1.1 on new base layers at
-both levels, with less repair, less power and spare cells.
+both levels, with less repair, less power and spare cells. Release 1.2.1 adds
+a tag interlock as a metal-only ECO on the spare cells of the 1.2 top.
 
-1. Release 1.2
+1. Release 1.2.1
+================
+
+Release 1.2.1 changes one rule of the ingress. A first segment whose tag is
+still carried by a sub-field held in one of its eye's partitions waits with
+tready low until that sub-field's tlast segment has been transferred on
+``m_axis``, and then opens (Allium-ED Interface Specification, section 2.3,
+rule 2, and section 6). On each eye's ``m_axis`` the code segments of two
+sub-fields with one tag then never interleave, so a sink may key on the tag
+alone. Everything else is the function of release 1.2. The change is made on
+the final 1.2 top in metal and vias only, with 31 of its spare gates, so
+release 1.2.1 is a drop-in replacement for release 1.2: the outline, pins,
+abstract, constraints, partition and PLL are those of 1.2, and wafers held
+before the first metal take it. The Allium-ED Specification, section 17,
+gives the readings on 1.2, the patch and the method.
+
+1.1 Release
+-----------
+
+The release is made from commit ``65d49a7`` on a rebuild of release 1.2
+(run 027), whose top and partition GDS, top DEF and netlist have the hashes
+of run 025. The ECO stage stops on any other start. The verdict of the 1.2.1
+top is given below.
+
+======================  ==================================================
+Level                   Sign-off, run 027
+======================  ==================================================
+``allium_ed_r121``      SIGNOFF OPEN, 28 checks passed, the frozen M1
+                        layer and the partition's verdict open
+``ed_part_r12``         the partition of release 1.2, SIGNOFF OPEN on its
+                        power goal (30.76 mW against 29.5 mW)
+======================  ==================================================
+
+Both open items stand in ``signoff/pending``. Sign-off's frozen check counts
+the 56 new VIA12 cuts, where the changed nets land on the cells' M1 pins, as
+changes of M1. A spare's output had no wiring in release 1.2, so it can't
+be joined without one, and the merged M1 mask of the two releases is equal
+(XOR area 0, ``make r12-check-masks-r121``), so the item is open as a
+limit of the check. The top's levels check reads release 1.2's partition,
+whose power goal stays open as in section 2.4. One clean ``make signoff``
+with release 1.2.1 has not run yet.
+
+1.2 What changed
+----------------
+
+========================================  ==========================================
+Item                                      Change
+========================================  ==========================================
+RTL                                       the hold term of ``ed_sched`` and the
+                                          snapshot tags into it
+                                          (``eco/interlock/rtl.patch``)
+Testbench                                 three runs (``interlock_wait``,
+                                          ``interlock_beside``, ``interlock_reset``)
+                                          and a checker on each eye's ``m_axis``
+                                          that fails when two sub-fields with one
+                                          tag interleave; three runs of 1.2 move to
+                                          the extra bench
+Reference model                           the egress compare of several
+                                          sub-fields, each tag's in the order they
+                                          opened, so that an interleave of one tag
+                                          fails (``eco/interlock/model.patch``)
+Netlist                                   31 spare gates joined at five pins of the
+                                          hold cone, proved equivalent to the
+                                          synthesis of the patched RTL
+Layout                                    58 nets rerouted on M2 to M5, 16 of them
+                                          keeping their wiring with a branch added;
+                                          no cell added, moved, resized or removed
+Masks                                     V1, M2, V2, M3, V3, M4, V4 and M5 made
+                                          again; M1, M6, V6, M7 and every base
+                                          layer kept
+========================================  ==========================================
+
+1.3 What is closed
+------------------
+
+Every goal of release 1.2.1 is met, from sign-off's run 027 on the 1.2.1
+top.
+
+====================================  ==============  ==============  ===================
+Figure                                1.2, run 025    Goal            1.2.1, run 027
+====================================  ==============  ==============  ===================
+cells added, removed, moved, resized  -               none            none
+nets rerouted                         -               at most 200     58
+shapes changed on M6, V6, M7          -               none            none
+setup WNS, SS, sign-off               +41.6 ps        at least +25    +37.9 ps
+setup WNS, SS, flat                   +39.7 ps        at least +25    +37.9 ps
+hold WNS, every corner and mode       +7.4 ps         at least +2     +7.4 ps
+port registers from the mean arrival  21.3 ps         at most 30      21.3 ps
+top power, workload                   147.9 mW        at most 148.0   147.91 mW
+bench_pixels_per_cycle                15.42           the same        15.42
+top LEF                               -               equal to 1.2's  equal (hash)
+====================================  ==============  ==============  ===================
+
+The project's own checks of release 1.2.1 passed 13 of 13 (``make
+r12-r121-checks``, run 027): the routed halo, the mask comparison, the
+channel, the SLVT counts of both levels (2,066 and 626), the die's 128,769
+cells, summed IR (VDD 2.09%, VSS 1.53%), flat clock insertion and skew
+(376.0 and 29.5 ps), flat setup at SS (+37.9 ps) and flat hold at FF and TT
+in both modes (+7.4 and +13.4 ps), the scan shift through all 20 chains, the
+four-state run of ``interlock_reset``, all 21 bench runs in both simulators
+and the credit testbench. ``make handoff`` writes release 1.2.1 into
+``build/r12/handoff_1.2.1``: its manifest passed with 224 files, the
+stream-port timing of its views lay within -8.0 to +15.3 ps of flat timing
+(bound +/-20 ps), and its abstract, constraints and the partition's and
+PLL's views, 18 files in all, keep the hashes of release 1.2 (``make
+check-handoff-kept``). The hand-off of release 1.2 from the same build keeps
+all 26 hashes of run 025.
+
+The bench of release 1.2.1 holds 21 runs, twelve in the design file and
+nine in the extra bench. Three are new. ``interlock_wait`` chains eight
+sub-fields with one tag on each eye while the other partition is free, and
+releases the old tlast 0 to 250 cycles after the next first segment is
+offered, so that a first segment waits three or more cycles, the partition
+frees in a waiting cycle, and the sink stalls for 200 cycles or more while a
+first segment waits; in its last round the sink stops with eight segments
+of the old sub-field still to leave. ``interlock_beside`` reuses a tag while
+the other partition holds an open sub-field, with a configuration beat
+right behind the waiting first segment, and then sends one tag four times
+back to back. ``interlock_reset`` pulses ``rst_core_n`` and then
+``rst_ref_n``, which drops LOCK, while both eyes hold a first segment. Each
+run compares every code segment with the reference model bit for bit, and a
+check on each eye's ``m_axis`` fails when segments of two sub-fields with one
+tag interleave. After the old tlast the ingress must take its next beat
+within 3 cycles. A first segment with a tag that is open is still
+discarded. A new checker follows each row slot's input credits. ``make
+r12-fault-bench-r121`` runs a scheduler without the interlock term, which
+fails the interleave check, and one with a slot's credit count reloaded in
+every cycle, which fails the credit checker, each in both simulators.
+
+1.4 What is open
+----------------
+
+* Sign-off's frozen item ``layer/M1`` counts 56 new VIA12 cuts while the
+  M1 mask is equal, and stays open with a ``tool:`` reason in
+  ``signoff/pending``. ``make r12-check-masks-r121`` stands in for it and
+  fails when any M1 shape is drawn.
+* The top's levels check reads release 1.2's partition, open on its power
+  goal; 1.2's power rows are not attempted again in this release.
+* The default mutant draw catches 27 of 30 mutants and 20 of 20 controls.
+  With ``--seed 2`` the bench catches 25 of 30 (83.3%, under the 85% bar)
+  and 17 of 20 controls. Mutant 0 of that draw reloads the credit count of
+  the left eye's partition 1, slot 8 in every cycle, which no port shows,
+  since the slot still has a free position when its early beat arrives; the
+  new credit checker catches it, but sign-off builds its bench without the
+  checkers. Mutants 4, 17, 25 and 27 and controls 92, 102 and 104 are those
+  of release 1.2 (section 2.4).
+* The tag-interleave check fires only where the sink holds back several
+  segments of the old sub-field, which the last round of ``interlock_wait``
+  does.
+* Setup at SS is +37.9 ps, 3.7 ps less than in release 1.2, on eye 1's path
+  from the snapshot through three x1 spare levels to ``_35080_``.
+* The weaknesses of release 1.2 below stand.
+
+
+2. Release 1.2
 ==============
 
 Release 1.2 lays out both levels again from the 1.0 RTL with the mirror
@@ -27,7 +182,7 @@ drop-in replacement in a floorplan. The pins keep their edges and order and
 the bump arrays their pitch and symmetry. The Allium-ED Specification,
 section 16, gives the measures and their estimate.
 
-1.1 Release
+2.1 Release
 -----------
 
 The release is made from commit ``cb2be03``. Run 025 cloned it into an
@@ -60,7 +215,7 @@ and on nothing else. ``make handoff`` writes the views of release
 the stream-port timing of its views lay within -8.0 to +15.3 ps of flat
 timing (bound +/-20 ps).
 
-1.2 What changed
+2.2 What changed
 ----------------
 
 The measures and what each gave are listed below, from the classes of
@@ -91,7 +246,7 @@ clock gates in the top's synthesis (2.96 mW less at the top) were dropped,
 since their registers came 40 to 130 ps after the others, against the tree
 bounds and the port rule. Both are recorded in ``runs/023_r12_layouts.rst``.
 
-1.3 What is closed
+2.3 What is closed
 ------------------
 
 Every target of the specification holds at release 1.2, and so do its own
@@ -125,7 +280,7 @@ stated power, so those figures are estimates. The sign-off excerpts are in
 ``runs/excerpts_1.2.rst``, and the record of the run in
 ``runs/024_make_signoff.rst``.
 
-1.4 What is open
+2.4 What is open
 ----------------
 
 * The partition draws 30.76 mW in the workload against the target of
@@ -154,7 +309,7 @@ stated power, so those figures are estimates. The sign-off excerpts are in
   levels of release 1.2 carry spare cells.
 
 
-2. Release 1.1.1
+3. Release 1.1.1
 ================
 
 Release 1.1.1 reverses the codes of a mirrored segment once per eye, at the
@@ -166,7 +321,7 @@ sink that works with release 1.1 works unchanged. The Allium-ED
 Specification, section 15.3, gives the new placement and section 15.5 the
 estimate by class.
 
-2.1 Release
+3.1 Release
 -----------
 
 The release is made from commit ``83fd0d2``. Its figures come from run 021,
@@ -194,7 +349,7 @@ is empty, so release 1.1.1 is signed off. ``make handoff RELEASE=1.0`` on
 the same build gives release 1.0's 26 layout and view files with the same
 hashes as before.
 
-2.2 The ECO
+3.2 The ECO
 -----------
 
 The ECO starts from the routed 1.0 top before fill. It adds 448 gates and
@@ -225,7 +380,7 @@ what the estimate had kept in hand. Sign-off counts one net fewer. The
 record of the attempt, with its slack reading and its three layouts, is
 ``runs/019_mirror_eco_port_registers.rst``.
 
-2.3 What is closed
+3.3 What is closed
 ------------------
 
 Every target of the specification holds at the ECO's layout. The main ones
@@ -264,7 +419,7 @@ replays a mirrored case of the reference model (``eco/mirror/cases``), and
 every egress beat of every replayed case is compared bit for bit with its
 file.
 
-2.4 What is open
+3.4 What is open
 ----------------
 
 * With ``--seed 2``, sign-off's second mutant draw, the 1.1.1 bench catches
@@ -291,7 +446,7 @@ file.
 * The weaknesses of release 1.0 below stand.
 
 
-3. Release 1.1
+4. Release 1.1
 ==============
 
 Bit 13 of a configuration beat is now the mirror flag M of its eye. With
@@ -313,7 +468,7 @@ and the patches of the mirror are applied to a copy in the build folder. The
 top is changed by an ECO on its routed database before fill, and is then
 filled again and signed off with its own configuration, ``allium_ed_mirror``.
 
-3.1 Release
+4.1 Release
 -----------
 
 The release is made from commit ``17770b2``, and release 1.1 builds from that
@@ -345,7 +500,7 @@ hand-off views ``make handoff`` wrote into ``build/handoff_1.1`` (MANIFEST
 PASS, 221 files) and whose stream-port timing lay within -9.4 to +15.6 ps of
 flat timing (bound +/-20 ps).
 
-3.2 The ECO
+4.2 The ECO
 -----------
 
 The ECO starts from the routed 1.0 top before fill. It adds 672 gates and
@@ -370,7 +525,7 @@ shares with the code buffer, most of the repair buffers and the 292
 neighbouring nets that the router rewired (``runs/017_mirror_eco.rst``).
 The bound stays, and the miss is the one open item of the release.
 
-3.3 What is closed
+4.3 What is closed
 ------------------
 
 Every target of the specification holds at the ECO's layout. The main ones
@@ -404,7 +559,7 @@ eighteen bench runs in both simulators. The sign-off excerpts are in
 ``runs/excerpts_1.1.rst``, and the record of the run in
 ``runs/018_make_signoff.rst``.
 
-3.4 What is open
+4.4 What is open
 ----------------
 
 * The nets rerouted by the ECO, 1,976 against its own bound of 1,625, stand
@@ -427,14 +582,14 @@ eighteen bench runs in both simulators. The sign-off excerpts are in
 * The weaknesses of release 1.0 below stand, except that ``make signoff``
   now runs ``make equiv-part-final``.
 
-4. Release 1.0
+5. Release 1.0
 ==============
 
 Release 1.0 holds the RTL of both levels (frozen at commit ``7f253a3``), the
 layout of the partition ``ed_part`` and of the top ``allium_ed``, and the
 hand-off views that ``make handoff`` writes for chip integration.
 
-4.1 Release
+5.1 Release
 -----------
 
 The release is made from commit ``67dd112``. Its figures come from run 016,
@@ -470,7 +625,7 @@ eight registers can therefore reach no output and no SRAM. A
 register-by-register proof by the same tool leaves the same eight points
 undecided, so they are proved only through what they drive.
 
-4.2 What is closed
+5.2 What is closed
 ------------------
 
 Every target of the specification is met in run 016, among them the
@@ -503,7 +658,7 @@ testbench checkers. The formal proofs of two surviving mutants are kept. The
 hand-off views, partition budgets, integration notes and placed-cell report
 were added.
 
-4.3 What is open
+5.3 What is open
 ----------------
 
 Nothing is open in sign-off, and ``signoff/pending`` is empty. These

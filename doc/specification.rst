@@ -1111,3 +1111,220 @@ and no measure of the plan changes them. Flat hold after routing reads at
 least +7.4 ps at FF and TT in both modes, and sign-off's hold at least
 +7.4 ps at either level, so the 6.5 ps margins stand. Flat setup at SS is
 +39.7 ps. Every other figure is given in the release notes.
+
+17. Tag interlock (release 1.2.1)
+=================================
+
+Release 1.2.1 makes one change of function, as a metal-only ECO on the spare
+cells of the final release 1.2 top. A first segment whose tag is still
+carried by a sub-field held in one of its eye's partitions waits with tready
+low until that sub-field's tlast segment has been transferred on ``m_axis``,
+and then opens as before (Allium-ED Interface Specification, section 2.3,
+rule 2). On each eye's ``m_axis`` the code segments of two sub-fields with
+one tag then never interleave. The partitions, the PLL and every cell of the
+1.2 top keep their places and sizes, and only the changed nets are routed,
+on M2 to M5, so the wafers can be held before the first metal.
+
+17.1 Function
+-------------
+
+Each eye's scheduler already holds a first segment while both partitions are
+busy. Release 1.2.1 adds the term ``inflight`` to that hold, where
+``busy_q[p]`` is set while partition p holds a sub-field and ``snap_tag[p]``
+is that sub-field's tag:
+
+.. code-block:: text
+
+   inflight = busy_q[0] & (snap_tag[0] == tag) | busy_q[1] & (snap_tag[1] == tag)
+   hold     = first & (~any_free | inflight) | ~has_credit | sram_busy
+
+The partition is released, and ``busy_q`` cleared, when the sub-field's
+tlast has been transferred, and the ingress takes its next beat 3 cycles
+later (the release, the scheduler's state and the ingress slice). A source
+that rotates two or more tags over sub-fields that finish in the order they
+opened never meets the new hold, because a tag comes round again only after
+its old sub-field has finished. The RTL change is ``eco/interlock/rtl.patch``
+on the 1.2 sources, with its testbench and model changes beside it.
+
+17.2 Readings on release 1.2
+----------------------------
+
+The figures below were read from the final 1.2 top and its sign-off with
+``make r12-r121-slack-start``, on sign-off's extracted parasitics, before
+the first ECO run, and read again with the same values on the rebuild of
+run 027, whose layout has run 025's hashes.
+
+The busy flags enter the hold cone of ``seg_ready`` and ``send`` at one cell
+per eye. In eye 0 it is the B product of ``_28526_`` (AO331x1, at
+143.9, 292.1 um), whose pins B1, B2 and B3 take ``busy_q[0]`` (the output of
+``_28312_``), ``first`` and ``busy_q[1]`` (the output of ``_28506_``). In
+eye 1 it is the OR on the A pins of ``_35080_`` (OA21x2, at 190.2, 288.6 um),
+where A1 takes ``~first | ~busy_q[0]`` (net ``_18277_``, which also drives
+the target select and stays on it) and A2 takes ``~busy_q[1]``, the flop's
+QN net. Each of these pins reaches 1,202 endpoints, on the ingress side
+(``seg_ready``) and on the scheduler's send side alike. The other loads of
+``busy_q[0]``, the target select among them, are left alone.
+
+The worst setup slack at SS through each pin, from the beat's registers and
+from ``busy_q``, is given below in ps.
+
+===========  ====================  ===============  ===============
+Pin          Signal                From the beat's  From ``busy_q``
+                                   registers
+===========  ====================  ===============  ===============
+_28526_/B1   busy_q[0]             no path          +237.3
+_28526_/B2   first                 +258.9           no path
+_28526_/B3   busy_q[1]             no path          +232.9
+_35080_/A1   ~first | ~busy_q[0]   +248.4           +261.5
+_35080_/A2   ~busy_q[1]            no path          +255.6
+===========  ====================  ===============  ===============
+
+The tag registers' own worst paths have +74.5 ps (eye 0) and +60.4 ps
+(eye 1) at SS, and the snapshot registers' +565.2 and +606.2 ps. The
+snapshots' QN nets settle at about 452 to 477 ps and the tags' inverters at
+413 to 429 ps, against a required time of 722 to 741 ps at the five pins,
+so the new branch has about 250 ps from the snapshots and the tag's own
+paths stay the tighter limit. Hold at FF through the five pins is at least
++100.6 ps.
+
+The spare groups nearest to each eye's scheduler stand in the two channel
+columns beside the spine, eye 0's at x = 155 um and eye 1's at x = 183 um,
+in rows at y = 238, 266, 294 and 322 um. Each group holds the kinds of
+section 16.4, and every one of them was free. The groups used are given in
+section 17.3.
+
+Every net that the change touches lay in release 1.2 on M1 to M5 only, as
+``reports/assignment.txt`` of the ECO lists net by net. The QN nets of the
+tag, snapshot, busy and first registers run on M1 up to M3, M4 or M5, the
+two busy inverters' outputs up to M5, the first flag's and ``_18277_`` up to
+M3, and the groups' tie nets on M1 to M3. None lies on M6 or M7.
+
+The estimate below is written by the assignment step before any net is
+routed. The masks follow from the layers of the changed nets, since a
+spare's pins are on M1 and its new wiring needs V1.
+
+============================  ==================================================
+Figure                        Estimate
+============================  ==================================================
+spares used                   31 of the 54 logic spares in the six groups
+                              nearest the eyes
+nets rerouted                 58: 31 new, 16 that gain a pin, 5 that lose one,
+                              6 tie nets
+masks changed                 V1, M2, V2, M3, V3, M4, V4, M5
+masks kept                    every base layer, M1, V5 to M9
+============================  ==================================================
+
+17.3 Patch
+----------
+
+The patch is made by hand on the 1.2 netlist (``eco/interlock/patch.txt``)
+at the five pins above, in the shallowest form that the polarities of the
+netlist allow. A tag bit is compared from the snapshot flop's QN net and one
+polarity of the tag, without an inverter in between:
+
+.. code-block:: text
+
+   OA22(~s, t, NAND(~s, t), NAND(~s, t))   = (s == t)
+   AO22(~s, ~t, NOR(~s, ~t), NOR(~s, ~t))  = (s == t)
+
+The tag reaches the compares through taps beside its registers (an INVx1 or
+BUFx2 on the flop's QN net), so that the tag's own paths keep their loads.
+With s0 and s1 the two partitions' tag matches, b0 and b1 the busy flags and
+f the first flag, the new pins are:
+
+==========  ==========================================  ===========================
+Pin         New function                                Spare groups
+==========  ==========================================  ===========================
+_28526_/B1  b0 | s1, as NAND(~b0, NAND(s1 bits))        024 (compares), 026
+_28526_/B2  f & (b0 | b1), as NOR(~f, NOR(b0, b1))      024, 026
+_28526_/B3  b1 | s0, as OA22(b1, s0 bit 0, b1, bit 1)   022 and 026 (compares), 026
+_35080_/A1  ~f | ~b1 & ~s0, as AO22                     023 (compares), 027
+_35080_/A2  ~b0 & (~s1 | ~b1), as OA22                  025 (compares), 027
+==========  ==========================================  ===========================
+
+In eye 0 the product B1 & B2 & B3 gives f & (b0 & b1 | b0 & s0 | b1 & s1),
+since a term s0 & s1 also needs b0 or b1 from B2. In eye 1, A1 | A2 gives
+~f | ~(b0 & b1 | b0 & s0 | b1 & s1). The patch uses 31 spares in groups 022
+to 027 (``eco/interlock/groups.txt``): 15 in eye 0 and 16 in eye 1. Before any
+spare was assigned, the patched netlist was proved equivalent to a synthesis
+of the patched RTL with the top's script and settings (``make
+r12-r121-equiv-patch``, strict mode, scan_en held low, scan_out taken off
+both). The patch with eye 1's A2 left on its old net is not equivalent
+(``make r12-fault-r121-equiv-patch``).
+
+17.4 ECO method
+---------------
+
+The ECO stage (``make r12-r121-eco``) runs on the final 1.2 top database in
+the order below.
+
+1. The 1.2 top and partition GDS, the top's DEF and its netlist must match
+   the recorded hashes (``runs/025_handoff_1.2.sha256``,
+   ``eco/interlock/start.sha256``), or the stage stops.
+2. Each gate of the patch takes the nearest free spare of its kind in its
+   group. The assignment lists every changed net with its 1.2 layers.
+3. The spares' inputs are taken off their tie nets and joined to the
+   patch's nets, the spares' outputs to the new nets, and the five pins to
+   their new nets. Spares keep dont_touch.
+4. In a scratch session every net that keeps its pins is held as special
+   wiring. A net that only gains a load keeps its wiring, and the router adds
+   a branch. New nets, nets that lose a pin and tie nets are routed whole on
+   M2 to M5.
+5. The scratch wiring of the changed nets is spliced into the patched DEF,
+   and a check refuses the splice if any segment of a kept net's old wiring
+   is missing.
+6. The finish step checks routing DRC and antennas on the spliced layout and
+   on the start, and the ECO's findings must be the start's.
+
+No cell is added, moved, resized or removed, fill included, so timing, slew
+and hold are met with the spares alone.
+
+17.5 Results
+------------
+
+The ECO's figures against its goals, from sign-off's run 027 on the 1.2.1
+top, are given below beside release 1.2 (run 025).
+
+====================================  ==============  ==============  ===================
+Figure                                1.2, run 025    Goal            1.2.1, run 027
+====================================  ==============  ==============  ===================
+cells added, removed, moved, resized  -               none            none
+nets rerouted                         -               at most 200     58 (estimate 58)
+shapes changed on M6, V6, M7          -               none            none
+shapes changed on M1                  -               none            56 VIA12 (open),
+                                                                      mask equal
+setup WNS, SS, sign-off               +41.6 ps        at least +25    +37.9 ps
+setup WNS, SS, flat                   +39.7 ps        at least +25    +37.9 ps
+hold WNS, every corner and mode       +7.4 ps         at least +2     +7.4 ps
+port registers from the mean arrival  21.3 ps         at most 30      21.3 ps
+top power, workload                   147.90 mW       at most 148.0   147.91 mW
+bench_pixels_per_cycle                15.42           the same        15.42
+top LEF                               -               equal to 1.2's  equal (hash)
+====================================  ==============  ==============  ===================
+
+The worst setup slack at SS through the five pins after the ECO, on
+sign-off's parasitics (``make r12-r121-slack``), is given below in ps,
+beside the readings of section 17.2.
+
+===========  ===============  ===============
+Pin          Release 1.2      Release 1.2.1
+===========  ===============  ===============
+_28526_/B1   +237.3           +77.2
+_28526_/B2   +258.9           +90.7
+_28526_/B3   +232.9           +70.4
+_35080_/A1   +248.4           +37.9
+_35080_/A2   +255.6           +73.5
+===========  ===============  ===============
+
+The worst path of the release now runs from eye 1's snapshot bit 0 through
+the compare in group 023, the NAND in group 027 and the AO22 on A1
+(+37.9 ps), and the tag registers' own worst paths keep +70.9 ps (eye 0)
+and +54.8 ps (eye 1). Hold at FF through the pins is at least +113.2 ps,
+and the hold of the tag registers' scan paths rose from +7.9 to +9.4 ps
+with the taps' load. The release's worst hold (+7.4 ps) is untouched. A layer-by-layer XOR of the
+two releases' top GDS (``make r12-check-masks-r121``) finds V1, M2, V2, M3,
+V3, M4, V4 and M5 changed and every other layer equal. Sign-off's frozen
+check counts 56 new VIA12 cuts as changes of M1, where the changed nets land
+on the cells' M1 pins, and this item stays open with a reason in
+``signoff/pending``: the merged M1 mask is equal, and a spare's open output
+can't be reached without a VIA12.

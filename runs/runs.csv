@@ -23,3 +23,5 @@ run,date,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,note
 023,2026-12-26,all,signoff,0.0287,0.000,0.0044,0,0,,128670,release 1.2 first layouts on the run 021 build; partition 30.88 mW (attempts: gating 30.78; BUFx8 leaves 30.79; both 30.71); top without sharpening buffers 32726 cells; top clock gating 2.96 mW lower but 144 ps skew (dropped); all technical checks pass; power goals open
 024,2026-12-26,all,signoff,0.0416,0.000,0.0074,0,0,,128769,make signoff of f4337ca with --record; ed_part allium_ed allium_ed_mirror SIGNOFF PASS with hand-off hashes equal to run 021; release 1.2 stopped on --record with --release and ran on the same build from 282823e; ed_part_r12 and allium_ed_r12 SIGNOFF OPEN on power (30.76 and 147.9 mW); die 128769 cells; flat setup +39.7 ps and hold at least +7.4 ps
 025,2026-12-26,all,signoff,0.0416,0.000,0.0074,0,0,,128769,one clean make signoff of cb2be03 with --record and the 1.2 release bars; ed_part allium_ed allium_ed_mirror SIGNOFF PASS with hand-off hashes equal to run 021; ed_part_r12 and allium_ed_r12 SIGNOFF OPEN on power (30.76 and 147.9 mW) and FAIL at the release bars on the same rows only; every DEF and GDS equal to run 024
+026,2026-12-26,allium_ed_r121,eco,-0.1087,,,,,,128769,first interlock ECO of 17 gates on the 1.2 top; sign-off failed setup at SS on eye 1's snapshot compares and frozen layer/M1 (50 new VIA12); forms A to F timed with an extraction of their own; its build was lost with its machine
+027,2026-12-27,allium_ed_r121,signoff,0.0379,0.000,0.0074,,0,,128769,interlock ECO form G on a rebuild of 1.2 with the recorded hashes; 31 spares and 58 nets; SIGNOFF OPEN with frozen layer/M1 (56 new VIA12 and the M1 mask equal) and levels (1.2's partition) open; power 147.91 mW; masks V1 M2 V2 M3 V3 M4 V4 M5

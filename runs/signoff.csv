@@ -47,6 +47,22 @@ allium_ed_r12,synth_cells,23892
 allium_ed_r12,throughput_gpx_s,17.3475
 allium_ed_r12,timed_endpoints,31512
 allium_ed_r12,wire_length_um,447757
+allium_ed_r121,bench_cycles,4250
+allium_ed_r121,bench_pixels_per_cycle,15.42
+allium_ed_r121,cell_area_um2,5127.07
+allium_ed_r121,core_area_um2,119015
+allium_ed_r121,die_area_um2,119105
+allium_ed_r121,excepted_endpoints,88
+allium_ed_r121,exceptions,22
+allium_ed_r121,hold_slack_ns,0.007387
+allium_ed_r121,max_delays_ns,3.8888
+allium_ed_r121,period_ns,20
+allium_ed_r121,power_mw,147.91
+allium_ed_r121,setup_slack_ns,0.037881
+allium_ed_r121,synth_cells,24160
+allium_ed_r121,throughput_gpx_s,17.3475
+allium_ed_r121,timed_endpoints,31512
+allium_ed_r121,wire_length_um,448666
 ed_part,bench_cycles,4250
 ed_part,bench_pixels_per_cycle,15.42
 ed_part,cell_area_um2,4076.63

@@ -12,6 +12,11 @@ horizontally, for a modulator that is mounted mirrored. The specification is
 
 ![routed top level of release 1.2: four partitions either side of the spine, PLL and halo at the south end, the clock trunk on M6 and M7](doc/img/allium_ed_r12_routed.png)
 
+![the 1.2.1 interlock ECO in the channel beside the spine: the 31 spares used in red, the free spares in orange, new wiring by layer (M2 green, M3 blue, M4 yellow, M5 magenta) and the kept wiring of changed nets in grey](doc/img/allium_ed_r121_eco.png)
+
+The ECO's picture is drawn by `scripts/interlock_picture.py` (`make
+r12-picture-r121`) from the 1.2 and 1.2.1 DEFs.
+
 The picture of release 1.0's routed top is `doc/img/allium_ed_routed.png`.
 The static drop maps of run 016 are `doc/img/allium_ed_ir_vdd_run016.png` and
 `doc/img/allium_ed_ir_vss_run016.png`; those of run 014, before the top's
@@ -19,13 +24,51 @@ grid was mended, are beside them.
 
 ## Status
 
-The current release is **1.2**. It has exactly the function of release
-1.1.1 (the horizontal mirror of each eye's codes) and lays both levels out
-again, so the mirror is no longer an ECO, with less repair, less power and
-spare cells at each level (Allium-ED Specification, section 16). One `make
-signoff` from a clean checkout of commit `cb2be03` (run 025) rebuilt and
-signed off release 1.0, the 1.1.1 ECO and release 1.2, and then signed off
-both levels of release 1.2 again at the release bars, and gave:
+The current release is **1.2.1**. It adds one rule to release 1.2: a first
+segment whose tag is still carried by a sub-field held in one of its eye's
+partitions waits until that sub-field's tlast has left on `m_axis`, so two
+sub-fields with one tag never interleave there (Allium-ED Specification,
+section 17). The change is a metal-only ECO on the spare cells of the final
+1.2 top: 31 spares joined, 58 nets rerouted on M2 to M5, no cell added,
+moved, resized or removed, and the masks V1, M2, V2, M3, V3, M4, V4 and M5
+made again. Release 1.2.1 is a drop-in replacement for 1.2, whose outline,
+pins, abstract and partition it keeps.
+
+The ECO was made and signed off on a rebuild of release 1.2 whose top and
+partition GDS, top DEF and netlist have the recorded hashes (run 027,
+commit `65d49a7`):
+
+| Level | Verdict, run 027 |
+|---|---|
+| Top `allium_ed_r121`, release 1.2.1 | SIGNOFF OPEN, 28 checks passed; open: frozen (M1) and levels |
+| Partition, release 1.2's `ed_part_r12` | SIGNOFF OPEN, 28 checks passed, its power goal open |
+
+| Goal of 1.2.1 | Limit | Run 027 |
+|---|---|---|
+| Cells added, removed, moved, resized, fill included | none | none |
+| Nets rerouted | at most 200 | 58 |
+| Shapes changed on M6, V6, M7 | none | none |
+| Shapes changed on M1 | none | 56 new VIA12 cuts by sign-off's count (open); the M1 mask is equal |
+| Setup WNS, SS | at least +25 ps | +37.9 ps sign-off, +37.9 ps flat |
+| Hold WNS, every corner and mode | at least +2 ps | +7.4 ps |
+| Port registers from the mean arrival | at most 30 ps | 21.3 ps |
+| Top power, workload | at most 148.0 mW | 147.91 mW |
+| `bench_pixels_per_cycle` | 15.42 | 15.42 |
+| Top LEF | equal to 1.2's | equal, same SHA-256 (`make check-handoff-kept`) |
+
+Two items of the 1.2.1 top are open and stand in `signoff/pending`.
+Sign-off's frozen check counts each new VIA12 as a change of M1, and a
+spare's open output can't be joined without one; the merged M1 mask of the
+two releases is equal (XOR area 0), which `make r12-check-masks-r121`
+checks in its place, so the row's reason starts with `tool:`. The levels
+check reads release 1.2's partition, open on its power goal. The full
+`make signoff` with release 1.2.1 in it has not run yet, so 1.2.1 is not
+yet recorded from one clean run.
+
+Release 1.2 stays as run 025 recorded it. One `make signoff` from a clean
+checkout of commit `cb2be03` (run 025) rebuilt and signed off release 1.0,
+the 1.1.1 ECO and release 1.2, and then signed off both levels of release
+1.2 again at the release bars, and gave:
 
 | Level | Verdict, run 025 |
 |---|---|
@@ -40,7 +83,9 @@ The run ended with exit code 2, from the release bars alone
 (`runs/025_make_signoff.rst`). Every final DEF and GDS equals run 024's
 byte for byte, and so do sign-off's record and the generated tables. The
 hand-off views of releases 1.0 and 1.1.1 keep the SHA-256 of run 021, file
-for file.
+for file, and those of release 1.2 are committed in
+`runs/025_handoff_1.2.sha256`. A rebuild of 1.2 in a new build folder
+(run 027) gave the same top and partition GDS, top DEF and netlist.
 
 Release 1.2 meets every target of the specification and its own targets on
 cells, timing, SLVT count, utilization and spare cells. Its two power
@@ -66,13 +111,14 @@ make in `flow/r12.mk`, so the scripts that build 1.0 and 1.1.1 are unchanged.
 |---|---|
 | Specification, interface, reference model | written, with the mirror of 1.1 and the measures of 1.2; the model's own tests pass on both versions |
 | RTL, both levels, `LANES` = 4 | frozen at 1.0; the mirror is a patch of `ed_cfg`, `ed_egress` and the top module |
-| Testbench | 12 runs for 1.0; 18 for 1.1.1 and 1.2, with a mirrored case of the reference model replayed bit for bit; a credit testbench of long egress stalls in 1.2's extra bench |
+| Testbench | 12 runs for 1.0; 18 for 1.1.1 and 1.2, with a mirrored case of the reference model replayed bit for bit; a credit testbench of long egress stalls in 1.2's extra bench; 21 for 1.2.1, with three interlock runs, a tag-interleave check on each eye's `m_axis` and an input-credit checker |
 | Partition `ed_part` (1.0, 1.1.1) | SIGNOFF PASS, every check (run 025, equal to runs 021 and 024) |
 | Top, release 1.0 | SIGNOFF PASS, every check (runs 021, 024 and 025) |
 | Top, release 1.1.1 ECO | SIGNOFF PASS, every check, within its own bounds (runs 021, 024 and 025) |
 | Release 1.2, both levels | every check passes but the power goals, which are open (runs 024 and 025) |
-| Project's own checks | 10 of 10 on 1.0, 11 of 11 on 1.1.1, 11 of 11 on 1.2 with flat hold at FF and TT, SLVT counts and the die's cells (runs 024 and 025) |
-| Hand-off views | `make handoff` writes 1.2, `RELEASE=1.1.1` and `RELEASE=1.0` the earlier ones, whose 26 view files keep run 021's hashes |
+| Release 1.2.1 top | every goal met; open: sign-off's frozen M1 item (56 VIA12, the mask equal) and the levels check on 1.2's partition (run 027) |
+| Project's own checks | 10 of 10 on 1.0, 11 of 11 on 1.1.1, 11 of 11 on 1.2 with flat hold at FF and TT, SLVT counts and the die's cells (runs 024 and 025); 13 of 13 on 1.2.1 with the mask comparison and all 21 bench runs (run 027) |
+| Hand-off views | `make handoff` writes 1.2.1, `RELEASE=1.2`, `RELEASE=1.1.1` and `RELEASE=1.0` the earlier ones; 1.0's and 1.1.1's 26 view files keep run 021's hashes, 1.2's are those of run 025, and 18 of 1.2.1's must equal 1.2's |
 
 ## Targets and results
 
@@ -140,16 +186,20 @@ fails at a write-data pin of an error-row SRAM (`runs/016_make_signoff.rst`).
 
 ## Open items and weaknesses
 
-Three rows stand in `signoff/pending`, all of release 1.2's power: the
+Five rows stand in `signoff/pending`. Three are release 1.2's power: the
 partition's goal (30.76 mW against 29.5 mW), the top's goal (147.9 mW
 against 142.5 mW), and the top's levels check, which reads the partition's
-open verdict. Releases 1.0 and 1.1.1 have nothing open. These are the known
+open verdict. Two are release 1.2.1's: the frozen M1 item, whose reason
+starts with `tool:` (56 new VIA12 cuts by sign-off's count, the M1 mask
+equal), and its levels check on 1.2's partition. Releases 1.0 and 1.1.1
+have nothing open. These are the known
 weaknesses, each written down where it is handled.
 
 | Item | State |
 |---|---|
 | Power of release 1.2 | flops and the clock tree and gates draw 8.9 of a partition's 12.8 mW of standard-cell power, and none of the plan's measures changes them; three attempts on the partition gave 0.07 mW in all, and clock gates at the top, which saved 2.96 mW there, broke the tree bounds (runs 023 and 024) |
 | Release bars of 1.2 | run in run 025: both levels fail on the three rows of `signoff/pending` and on nothing else |
+| Release 1.2.1 | the frozen M1 item, for which the mask comparison stands in; not yet in a clean `make signoff`; the second mutant draw's mutant 0 (a credit count reloaded every cycle) is seen only by the new credit checker, which sign-off's bench does not build; the tag-interleave check fires only where the sink holds back several segments; setup +37.9 ps on eye 1's path through three x1 spare levels |
 | Thin margins | release 1.1.1: shift hold at TT +2.3 ps at the top, the port registers' 21.0 ps spread against 30 ps; release 1.2: the partition's setup at SS (+41.7 ps at the level) and the port registers' 21.3 ps spread |
 | Hold at TT | the layout's repair loads only the slow and fast corners; release 1.2 pads the strap registers, whose shift hold is thinnest at TT, and reads flat hold at TT in both modes every run |
 | Setup of the ECO's top | +26.7 ps at SS against +35.3 ps in release 1.1: the code selects add a buffer and a select after the port registers' input logic |
@@ -179,11 +229,13 @@ figures here were made with `THREADS=6`.
 | Command | What it does |
 |---|---|
 | `make ci` | the landing checks, the test command of CI (about 20 minutes at `THREADS=4`) |
-| `make signoff` | both levels of 1.0 from RTL to GDS, sign-off on each and the project's own checks, then the mirror ECO of 1.1.1 with its sign-off and checks, the hand-off views of 1.0 and 1.1.1 with their hashes against run 021, then both levels of 1.2 with sign-off at the release bars, its checks and its hand-off views (about 3 hours at `THREADS=6 SIGNOFF_THREADS=12`) |
+| `make signoff` | both levels of 1.0 from RTL to GDS, sign-off on each and the project's own checks, then the mirror ECO of 1.1.1 with its sign-off and checks, the hand-off views of 1.0 and 1.1.1 with their hashes against run 021, then both levels of 1.2 with sign-off, its checks and its hand-off views with their hashes against run 025, then the 1.2.1 ECO on the final 1.2 top with its proof, sign-off, checks, faults and hand-off views, and the release bars of 1.2 and 1.2.1 (about 5 hours at `THREADS=6 SIGNOFF_THREADS=12`; not yet run in full with 1.2.1) |
 | `make r12-TARGET` | any target of either level in release 1.2's build (`build/r12/`), for example `make r12-place-part`, `make r12-signoff-top`, `make r12-project-checks` |
+| `make r12-r121-equiv-patch`, `make r12-r121-eco`, `make r12-signoff-r121`, `make r12-r121-checks` | the 1.2.1 interlock: the hand patch proved against the synthesis of the patched RTL, the ECO on the final 1.2 top, its sign-off and the project's checks on it |
+| `make r12-check-masks-r121`, `make r12-r121-slack`, `make r12-r121-faults` | the masks that differ between the 1.2 and 1.2.1 top GDS, the slack through the patched pins, and each 1.2.1 check on its planted fault |
 | `make power-classes`, `make hold-gap` | sign-off's power by cell class, and the repair's hold estimate against sign-off and flat timing |
 | `make place-part`, `make place-top` | synthesis and layout of a level through placement |
-| `make views-part`, `make gds-part`, `make gds-top`, `make handoff` | partition views, GDS, and the hand-off folder (release 1.2, or `RELEASE=1.0` or 1.1.1) |
+| `make views-part`, `make gds-part`, `make gds-top`, `make handoff` | partition views, GDS, and the hand-off folder (release 1.2.1, or `RELEASE=1.0`, 1.1.1 or 1.2) |
 | `make mirror-src`, `make eco-mirror`, `make signoff-mirror`, `make mirror-checks` | the patched sources of the mirror, the ECO on the routed 1.0 top with its breakdown of changed nets, its sign-off and the project's checks on it |
 | `make eco-path-slack`, `make check-mirror-cases` | flat slack of the egress paths on the signed-off 1.0 top; the mirrored reference case against the patched model |
 | `make project-checks`, `make check-faults` | the project's own checks, and each check on its planted fault |
@@ -200,19 +252,25 @@ checks on the ECO's configuration; both
 levels through placement with the floorplan, scan and halo checks; the
 equivalence proof of the placed partition against the RTL; sign-off's early
 run on both levels; and the check that sign-off's IR feed points are the
-power-grid stage's bumps; and release 1.2's partition to its views, its top
-through the clock stage, its bump feed points and the credit testbench. It
-ends with a line `ci: N passed, N failed`.
+power-grid stage's bumps; release 1.2's partition to its views, its top
+through the clock stage, its bump feed points and the credit testbench; and
+the patched sources of 1.2.1 with their model's tests and sign-off's lock,
+design and bench checks on its configuration. It ends with a line `ci: N
+passed, N failed`.
 
 ## Hand-off views
 
-`make handoff` writes every view of release 1.2 for chip integration into
-`build/r12/handoff_1.2` from its sign-off layouts, with a manifest of each
+`make handoff` writes every view of release 1.2.1 for chip integration into
+`build/r12/handoff_1.2.1` from its sign-off layouts, with a manifest of each
 file's stage, sign-off run, commit and hash: the top's GDS with the
 partitions merged and the PLL as a placeholder cell, the top's LEF and its
 Liberty and SPEF at SS, TT and FF, both levels' netlists and SDCs, and the
 partition's and PLL's views. The full sign-off reports and the project's
-flat checks are copied under `reports/`. `make handoff RELEASE=1.1.1` writes
+flat checks are copied under `reports/`. `make check-handoff-kept` compares
+the 18 files that release 1.2.1 must keep, its LEF among them, with release
+1.2's hashes. `make handoff RELEASE=1.2` writes release 1.2 into
+`build/r12/handoff_1.2`, and `make check-handoff-hashes RELEASE=1.2` compares
+it with run 025's hashes. `make handoff RELEASE=1.1.1` writes
 release 1.1.1 into `build/handoff_1.1.1` and `make handoff RELEASE=1.0`
 release 1.0 into `build/handoff`; `make check-handoff-hashes` compares their
 view files with run 021's. `make check-handoff-timing` compares the
@@ -229,11 +287,11 @@ and the partition budgets `doc/budgets.rst`.
 | `model/` | the bit-exact reference model |
 | `tests/` | cases, unit testbenches, scan and fault tests, the bench runner |
 | `constraints/` | SDC by level and mode |
-| `flow/` | floorplan, scan, power grid, placement, clock tree, routing, views, the mirror ECO; release 1.2's scripts and settings in `flow/r12/` |
+| `flow/` | floorplan, scan, power grid, placement, clock tree, routing, views, the mirror ECO; release 1.2's scripts and settings in `flow/r12/`, and the 1.2.1 ECO's in `flow/r121/` and `flow/r121.mk` |
 | `tools/` | tool command lines, the synthesis script, tool versions |
 | `views/` | the PLL's abstract and timing views and their generator |
 | `signoff/` | sign-off configurations, locked limits and open items |
-| `eco/` | the RTL, testbench and model patches of the mirror, its bench runs and its mirrored reference case |
+| `eco/` | the RTL, testbench and model patches of the mirror (`eco/mirror/`) and of the 1.2.1 interlock (`eco/interlock/`, with its hand patch, spare groups and start hashes), their bench runs and the mirrored reference case |
 | `scripts/` | the project's own checks |
 | `doc/` | specification, interface, integration notes, budgets, design review, release notes |
 | `runs/` | the run table, recorded sign-off figures and records of deciding runs |
