@@ -54,8 +54,10 @@ changes of M1. A spare's output had no wiring in release 1.2, so it can't
 be joined without one, and the merged M1 mask of the two releases is equal
 (XOR area 0, ``make r12-check-masks-r121``), so the item is open as a
 limit of the check. The top's levels check reads release 1.2's partition,
-whose power goal stays open as in section 2.4. One clean ``make signoff``
-with release 1.2.1 has not run yet.
+whose power goal stays open as in section 2.4. At the release bars
+(``SIGNOFF_FLAGS=--release``, run 027) the top fails on these two items
+alone, with 29 checks passed and the record check among them. One clean
+``make signoff`` with release 1.2.1 has not run yet.
 
 1.2 What changed
 ----------------

@@ -187,6 +187,22 @@ Not run
 =======
 
 One clean ``make signoff`` with release 1.2.1 in it has not run, so the
-release is not yet recorded from one run, and the release bars of 1.2.1 were
-not run. The proofs of surviving mutants (``make formal-mutants-eco*``) were
-not run again.
+release is not yet recorded from one run. The proofs of surviving mutants
+(``make formal-mutants-eco*``) were not run again.
+
+Release bars
+============
+
+``make r12-signoff-r121 SIGNOFF_FLAGS=--release`` on the same build, into a
+folder of its own, took 42 minutes. The record check passes there, since
+every figure equals the row that the sign-off above wrote, and the items
+that fail are the two rows of ``signoff/pending``:
+
+.. code-block:: text
+
+   FAIL  levels       0 of 1 items passed
+   PASS  record       18 of 18 items passed
+   SIGNOFF FAIL allium_ed_r121 (not signed off): 29 passed; failed: frozen, levels
+
+CI (``.ci/run``) passed 22 of 22 steps on a fresh clone of ``a208222``, with
+an empty HOME, in 24 minutes at 4 threads a step.

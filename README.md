@@ -116,7 +116,7 @@ make in `flow/r12.mk`, so the scripts that build 1.0 and 1.1.1 are unchanged.
 | Top, release 1.0 | SIGNOFF PASS, every check (runs 021, 024 and 025) |
 | Top, release 1.1.1 ECO | SIGNOFF PASS, every check, within its own bounds (runs 021, 024 and 025) |
 | Release 1.2, both levels | every check passes but the power goals, which are open (runs 024 and 025) |
-| Release 1.2.1 top | every goal met; open: sign-off's frozen M1 item (56 VIA12, the mask equal) and the levels check on 1.2's partition (run 027) |
+| Release 1.2.1 top | every goal met; open: sign-off's frozen M1 item (56 VIA12, the mask equal) and the levels check on 1.2's partition; at the release bars it fails on these two alone (run 027) |
 | Project's own checks | 10 of 10 on 1.0, 11 of 11 on 1.1.1, 11 of 11 on 1.2 with flat hold at FF and TT, SLVT counts and the die's cells (runs 024 and 025); 13 of 13 on 1.2.1 with the mask comparison and all 21 bench runs (run 027) |
 | Hand-off views | `make handoff` writes 1.2.1, `RELEASE=1.2`, `RELEASE=1.1.1` and `RELEASE=1.0` the earlier ones; 1.0's and 1.1.1's 26 view files keep run 021's hashes, 1.2's are those of run 025, and 18 of 1.2.1's must equal 1.2's |
 
@@ -228,7 +228,7 @@ figures here were made with `THREADS=6`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the landing checks, the test command of CI (about 20 minutes at `THREADS=4`) |
+| `make ci` | the landing checks, the test command of CI (about 25 minutes at `THREADS=4`) |
 | `make signoff` | both levels of 1.0 from RTL to GDS, sign-off on each and the project's own checks, then the mirror ECO of 1.1.1 with its sign-off and checks, the hand-off views of 1.0 and 1.1.1 with their hashes against run 021, then both levels of 1.2 with sign-off, its checks and its hand-off views with their hashes against run 025, then the 1.2.1 ECO on the final 1.2 top with its proof, sign-off, checks, faults and hand-off views, and the release bars of 1.2 and 1.2.1 (about 5 hours at `THREADS=6 SIGNOFF_THREADS=12`; not yet run in full with 1.2.1) |
 | `make r12-TARGET` | any target of either level in release 1.2's build (`build/r12/`), for example `make r12-place-part`, `make r12-signoff-top`, `make r12-project-checks` |
 | `make r12-r121-equiv-patch`, `make r12-r121-eco`, `make r12-signoff-r121`, `make r12-r121-checks` | the 1.2.1 interlock: the hand patch proved against the synthesis of the patched RTL, the ECO on the final 1.2 top, its sign-off and the project's checks on it |
