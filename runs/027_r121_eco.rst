@@ -204,5 +204,11 @@ that fail are the two rows of ``signoff/pending``:
    PASS  record       18 of 18 items passed
    SIGNOFF FAIL allium_ed_r121 (not signed off): 29 passed; failed: frozen, levels
 
+A fresh clone of ``fa53123`` rebuilt release 1.2 and the ECO into an empty
+build folder (``make r12-views-part``, ``r12-gds-top``,
+``r12-r121-equiv-patch``, ``r12-r121-eco``, ``r12-r121-gds``) in 5 minutes:
+the 1.2 top's DEF and GDS, the partition's GDS and the 1.2.1 top's DEF,
+GDS and netlist are byte for byte those above.
+
 CI (``.ci/run``) passed 22 of 22 steps on a fresh clone of ``a208222``, with
 an empty HOME, in 24 minutes at 4 threads a step.
