@@ -319,17 +319,39 @@ ci:
 # follows on the routed 1.0 top, with its own sign-off and checks. The
 # hand-off views of 1.0 and 1.1.1 are written and their hashes compared with
 # those of run 021, and 1.1.1's are compared with flat timing. Release 1.2
-# is then built, signed off and checked in its own make, and its hand-off
-# views are written, compared with flat timing and with the hashes of run
-# 025. The 1.2.1 ECO follows on the final 1.2 top in the same make: its hand
-# patch is proved, its layout made, signed off and checked, and its
-# hand-off views compared with flat timing and, where they must be kept,
-# with those of 1.2. Sign-off refuses --record with --release, so the
-# release bars of 1.2 and 1.2.1 are a run of their own on the same build,
-# in folders of their own. A failure does not stop the later steps.
+# is built, signed off and checked in its own make, and its hand-off views
+# are written, compared with flat timing and with the hashes of run 025.
+# The 1.2.1 ECO follows on the final 1.2 top: its hand patch is proved, its
+# layout made, signed off and checked, and its hand-off views compared with
+# flat timing and, where they must be kept, with those of 1.2. Sign-off
+# refuses --record with --release, so the release bars of 1.2 and 1.2.1 are
+# runs of their own on the same build, in folders of their own. A failure
+# does not stop the later steps.
+#
+# Releases 1.0 and 1.1.1 build in this folder and releases 1.2 and 1.2.1 in
+# its r12/, so the two run side by side, each with its own log. The 1.0 side
+# then waits until the 1.2 top has been signed off and takes over the 1.2
+# project checks, the 1.2 hand-off and the release bars of 1.2, while the
+# other side goes on with the 1.2.1 ECO. Each side's make finds every
+# layout it reads already built by then, so no file is made by both.
+SIGNOFF_LOGS  = $(BUILD)/logs/signoff
+SIGNOFF_R12   = $(SIGNOFF_LOGS)/r12_top_signed
+SIGNOFF_LANES = r10 r12
 
-.PHONY: signoff
+.PHONY: signoff signoff-lane-r10 signoff-lane-r12
 signoff:
+	@rm -rf $(SIGNOFF_LOGS) && mkdir -p $(SIGNOFF_LOGS)
+	@for lane in $(SIGNOFF_LANES); do \
+	  echo "signoff: side $$lane, log $(SIGNOFF_LOGS)/$$lane.log"; \
+	  ( $(MAKE) --no-print-directory signoff-lane-$$lane > $(SIGNOFF_LOGS)/$$lane.log 2>&1; \
+	    echo $$? > $(SIGNOFF_LOGS)/$$lane.status ) & \
+	done; wait
+	@status=0; for lane in $(SIGNOFF_LANES); do \
+	  rc=$$(cat $(SIGNOFF_LOGS)/$$lane.status 2>/dev/null || echo missing); \
+	  echo "signoff: side $$lane exit $$rc"; [ "$$rc" = 0 ] || status=1; \
+	done; exit $$status
+
+signoff-lane-r10:
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-part views-part || status=1; \
 	$(MAKE) --no-print-directory equiv-part-final || status=1; \
@@ -339,18 +361,26 @@ signoff:
 	$(MAKE) --no-print-directory mirror-checks || status=1; \
 	$(MAKE) --no-print-directory handoff check-handoff-hashes RELEASE=1.0 || status=1; \
 	$(MAKE) --no-print-directory handoff check-handoff-timing check-handoff-hashes RELEASE=1.1.1 || status=1; \
+	echo "signoff: waiting for the 1.2 top's sign-off"; \
+	while [ ! -f $(SIGNOFF_R12) ]; do sleep 30; done; \
+	$(MAKE) --no-print-directory -k -j2 r12-signoff-part r12-signoff-top SIGNOFF_FLAGS=--release \
+	  PART_SIGNOFF=$(BUILD)/r12/signoff/ed_part.release TOP_SIGNOFF=$(BUILD)/r12/signoff/allium_ed.release || status=1; \
+	$(MAKE) --no-print-directory r12-project-checks || status=1; \
+	$(MAKE) --no-print-directory handoff check-handoff-timing check-handoff-hashes RELEASE=1.2 || status=1; \
+	exit $$status
+
+signoff-lane-r12:
+	@status=0; \
 	$(MAKE) --no-print-directory r12-views-part || status=1; \
 	$(MAKE) --no-print-directory r12-signoff-part || status=1; \
 	$(MAKE) --no-print-directory r12-equiv-part-final || status=1; \
 	$(MAKE) --no-print-directory r12-signoff-top || status=1; \
-	$(MAKE) --no-print-directory r12-project-checks || status=1; \
-	$(MAKE) --no-print-directory handoff check-handoff-timing check-handoff-hashes RELEASE=1.2 || status=1; \
+	touch $(SIGNOFF_R12); \
 	$(MAKE) --no-print-directory r12-r121-equiv-patch || status=1; \
 	$(MAKE) --no-print-directory r12-signoff-r121 || status=1; \
 	$(MAKE) --no-print-directory r12-r121-checks || status=1; \
 	$(MAKE) --no-print-directory handoff check-handoff-timing check-handoff-kept RELEASE=1.2.1 || status=1; \
 	$(MAKE) --no-print-directory r12-r121-faults || status=1; \
-	$(MAKE) --no-print-directory -k r12-signoff-part r12-signoff-top r12-signoff-r121 SIGNOFF_FLAGS=--release \
-	  PART_SIGNOFF=$(BUILD)/r12/signoff/ed_part.release TOP_SIGNOFF=$(BUILD)/r12/signoff/allium_ed.release \
+	$(MAKE) --no-print-directory r12-signoff-r121 SIGNOFF_FLAGS=--release \
 	  R121_SIGNOFF=$(BUILD)/r12/signoff/allium_ed_r121.release || status=1; \
 	exit $$status
