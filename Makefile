@@ -332,11 +332,19 @@ ci:
 # its r12/, so the two run side by side, each with its own log. The 1.0 side
 # then waits until the 1.2 top has been signed off and takes over the 1.2
 # project checks, the 1.2 hand-off and the release bars of 1.2, while the
-# other side goes on with the 1.2.1 ECO. Each side's make finds every
-# layout it reads already built by then, so no file is made by both.
+# other side goes on with the 1.2.1 ECO, whose release bars wait for those
+# of the 1.2 partition. Each side's make finds every layout it reads already
+# built by then, so no file is made by both.
 SIGNOFF_LOGS  = $(BUILD)/logs/signoff
 SIGNOFF_R12   = $(SIGNOFF_LOGS)/r12_top_signed
+SIGNOFF_R12_PART = $(SIGNOFF_LOGS)/r12_part_bars_done
 SIGNOFF_LANES = r10 r12
+
+# The release bars read the partition's run at the bars, so the tops'
+# runs wait for it.
+R12_BARS = SIGNOFF_FLAGS=--release PART_SIGNOFF=$(BUILD)/r12/signoff/ed_part.release \
+           TOP_SIGNOFF=$(BUILD)/r12/signoff/allium_ed.release \
+           R121_SIGNOFF=$(BUILD)/r12/signoff/allium_ed_r121.release
 
 .PHONY: signoff signoff-lane-r10 signoff-lane-r12
 signoff:
@@ -363,10 +371,14 @@ signoff-lane-r10:
 	$(MAKE) --no-print-directory handoff check-handoff-timing check-handoff-hashes RELEASE=1.1.1 || status=1; \
 	echo "signoff: waiting for the 1.2 top's sign-off"; \
 	while [ ! -f $(SIGNOFF_R12) ]; do sleep 30; done; \
-	$(MAKE) --no-print-directory -k -j2 r12-signoff-part r12-signoff-top SIGNOFF_FLAGS=--release \
-	  PART_SIGNOFF=$(BUILD)/r12/signoff/ed_part.release TOP_SIGNOFF=$(BUILD)/r12/signoff/allium_ed.release || status=1; \
-	$(MAKE) --no-print-directory r12-project-checks || status=1; \
-	$(MAKE) --no-print-directory handoff check-handoff-timing check-handoff-hashes RELEASE=1.2 || status=1; \
+	( rc=0; $(MAKE) --no-print-directory r12-project-checks || rc=1; \
+	  $(MAKE) --no-print-directory handoff check-handoff-timing check-handoff-hashes RELEASE=1.2 || rc=1; exit $$rc ) \
+	  > $(SIGNOFF_LOGS)/r12_checks.log 2>&1 & checks=$$!; \
+	$(MAKE) --no-print-directory r12-signoff-part $(R12_BARS) || status=1; \
+	touch $(SIGNOFF_R12_PART); \
+	$(MAKE) --no-print-directory r12-signoff-top $(R12_BARS) || status=1; \
+	wait $$checks || status=1; \
+	echo "signoff: the 1.2 checks and hand-off, log $(SIGNOFF_LOGS)/r12_checks.log"; cat $(SIGNOFF_LOGS)/r12_checks.log; \
 	exit $$status
 
 signoff-lane-r12:
@@ -381,6 +393,7 @@ signoff-lane-r12:
 	$(MAKE) --no-print-directory r12-r121-checks || status=1; \
 	$(MAKE) --no-print-directory handoff check-handoff-timing check-handoff-kept RELEASE=1.2.1 || status=1; \
 	$(MAKE) --no-print-directory r12-r121-faults || status=1; \
-	$(MAKE) --no-print-directory r12-signoff-r121 SIGNOFF_FLAGS=--release \
-	  R121_SIGNOFF=$(BUILD)/r12/signoff/allium_ed_r121.release || status=1; \
+	echo "signoff: waiting for the 1.2 partition's release bars"; \
+	while [ ! -f $(SIGNOFF_R12_PART) ]; do sleep 30; done; \
+	$(MAKE) --no-print-directory r12-signoff-r121 $(R12_BARS) || status=1; \
 	exit $$status
