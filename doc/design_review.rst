@@ -432,5 +432,5 @@ The findings, their fixes and the runs that cover them are listed below.
        committed from run 025's manifest, and the ECO stage stops unless the
        1.2 top and partition match them.
      - ``make r12-r121-check-start`` on the rebuilt 1.2 (equal), and
-       ``check-handoff-hashes`` for 1.0, 1.1.1 and 1.2 in ``make signoff``
-       (a clean ``make signoff`` with 1.2.1 has not run yet)
+       ``check-handoff-hashes`` for 1.0, 1.1.1 and 1.2 in one clean
+       ``make signoff`` with 1.2.1 (run 028: 26 files each, equal)

@@ -56,8 +56,16 @@ be joined without one, and the merged M1 mask of the two releases is equal
 limit of the check. The top's levels check reads release 1.2's partition,
 whose power goal stays open as in section 2.4. At the release bars
 (``SIGNOFF_FLAGS=--release``, run 027) the top fails on these two items
-alone, with 29 checks passed and the record check among them. One clean
-``make signoff`` with release 1.2.1 has not run yet.
+alone, with 29 checks passed and the record check among them.
+
+One ``make signoff`` from a clean checkout of commit ``93d061e`` (run 028)
+rebuilt releases 1.0, 1.1.1, 1.2 and 1.2.1 and signed off every level of
+each with the project's checks. Every level kept its verdict, the hand-off
+views of 1.0 and 1.1.1 kept run 021's hashes and those of 1.2 the hashes
+committed from run 025, and the 1.2.1 top's DEF, GDS and netlist and
+sign-off's record are those of run 027. There the 1.2.1 top passes 27
+checks, open on the same two items, since a clean checkout has no lock to
+compare, and at the release bars it fails on these two items alone.
 
 1.2 What changed
 ----------------

@@ -36,14 +36,18 @@ pins, abstract and partition it keeps.
 
 The ECO was made and signed off on a rebuild of release 1.2 whose top and
 partition GDS, top DEF and netlist have the recorded hashes (run 027,
-commit `65d49a7`):
+commit `65d49a7`). One `make signoff` from a clean checkout of commit
+`93d061e` (run 028, `runs/028_make_signoff.rst`) then rebuilt and signed
+off releases 1.0, 1.1.1, 1.2 and 1.2.1 with the project's checks, and gave
+the same layouts, figures and verdicts:
 
-| Level | Verdict, run 027 |
+| Level | Verdict, run 028 |
 |---|---|
-| Top `allium_ed_r121`, release 1.2.1 | SIGNOFF OPEN, 28 checks passed; open: frozen (M1) and levels |
-| Partition, release 1.2's `ed_part_r12` | SIGNOFF OPEN, 28 checks passed, its power goal open |
+| Top `allium_ed_r121`, release 1.2.1 | SIGNOFF OPEN, 27 checks passed; open: frozen (M1) and levels (28 in run 027, where the lock was also compared) |
+| Partition, release 1.2's `ed_part_r12` | SIGNOFF OPEN, 26 checks passed, its power goal open |
+| Top `allium_ed_r121` at the release bars | SIGNOFF FAIL, 28 checks passed, failed on frozen and levels alone |
 
-| Goal of 1.2.1 | Limit | Run 027 |
+| Goal of 1.2.1 | Limit | Runs 027 and 028 |
 |---|---|---|
 | Cells added, removed, moved, resized, fill included | none | none |
 | Nets rerouted | at most 200 | 58 |
@@ -61,16 +65,17 @@ Sign-off's frozen check counts each new VIA12 as a change of M1, and a
 spare's open output can't be joined without one; the merged M1 mask of the
 two releases is equal (XOR area 0), which `make r12-check-masks-r121`
 checks in its place, so the row's reason starts with `tool:`. The levels
-check reads release 1.2's partition, open on its power goal. The full
-`make signoff` with release 1.2.1 in it has not run yet, so 1.2.1 is not
-yet recorded from one clean run.
+check reads release 1.2's partition, open on its power goal. In run 028
+every level of 1.0, 1.1.1 and 1.2 kept its verdict, and the hand-off views
+kept their hashes: those of 1.0 and 1.1.1 as in run 021, those of 1.2 as
+committed from run 025, and the 18 files of 1.2.1 that must stay as in 1.2.
 
-Release 1.2 stays as run 025 recorded it. One `make signoff` from a clean
-checkout of commit `cb2be03` (run 025) rebuilt and signed off release 1.0,
-the 1.1.1 ECO and release 1.2, and then signed off both levels of release
-1.2 again at the release bars, and gave:
+Release 1.2 stays as run 025 recorded it, and run 028 repeated it. One
+`make signoff` from a clean checkout of commit `cb2be03` (run 025) rebuilt
+and signed off release 1.0, the 1.1.1 ECO and release 1.2, and then signed
+off both levels of release 1.2 again at the release bars, and gave:
 
-| Level | Verdict, run 025 |
+| Level | Verdict, runs 025 and 028 |
 |---|---|
 | Partition `ed_part`, releases 1.0 and 1.1.1 | SIGNOFF PASS, 27 checks |
 | Top `allium_ed`, release 1.0 | SIGNOFF PASS, 28 checks |
@@ -112,12 +117,12 @@ make in `flow/r12.mk`, so the scripts that build 1.0 and 1.1.1 are unchanged.
 | Specification, interface, reference model | written, with the mirror of 1.1 and the measures of 1.2; the model's own tests pass on both versions |
 | RTL, both levels, `LANES` = 4 | frozen at 1.0; the mirror is a patch of `ed_cfg`, `ed_egress` and the top module |
 | Testbench | 12 runs for 1.0; 18 for 1.1.1 and 1.2, with a mirrored case of the reference model replayed bit for bit; a credit testbench of long egress stalls in 1.2's extra bench; 21 for 1.2.1, with three interlock runs, a tag-interleave check on each eye's `m_axis` and an input-credit checker |
-| Partition `ed_part` (1.0, 1.1.1) | SIGNOFF PASS, every check (run 025, equal to runs 021 and 024) |
-| Top, release 1.0 | SIGNOFF PASS, every check (runs 021, 024 and 025) |
-| Top, release 1.1.1 ECO | SIGNOFF PASS, every check, within its own bounds (runs 021, 024 and 025) |
-| Release 1.2, both levels | every check passes but the power goals, which are open (runs 024 and 025) |
-| Release 1.2.1 top | every goal met; open: sign-off's frozen M1 item (56 VIA12, the mask equal) and the levels check on 1.2's partition; at the release bars it fails on these two alone (run 027) |
-| Project's own checks | 10 of 10 on 1.0, 11 of 11 on 1.1.1, 11 of 11 on 1.2 with flat hold at FF and TT, SLVT counts and the die's cells (runs 024 and 025); 13 of 13 on 1.2.1 with the mask comparison and all 21 bench runs (run 027) |
+| Partition `ed_part` (1.0, 1.1.1) | SIGNOFF PASS, every check (runs 025 and 028, equal to runs 021 and 024) |
+| Top, release 1.0 | SIGNOFF PASS, every check (runs 021, 024, 025 and 028) |
+| Top, release 1.1.1 ECO | SIGNOFF PASS, every check, within its own bounds (runs 021, 024, 025 and 028) |
+| Release 1.2, both levels | every check passes but the power goals, which are open (runs 024, 025 and 028) |
+| Release 1.2.1 top | every goal met; open: sign-off's frozen M1 item (56 VIA12, the mask equal) and the levels check on 1.2's partition; at the release bars it fails on these two alone (runs 027 and 028) |
+| Project's own checks | 10 of 10 on 1.0, 11 of 11 on 1.1.1, 11 of 11 on 1.2 with flat hold at FF and TT, SLVT counts and the die's cells (runs 024, 025 and 028); 13 of 13 on 1.2.1 with the mask comparison and all 21 bench runs (runs 027 and 028) |
 | Hand-off views | `make handoff` writes 1.2.1, `RELEASE=1.2`, `RELEASE=1.1.1` and `RELEASE=1.0` the earlier ones; 1.0's and 1.1.1's 26 view files keep run 021's hashes, 1.2's are those of run 025, and 18 of 1.2.1's must equal 1.2's |
 
 ## Targets and results
@@ -127,8 +132,8 @@ Specification, section 16). Timing of every path that touches an SRAM rests
 on the SRAMs' typical-only views (with the 10% derate), and power and IR on
 the macros' stated power, so those figures are estimates. The figures of
 releases 1.2 and 1.1.1 are from run 024 on commit `f4337ca`, and run 025 on
-commit `cb2be03` gave the same layouts and figures; those of 1.1.1 equal run
-021's.
+commit `cb2be03` and run 028 on commit `93d061e` gave the same layouts and
+figures; those of 1.1.1 equal run 021's.
 
 | Target | Limit | Release 1.2, run 024 | Release 1.1.1, run 024 |
 |---|---|---|---|
@@ -229,7 +234,7 @@ figures here were made with `THREADS=6`.
 | Command | What it does |
 |---|---|
 | `make ci` | the landing checks, the test command of CI (about 25 minutes at `THREADS=4`) |
-| `make signoff` | both levels of 1.0 from RTL to GDS, sign-off on each and the project's own checks, then the mirror ECO of 1.1.1 with its sign-off and checks, the hand-off views of 1.0 and 1.1.1 with their hashes against run 021, then both levels of 1.2 with sign-off, its checks and its hand-off views with their hashes against run 025, then the 1.2.1 ECO on the final 1.2 top with its proof, sign-off, checks, faults and hand-off views, and the release bars of 1.2 and 1.2.1 (about 5 hours at `THREADS=6 SIGNOFF_THREADS=12`; not yet run in full with 1.2.1) |
+| `make signoff` | both levels of 1.0 from RTL to GDS, sign-off on each and the project's own checks, then the mirror ECO of 1.1.1 with its sign-off and checks, the hand-off views of 1.0 and 1.1.1 with their hashes against run 021, then both levels of 1.2 with sign-off, its checks and its hand-off views with their hashes against run 025, then the 1.2.1 ECO on the final 1.2 top with its proof, sign-off, checks, faults and hand-off views, and the release bars of 1.2 and 1.2.1; the 1.0 and 1.2 sides run as two makes side by side, with their logs in `build/logs/signoff/` (about 4 hours at `THREADS=6 SIGNOFF_THREADS=8`, run 028) |
 | `make r12-TARGET` | any target of either level in release 1.2's build (`build/r12/`), for example `make r12-place-part`, `make r12-signoff-top`, `make r12-project-checks` |
 | `make r12-r121-equiv-patch`, `make r12-r121-eco`, `make r12-signoff-r121`, `make r12-r121-checks` | the 1.2.1 interlock: the hand patch proved against the synthesis of the patched RTL, the ECO on the final 1.2 top, its sign-off and the project's checks on it |
 | `make r12-check-masks-r121`, `make r12-r121-slack`, `make r12-r121-faults` | the masks that differ between the 1.2 and 1.2.1 top GDS, the slack through the patched pins, and each 1.2.1 check on its planted fault |
