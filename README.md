@@ -203,8 +203,8 @@ weaknesses, each written down where it is handled.
 | Item | State |
 |---|---|
 | Power of release 1.2 | flops and the clock tree and gates draw 8.9 of a partition's 12.8 mW of standard-cell power, and none of the plan's measures changes them; three attempts on the partition gave 0.07 mW in all, and clock gates at the top, which saved 2.96 mW there, broke the tree bounds (runs 023 and 024) |
-| Release bars of 1.2 | run in run 025: both levels fail on the three rows of `signoff/pending` and on nothing else |
-| Release 1.2.1 | the frozen M1 item, for which the mask comparison stands in; not yet in a clean `make signoff`; the second mutant draw's mutant 0 (a credit count reloaded every cycle) is seen only by the new credit checker, which sign-off's bench does not build; the tag-interleave check fires only where the sink holds back several segments; setup +37.9 ps on eye 1's path through three x1 spare levels |
+| Release bars of 1.2 and 1.2.1 | run in runs 025 and 028: the 1.2 levels fail on the three rows of `signoff/pending` for 1.2 and the 1.2.1 top on its two rows, and on nothing else |
+| Release 1.2.1 | the frozen M1 item, for which the mask comparison stands in; the second mutant draw's mutant 0 (a credit count reloaded every cycle) is seen only by the new credit checker, which sign-off's bench does not build; the tag-interleave check fires only where the sink holds back several segments; setup +37.9 ps on eye 1's path through three x1 spare levels |
 | Thin margins | release 1.1.1: shift hold at TT +2.3 ps at the top, the port registers' 21.0 ps spread against 30 ps; release 1.2: the partition's setup at SS (+41.7 ps at the level) and the port registers' 21.3 ps spread |
 | Hold at TT | the layout's repair loads only the slow and fast corners; release 1.2 pads the strap registers, whose shift hold is thinnest at TT, and reads flat hold at TT in both modes every run |
 | Setup of the ECO's top | +26.7 ps at SS against +35.3 ps in release 1.1: the code selects add a buffer and a select after the port registers' input logic |
