@@ -155,3 +155,6 @@ their typical-only views, so those figures are estimates.
 
 Not run in this run: the mutant check's second draw (``--seed 2``) and the
 formal proofs of surviving mutants, which are run by their own targets.
+
+CI (``.ci/run``) passed 22 of 22 steps on a fresh clone of ``40a4db6``, with
+an empty HOME, in 26 minutes at 4 threads a step.
