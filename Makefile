@@ -323,9 +323,10 @@ ci:
 # are written, compared with flat timing and with the hashes of run 025.
 # The 1.2.1 ECO follows on the final 1.2 top: its hand patch is proved, its
 # layout made, signed off and checked, and its hand-off views compared with
-# flat timing and, where they must be kept, with those of 1.2. Sign-off
-# refuses --record with --release, so the release bars of 1.2 and 1.2.1 are
-# runs of their own on the same build, in folders of their own. A failure
+# flat timing and, where they must be kept, with those of 1.2, and with the
+# hashes of run 028. Sign-off refuses --record with --release, so the
+# release bars of 1.2 and 1.2.1 are runs of their own on the same build, in
+# folders of their own. A failure
 # does not stop the later steps.
 #
 # Releases 1.0 and 1.1.1 build in this folder and releases 1.2 and 1.2.1 in
@@ -391,7 +392,7 @@ signoff-lane-r12:
 	$(MAKE) --no-print-directory r12-r121-equiv-patch || status=1; \
 	$(MAKE) --no-print-directory r12-signoff-r121 || status=1; \
 	$(MAKE) --no-print-directory r12-r121-checks || status=1; \
-	$(MAKE) --no-print-directory handoff check-handoff-timing check-handoff-kept RELEASE=1.2.1 || status=1; \
+	$(MAKE) --no-print-directory handoff check-handoff-timing check-handoff-kept check-handoff-hashes RELEASE=1.2.1 || status=1; \
 	$(MAKE) --no-print-directory r12-r121-faults || status=1; \
 	echo "signoff: waiting for the 1.2 partition's release bars"; \
 	while [ ! -f $(SIGNOFF_R12_PART) ]; do sleep 30; done; \

@@ -48,10 +48,12 @@ ifeq ($(release_folder_$(RELEASE)),)
 $(error RELEASE=$(RELEASE): the hand-off knows releases 1.0, 1.1.1, 1.2 and 1.2.1)
 endif
 
-# The views of each release before 1.2.1 keep the hashes of their record
+# The views of each release keep the hashes of their record; those of
+# 1.2.1 come from run 028's build.
 release_hashes_1.0   = runs/021_handoff_1.0.sha256
 release_hashes_1.1.1 = runs/021_handoff_1.1.1.sha256
 release_hashes_1.2   = runs/025_handoff_1.2.sha256
+release_hashes_1.2.1 = runs/028_handoff_1.2.1.sha256
 
 # From the root make, the targets of releases 1.2 and 1.2.1 run in the
 # release 1.2 make.
