@@ -62,12 +62,13 @@ PART_SDC     ?= constraints/ed_part_func.sdc
 PART_CLOCK_GATING ?= 0
 PART_COMMON  ?= flow/part/settings.tcl flow/common/open.tcl
 PART_SETTINGS ?= flow/part/settings.tcl
+PART_INCLUDE ?= rtl
 PART_TOML    ?= signoff/ed_part.toml
 
-# A release's own stage scripts stand in PART_FLOW; stages that it leaves
-# alone run the 1.0 scripts.
+# A release's own stage scripts stand in PART_FLOW, a list of folders read
+# in order; stages that none holds run the 1.0 scripts.
 PART_FLOW    ?= flow/part
-part_script   = $(firstword $(wildcard $(PART_FLOW)/$(1).tcl) flow/part/$(1).tcl)
+part_script   = $(firstword $(foreach dir,$(PART_FLOW),$(wildcard $(dir)/$(1).tcl)) flow/part/$(1).tcl)
 
 PART_SYNTH_ENV = SYNTH_TOP=ed_part SYNTH_OUT=$(PART)/synth THREADS=$(THREADS) \
                  SYNTH_LIBS="$(SLOW_LIBS)" SYNTH_MACRO_LIBS="$(SRAM_LIBS)" \
@@ -75,7 +76,7 @@ PART_SYNTH_ENV = SYNTH_TOP=ed_part SYNTH_OUT=$(PART)/synth THREADS=$(THREADS) \
                  SYNTH_TIE_HIGH="TIEHIx1_ASAP7_75t_L H" SYNTH_TIE_LOW="TIELOx1_ASAP7_75t_L L" \
                  SYNTH_CLOCK_GATE="$(if $(filter 1,$(PART_CLOCK_GATING)),$(CLOCK_GATE))" \
                  SYNTH_CLOCK_GATE_MIN_BITS=4 \
-                 SYNTH_INCLUDE=rtl SYNTH_RTL="$(PART_RTL)" \
+                 SYNTH_INCLUDE=$(PART_INCLUDE) SYNTH_RTL="$(PART_RTL)" \
                  SYNTH_SDC=$(PART_SDC) SYNTH_SDC_DIR=/opt/signoff
 
 PART_LAYOUT_ENV = RESULTS=$(PART) LIB_FILES="$(SLOW_LIBS) $(SRAM_LIBS)" \
@@ -300,6 +301,7 @@ include flow/r12.mk
 include flow/bench12.mk
 include flow/r121.mk
 include flow/r121_bench.mk
+include flow/r13.mk
 
 # ============================================================================
 # Continuous integration

@@ -1328,3 +1328,107 @@ check counts 56 new VIA12 cuts as changes of M1, where the changed nets land
 on the cells' M1 pins, and this item stays open with a reason in
 ``signoff/pending``: the merged M1 mask is equal, and a spare's open output
 can't be reached without a VIA12.
+
+18. Speed grade 1.25 GHz (release 1.3)
+======================================
+
+Release 1.3 runs the function of release 1.2.1 with the core clock at
+1.25 GHz (period 0.800 ns) on new base layers, inside release 1.2's die and
+partition outlines, pins, bump arrays, channel, spine, PLL position and SRAM
+places, so the top's abstract equals 1.2's. A three-sub-frame display mode
+needs 3840 x 2160 pixels x 3 colours x 3 sub-frames x 120 Hz x 2 eyes =
+17.92 Gpx/s. Release 1.2.1 gives 15.42 pixels per cycle x 1.125 GHz =
+17.35 Gpx/s, and release 1.3 gives 15.42 x 1.25 = 19.28 Gpx/s.
+
+18.1 Straps and latency
+-----------------------
+
+The PLL takes N = 50 and M = 2 (``pll_cfg`` = 12'h8B2), so its comparison
+frequency stays at the reference's 25 MHz and the core runs at
+20 ns x 2/50 = 0.800 ns. A chip that keeps release 1.2's straps (12'h8AD)
+runs release 1.3 at 1.125 GHz. Release 1.3 adds no register on the path from
+ingress to egress, so the workload keeps its 4,250 cycles and its 15.42
+pixels per cycle. Any register that a later run adds outside the error loop
+is stated here, with its latency, before that run.
+
+18.2 Estimate
+-------------
+
+Before the first 1.3 layout, three layouts were timed flat at SS with 1.3's
+constraints (``make timing-classes``, scripts/timing_classes.tcl): the final
+1.2 partition with the final 1.2.1 top, both with sign-off's parasitics of
+run 028, and a placed synthesis of 1.3's top with the final 1.2 partition.
+The failing endpoints are counted by class in the table below. The four
+partitions count four times, and the Vt content is that of the cells on each
+class's ten worst paths.
+
+===============================  =========  ======  ========  ============
+Final 1.2 partition, 1.2.1 top   endpoints  WNS ps  TNS ps    LVT/RVT/SLVT
+===============================  =========  ======  ========  ============
+loop S0 (v)                      36         -28.0   -304.8    69/7/24 %
+loop S1 (fold)                   0          -       -         -
+loop S2 (level)                  32         -43.8   -1229.2   57/17/26 %
+loop S3 (error)                  552        -47.1   -9590.4   52/14/34 %
+partition, other lane registers  88         -32.4   -1100.0   49/18/33 %
+partition, other units           0          -       -         -
+SRAM reads                       0          -       -         -
+SRAM writes                      0          -       -         -
+clock-gate enables               0          -       -         -
+partition ports                  0          -       -         -
+scheduler hold cone              100        -50.9   -2150.8   42/48/10 %
+spine and mid-spine stage        0          -       -         -
+port registers, ingress          439        -49.1   -10797.6  7/45/47 %
+port registers, egress           66         -20.0   -494.8    17/27/56 %
+top, other                       0          -       -         -
+all                              1313       -50.9   -25665.4
+===============================  =========  ======  ========  ============
+
+The worst hold-cone path runs from ``snap_tag`` through the interlock's
+three x1 spare levels of release 1.2.1 to the ingress data registers. The
+worst ingress path runs from ``s_axis_l_tvalid`` through the skid buffer's
+load enable, which fans out to 256 registers, within the 375 ps that the
+400 ps input delay and the uncertainty leave.
+
+The placed 1.3 top, synthesized at 0.800 ns with the interlock in logic, has
+no failing endpoint of its own. Its place stage reports a worst setup slack
+of +52.2 ps with placement parasitics, and flat timing with ideal clocks and
+no top parasitics gives the partition classes below, since the partition in
+it is still the 1.2 one.
+
+===============================  =========  ======  =======  ============
+Placed 1.3 top, 1.2 partition    endpoints  WNS ps  TNS ps   LVT/RVT/SLVT
+===============================  =========  ======  =======  ============
+loop S0 (v)                      8          -15.7   -83.6    64/7/29 %
+loop S2 (level)                  32         -39.6   -983.2   49/23/28 %
+loop S3 (error)                  476        -44.1   -6193.6  50/12/38 %
+partition, other lane registers  28         -25.7   -363.6   59/6/35 %
+every other class                0          -       -        -
+all                              544        -44.1   -7622.7
+===============================  =========  ======  =======  ============
+
+18.3 Measures
+-------------
+
+The measure of each class was chosen from this estimate, before the first
+run.
+
+===============================  ==========================================
+Class                            Measure
+===============================  ==========================================
+loop S0, S2, S3, other lane      synthesis at 0.800 ns with every Vt, and
+registers                        setup repair with Vt swap and sizing at
+                                 placement and after the clock tree, up to
+                                 the 32% SLVT cap; no RTL change while S1
+                                 keeps slack and Vt and sizing close S2
+scheduler hold cone              the interlock in logic, synthesized and
+                                 placed with the scheduler; Vt and sizing
+port registers, ingress and      Vt and sizing of the load-enable trees;
+egress                           registers stay at the pins, and no
+                                 register is added on a port
+SRAMs, clock gates, spine,       none; watched at each stage
+partition ports
+===============================  ==========================================
+
+Hold repair keeps release 1.2's margins and method, the clock trees keep
+their bounds (30 ps in the partition, 20 ps on the top's leaves), and the
+port registers stay within 30 ps of the mean arrival.

@@ -14,7 +14,7 @@ TOP_INCLUDE  ?= rtl
 
 # A release's own stage scripts stand in TOP_FLOW, as for the partition.
 TOP_FLOW     ?= flow/top
-top_script    = $(firstword $(wildcard $(TOP_FLOW)/$(1).tcl) flow/top/$(1).tcl)
+top_script    = $(firstword $(foreach dir,$(TOP_FLOW),$(wildcard $(dir)/$(1).tcl)) flow/top/$(1).tcl)
 
 # The top's own RTL: the design's files less the partition's units. The
 # partition is a black box here, bound to its Liberty view.

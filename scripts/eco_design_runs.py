@@ -5,12 +5,17 @@
 """Print the design file of a patched copy of the sources.
 
 Usage: eco_design_runs.py DESIGN.json COPY TESTS.txt[,TESTS.txt...] CONFIG.toml
+                          [--plusarg ARG] [--clock PORT=NS]
 
 Paths under rtl/, tb/, model/ and tests/ are moved into COPY. Each 'add NAME'
 line of a TESTS.txt adds a +test=NAME run to the bench, and each 'extra NAME'
 line moves that run to the extra bench of CONFIG.toml on the bench's top,
 whose runs must be exactly those, on the same files. Several run lists are
-read in the order given.
+read in the order given; '-' reads none.
+
+--plusarg ARG appends ARG to every run of the bench, and every run of
+CONFIG.toml's extra benches must carry it too. --clock PORT=NS sets the
+period and target of the design's clock on PORT.
 """
 
 import json
@@ -23,14 +28,19 @@ def fail(message):
 
 
 def main():
-    if len(sys.argv) != 5:
+    args = sys.argv[1:]
+    options = {'--plusarg': None, '--clock': None}
+    while len(args) > 4 and args[-2] in options:
+        options[args[-2]] = args[-1]
+        args = args[:-2]
+    if len(args) != 4 or any(arg.startswith('--') for arg in args):
         sys.exit(__doc__.strip())
-    design_file, copy, tests_files, config_file = sys.argv[1:]
+    design_file, copy, tests_files, config_file = args
     lines = []
     try:
         with open(design_file) as handle:
             design = json.load(handle)
-        for tests_file in tests_files.split(','):
+        for tests_file in ([] if tests_files == '-' else tests_files.split(',')):
             with open(tests_file) as handle:
                 lines += [(tests_file, line.split('#')[0].split()) for line in handle]
         with open(config_file, 'rb') as handle:
@@ -76,10 +86,38 @@ def main():
     if extra:
         listed = benches[0]
         names = [path.rsplit('/', 1)[-1] for path in listed.get('files', [])]
-        if sorted(listed.get('plusargs', [])) != sorted(extra):
+        listed_runs = listed.get('plusargs', [])
+        if options['--plusarg'] is not None:
+            listed_runs = [' '.join(word for word in run.split() if word != options['--plusarg'])
+                           for run in listed_runs]
+        if sorted(listed_runs) != sorted(extra):
             fail(f"the extra bench runs {listed.get('plusargs')}, not {extra}")
         if names != [path.rsplit('/', 1)[-1] for path in bench['files']]:
             fail(f"the extra bench reads {listed.get('files')}, not the bench's files")
+
+    # a plusarg of every run
+    plusarg = options['--plusarg']
+    if plusarg is not None:
+        if not plusarg.startswith('+') or ' ' in plusarg:
+            fail(f'--plusarg {plusarg} is not one plusarg')
+        bench['plusargs'] = [f'{run} {plusarg}' for run in bench['plusargs']]
+        for entry in config.get('extra_bench', []):
+            for run in entry.get('plusargs', []):
+                if plusarg not in run.split():
+                    fail(f"the extra bench on {entry.get('top')} runs '{run}' without {plusarg}")
+
+    # the period of a clock
+    if options['--clock'] is not None:
+        port, _, period = options['--clock'].partition('=')
+        clocks = [clock for clock in design.get('clocks', []) if clock.get('port') == port]
+        try:
+            period = float(period)
+        except ValueError:
+            fail(f"--clock {options['--clock']} gives no period")
+        if len(clocks) != 1:
+            fail(f'{design_file} has {len(clocks)} clocks on {port}')
+        clocks[0]['period_ns'] = period
+        clocks[0]['target_ns'] = period
 
     json.dump(design, sys.stdout, indent=2)
     sys.stdout.write('\n')
