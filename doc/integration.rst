@@ -8,11 +8,12 @@ Allium-ED Integration Notes
 
 Allium-ED is delivered as a hard macro of 334.7 x 357.5 um with its own
 PLL. It needs a 50 MHz reference, two resets, twelve strap inputs held at
-12'h8AD, a core supply pair and a separate PLL supply pair. The port list and
-the stream protocols are given in the interface specification. The measured
-figures below come from the clean sign-off build of both levels (run 016) and
-are included from tables that the project's generators write from that
-build's layout, sign-off reports and checks. Each generated table names its
+12'h8AD (12'h8B2 in release 1.3), a core supply pair and a separate PLL
+supply pair. The port list and the stream protocols are given in the
+interface specification. The measured figures below come from the clean
+sign-off build of both levels (run 016) and are included from tables that
+the project's generators write from that build's layout, sign-off reports
+and checks. Each generated table names its
 run, and all of them are to be written again (``make docs``) after the next
 sign-off run. Release 1.1.1 (run 021), like release 1.1, changes only the
 top's logic around the code buffers and the egress port registers. Its
@@ -44,16 +45,21 @@ interlock of section 12. ``make handoff`` writes its views into
 ``build/r12/handoff_1.2.1``, and ``make handoff RELEASE=1.2`` those of
 release 1.2.
 
+Release 1.3 runs the function of release 1.2.1 at 1.25 GHz on the outline,
+pins and abstract of release 1.2, with the straps tied to 12'h8B2 in place
+of 12'h8AD. Section 13 gives what changes for the chip.
+
 
 1. Clocks
 =========
 
-The PLL multiplies the 50 MHz ``ref_clk`` by 45/2 to 1.125 GHz. The core clock
-is driven out on ``clk_core_out``, and the source of both ingress streams and
-the sink of both egress streams must be clocked from it. The two eyes share
-that clock. ``ref_clk`` is asynchronous to the core and only feeds the PLL and
-the strap registers. ``test_clk`` (100 MHz) replaces both functional clocks in
-test mode, and ``clk_core_out`` then carries ``test_clk``.
+The PLL multiplies the 50 MHz ``ref_clk`` by 45/2 to 1.125 GHz, and in release
+1.3 by 50/2 to 1.25 GHz (section 3). The core clock is driven out on
+``clk_core_out``, and the source of both ingress streams and the sink of both
+egress streams must be clocked from it. The two eyes share that clock.
+``ref_clk`` is asynchronous to the core and only feeds the PLL and the strap
+registers. ``test_clk`` (100 MHz) replaces both functional clocks in test
+mode, and ``clk_core_out`` then carries ``test_clk``.
 
 ``clk_core_out`` is tapped from the core clock tree so that its edge at the
 pin coincides with the mean clock arrival at the block's port registers. The
@@ -73,7 +79,7 @@ are 20 ns for ``rst_ref_n`` and 5 ns for ``rst_core_n``. At power-up the
 following order is used:
 
 1. Hold both resets low and ``test_mode`` at its final value, with ``ref_clk``
-   running and ``pll_cfg`` at 12'h8AD.
+   running and ``pll_cfg`` at its tied value (section 3).
 2. Release ``rst_ref_n``. LOCK follows about 35 ``ref_clk`` cycles (0.7 us)
    later, and ``clk_core_out`` starts with it.
 3. Release ``rst_core_n`` at any time. The stream ports open 66 to 74 core
@@ -91,11 +97,26 @@ gives the effect of each reset on data in flight.
 3. Straps
 =========
 
-``pll_cfg`` is registered on ``ref_clk``. The mission value 12'h8AD selects
-N = 45, M = 2 and enable. The straps should be tied, because any change
-unlocks the PLL and resets the core. The value 0 disables the PLL. The strap
-inputs are timed against ``ref_clk`` with an input delay of 4 ns of its 20 ns
-period.
+``pll_cfg`` is registered on ``ref_clk``. The straps should be tied, because
+any change unlocks the PLL and resets the core. The value 0 disables the PLL.
+The strap inputs are timed against ``ref_clk`` with an input delay of 4 ns of
+its 20 ns period. The value to tie for each release is given below, with the
+fields of the Allium-ED Specification, section 7.2, and the core clock that
+the 50 MHz reference then gives.
+
+=============  ===========  ======================  ======================
+Releases       ``pll_cfg``  Fields                  Core clock
+=============  ===========  ======================  ======================
+1.0 to 1.2.1   12'h8AD      enable, M = 2, N = 45   1.125 GHz (0.8888 ns)
+1.3            12'h8B2      enable, M = 2, N = 50   1.25 GHz (0.800 ns)
+=============  ===========  ======================  ======================
+
+Releases 1.0 to 1.2.1 are signed off at 0.8888 ns only, so they must not be
+tied to 12'h8B2. A chip that keeps release 1.2's ties runs release 1.3 at
+1.125 GHz, which is below the need of the three-sub-frame display mode:
+3840 x 2160 pixels x 3 colors x 3 sub-frames x 120 Hz x 2 eyes =
+17.92 Gpx/s. At release 1.2.1's 15.42 pixels per cycle, 1.125 GHz gives
+17.35 Gpx/s and 1.25 GHz gives 19.28 Gpx/s.
 
 
 4. Stream timing
@@ -325,9 +346,39 @@ kept                           every base layer, M1, V5, M6, V6, M7, V7, M8,
 The partition's GDS is that of release 1.2, and so are its masks.
 
 
-13. Weaknesses
+13. 1.25 GHz speed grade (new in release 1.3)
+=============================================
+
+Release 1.3 has the function of release 1.2.1 and runs its core clock at
+1.25 GHz (0.800 ns), with ``pll_cfg`` tied to 12'h8B2 (section 3). It keeps
+release 1.2's outline, pins, pin order, bump arrays and abstract: the top's
+LEF has the size of release 1.2's and every one of its pins, so a floorplan
+made for release 1.2 or 1.2.1 takes it. The ports, protocols, resets and
+supply pins are those of release 1.2.1. The Allium-ED Specification,
+section 18, gives the speed grade and its estimate. The stream budgets of
+section 4 stay as they are in picoseconds, so the neighbour's share of a
+cycle is unchanged and the block's own share is 88.8 ps shorter. The views
+and ties that change are given below.
+
+==========================  ====================================================
+Item                        Change in release 1.3
+==========================  ====================================================
+``pll_cfg`` ties            12'h8B2 in place of 12'h8AD
+Timing views                the constraints with the core clock at 0.800 ns,
+                            and the Liberty and SPEF of the new layout at SS,
+                            TT and FF
+Netlists                    new, from the layout of release 1.3
+GDS                         new, with new base layers
+==========================  ====================================================
+
+Release 1.3 is in progress. Its measured figures will be given here once it
+is signed off.
+
+
+14. Weaknesses
 ==============
 
-Neither level has spare cells, and every free site of both holds plain fill.
-A later change that should touch the metal layers only therefore needs new
-base layers as well.
+In releases 1.0 and 1.1.1 neither level has spare cells, and every free site
+of both holds plain fill. A later change of those releases that should touch
+the metal layers only therefore needs new base layers as well. Releases 1.2
+and 1.2.1 carry 32 groups of spare gates at each level, but no spare flops.

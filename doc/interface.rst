@@ -31,7 +31,7 @@ Port                       Dir   Width  Clock       Use
 ``test_clk``               in    1                  100 MHz scan shift clock
 ``rst_ref_n``              in    1      async       reference-domain reset, active low
 ``rst_core_n``             in    1      async       core-domain reset, active low
-``pll_cfg``                in    12     ref_clk     PLL straps, mission value 12'h8AD
+``pll_cfg``                in    12     ref_clk     PLL straps, tied to 12'h8AD (12'h8B2 in 1.3)
 ``test_mode``              in    1      static      1 selects ``test_clk`` for every functional clock
 ``scan_en``                in    1      test_clk    scan shift enable
 ``scan_in``                in    20     test_clk    chain inputs
@@ -296,9 +296,21 @@ that ``clk_core_out`` presents at its pin.
 
 ``pll_cfg`` is registered on ``ref_clk`` and must be static in operation.
 Any change of the registered straps drops LOCK at once, which resets the core.
-The mission value is 12'h8AD (N = 45, M = 2, enable), for 1.125 GHz from the
-50 MHz reference. ``test_mode`` may change only while both resets are
-asserted.
+The mission value of each release is given below, with the core clock that
+the 50 MHz reference then gives.
+
+=============  ===========  ======================  ======================
+Releases       ``pll_cfg``  Fields                  Core clock
+=============  ===========  ======================  ======================
+1.0 to 1.2.1   12'h8AD      enable, M = 2, N = 45   1.125 GHz (0.8888 ns)
+1.3            12'h8B2      enable, M = 2, N = 50   1.25 GHz (0.800 ns)
+=============  ===========  ======================  ======================
+
+Release 1.3 tied to 12'h8AD runs at 1.125 GHz, which gives 17.35 Gpx/s at
+15.42 pixels per cycle, below the 17.92 Gpx/s of the three-sub-frame display
+mode (3840 x 2160 pixels x 3 colors x 3 sub-frames x 120 Hz x 2 eyes). At
+1.25 GHz it gives 19.28 Gpx/s (Allium-ED Specification, section 18).
+``test_mode`` may change only while both resets are asserted.
 
 5.2 Effect of each reset
 ------------------------

@@ -36,17 +36,21 @@ gives the readings on 1.2, the patch and the method.
 
 The release is made from commit ``65d49a7`` on a rebuild of release 1.2
 (run 027), whose top and partition GDS, top DEF and netlist have the hashes
-of run 025. The ECO stage stops on any other start. The verdict of the 1.2.1
-top is given below.
+of run 025. The ECO stage stops on any other start. The verdicts of the
+1.2.1 top in run 027 and in the clean run 028 are given below.
 
-======================  ==================================================
-Level                   Sign-off, run 027
-======================  ==================================================
-``allium_ed_r121``      SIGNOFF OPEN, 28 checks passed, the frozen M1
-                        layer and the partition's verdict open
-``ed_part_r12``         the partition of release 1.2, SIGNOFF OPEN on its
-                        power goal (30.76 mW against 29.5 mW)
-======================  ==================================================
+======================  ==================================  =================================
+Level                   Sign-off, run 027                   Sign-off, run 028
+======================  ==================================  =================================
+``allium_ed_r121``      SIGNOFF OPEN, 28 checks passed,     SIGNOFF OPEN, 27 checks passed,
+                        the frozen M1 layer and the         open on the same two items
+                        partition's verdict open
+``ed_part_r12``         the partition of release 1.2,       SIGNOFF OPEN, 26 checks passed,
+                        SIGNOFF OPEN on its power goal      its power goal open
+                        (30.76 mW against 29.5 mW)
+``allium_ed_r121``,     SIGNOFF FAIL, 29 checks passed,     SIGNOFF FAIL, 28 checks passed,
+release bars            failed on the two items alone       failed on the two items alone
+======================  ==================================  =================================
 
 Both open items stand in ``signoff/pending``. Sign-off's frozen check counts
 the 56 new VIA12 cuts, where the changed nets land on the cells' M1 pins, as
@@ -56,16 +60,19 @@ be joined without one, and the merged M1 mask of the two releases is equal
 limit of the check. The top's levels check reads release 1.2's partition,
 whose power goal stays open as in section 2.4. At the release bars
 (``SIGNOFF_FLAGS=--release``, run 027) the top fails on these two items
-alone, with 29 checks passed and the record check among them.
+alone, with the record check among the passed ones.
 
-One ``make signoff`` from a clean checkout of commit ``93d061e`` (run 028)
-rebuilt releases 1.0, 1.1.1, 1.2 and 1.2.1 and signed off every level of
-each with the project's checks. Every level kept its verdict, the hand-off
-views of 1.0 and 1.1.1 kept run 021's hashes and those of 1.2 the hashes
-committed from run 025, and the 1.2.1 top's DEF, GDS and netlist and
-sign-off's record are those of run 027. There the 1.2.1 top passes 27
-checks, open on the same two items, since a clean checkout has no lock to
-compare, and at the release bars it fails on these two items alone.
+One ``make signoff`` from a clean checkout of commit ``93d061e`` (run 028,
+``runs/028_make_signoff.rst``) rebuilt releases 1.0, 1.1.1, 1.2 and 1.2.1
+and signed off every level of each with the project's checks. Every level
+kept its verdict, the hand-off views of 1.0 and 1.1.1 kept run 021's hashes,
+those of 1.2 the hashes committed from run 025, and the 18 files of 1.2.1
+that must stay as in 1.2 kept 1.2's. The 1.2.1 top's DEF, GDS and netlist
+and sign-off's record are those of run 027. The 1.2.1 top passes one check
+fewer than in run 027, since a clean checkout has no lock to compare. The
+26 view hashes of run 028's hand-off of 1.2.1 are recorded in
+``runs/028_handoff_1.2.1.sha256``, against which ``make signoff`` now
+compares them.
 
 1.2 What changed
 ----------------
@@ -97,11 +104,25 @@ Masks                                     V1, M2, V2, M3, V3, M4, V4 and M5 made
                                           layer kept
 ========================================  ==========================================
 
+The patches of the RTL, testbench and model, the hand patch, the spare
+groups and the hashes of the start are in ``eco/interlock/``, and the ECO's
+layout scripts in ``flow/r121/`` with its make in ``flow/r121.mk``. The ECO
+in the channel beside the spine is shown below, drawn by
+``scripts/interlock_picture.py`` (``make r12-picture-r121``) from the 1.2
+and 1.2.1 DEFs.
+
+.. figure:: img/allium_ed_r121_eco.png
+   :alt: the 1.2.1 interlock ECO in the channel beside the spine
+
+   Run 027: the 31 spares used in red, the free spares in orange, new
+   wiring by layer (M2 green, M3 blue, M4 yellow, M5 magenta) and the kept
+   wiring of changed nets in grey
+
 1.3 What is closed
 ------------------
 
 Every goal of release 1.2.1 is met, from sign-off's run 027 on the 1.2.1
-top.
+top, and run 028 gave the same figures.
 
 ====================================  ==============  ==============  ===================
 Figure                                1.2, run 025    Goal            1.2.1, run 027
@@ -109,6 +130,10 @@ Figure                                1.2, run 025    Goal            1.2.1, run
 cells added, removed, moved, resized  -               none            none
 nets rerouted                         -               at most 200     58
 shapes changed on M6, V6, M7          -               none            none
+shapes changed on M1                  -               none            56 new VIA12 cuts
+                                                                      by sign-off's
+                                                                      count (open); the
+                                                                      M1 mask is equal
 setup WNS, SS, sign-off               +41.6 ps        at least +25    +37.9 ps
 setup WNS, SS, flat                   +39.7 ps        at least +25    +37.9 ps
 hold WNS, every corner and mode       +7.4 ps         at least +2     +7.4 ps
@@ -190,7 +215,9 @@ partition is 0.76 um narrower and the die 1.52 um narrower, so the hand-off
 LEF of release 1.2 differs from release 1.1.1's and the block is not a
 drop-in replacement in a floorplan. The pins keep their edges and order and
 the bump arrays their pitch and symmetry. The Allium-ED Specification,
-section 16, gives the measures and their estimate.
+section 16, gives the measures and their estimate. The flow scripts and
+settings of release 1.2 are in ``flow/r12/`` and its make in ``flow/r12.mk``,
+so the scripts that build releases 1.0 and 1.1.1 are unchanged.
 
 2.1 Release
 -----------
@@ -200,9 +227,10 @@ empty folder and ran ``make signoff`` at ``THREADS=6``, with sign-off at 12
 threads. In one run it rebuilt and signed off releases 1.0 and 1.1.1, whose
 hand-off views kept the hashes of run 021, built and signed off release
 1.2, and signed off both 1.2 levels again at the release bars. Every final
-DEF and GDS equals that of run 024, which made release 1.2 from commit
-``282823e`` on a build of ``f4337ca`` after a fix of the recipe's sign-off
-flags. The verdicts are given below.
+DEF and GDS equals that of run 024 byte for byte, and so do sign-off's record
+and the generated tables. Run 024 made release 1.2 from commit ``282823e`` on
+a build of ``f4337ca`` after a fix of the recipe's sign-off flags. The
+verdicts are given below, and run 028 gave the same.
 
 ======================  ==================================================
 Level                   Sign-off, run 025
@@ -220,10 +248,14 @@ and TT in both modes with their floors, clock tree, utilization, channel,
 SLVT counts, the die's cells and spares, summed IR, the scan shift through
 all 20 chains and the four-state run. The release bars allow nothing open,
 so both levels fail there on the power goals and the partition's verdict,
-and on nothing else. ``make handoff`` writes the views of release
-1.2 into ``build/r12/handoff_1.2``: its manifest passed with 224 files, and
-the stream-port timing of its views lay within -8.0 to +15.3 ps of flat
-timing (bound +/-20 ps).
+and on nothing else, and the run ended with exit code 2 from the release
+bars alone (``runs/025_make_signoff.rst``). Releases 1.0 and 1.1.1 kept
+SIGNOFF PASS in runs 025 and 028, with 27 checks passed on ``ed_part``, 28
+on ``allium_ed`` and 29 on ``allium_ed_mirror``. ``make handoff`` writes the
+views of release 1.2 into ``build/r12/handoff_1.2``: its manifest passed
+with 224 files, and the stream-port timing of its views lay within -8.0 to
++15.3 ps of flat timing (bound +/-20 ps). Their hashes are committed in
+``runs/025_handoff_1.2.sha256``.
 
 2.2 What changed
 ----------------
@@ -260,28 +292,55 @@ bounds and the port rule. Both are recorded in ``runs/023_r12_layouts.rst``.
 ------------------
 
 Every target of the specification holds at release 1.2, and so do its own
-targets but power. The figures are given below, from run 024 (equal in run
-025), beside those of release 1.1.1 (run 021).
+targets but power. The figures are given below, from run 024 (equal in runs
+025 and 028), beside those of release 1.1.1 (run 021, equal in run 024). The
+limits are the specification's, and where release 1.2 sets its own (the
+Allium-ED Specification, section 16) they are those of 1.2. Placed counts
+leave out taps and fill, and include the clock tree, every repair buffer and
+the spare cells. The layers were met as sign-off's routing check reads them,
+and the halo as ``scripts/check_halo.py`` reads it.
 
-==========================================  ==================  ================  ================
-Target                                      Limit               Run 024 (1.2)     Run 021 (1.1.1)
-==========================================  ==================  ================  ================
-Die cells, taps, fill and spares aside      at most 130,000     128,769           140,006
-Power, partition, workload                  at most 29.5 mW     30.76 mW (open)   30.83 mW
-Power, die, workload                        at most 142.5 mW    147.9 mW (open)   149.6 mW
-Setup, func, SS, flat                       at least +25 ps     +39.7 ps          +26.7 ps
-Hold, every corner and mode, sign-off       at least +2 ps      +7.4 ps           +2.3 ps
-Hold, FF and TT, both modes, flat           at least +2 ps      +7.4 ps           +5.6 ps (FF)
-SLVT cells, partition and top               run 021's counts    2,066 and 626     2,189 and 2,015
-SLVT share, partition and top               at most 32%         8.4%, 1.9%        8.6%, 5.4%
-Partition utilization                       52%                 52.0%             51.95%
-Spare cells, partition and top              about 1%            1.30%, 1.00%      none
-Throughput                                  11.9 Gpx/s          17.35 Gpx/s       17.35 Gpx/s
-Clock insertion and skew, flat              595 ps, 100 ps      376.0, 29.5 ps    373.6, 31.0 ps
-Port registers from the mean                30 ps               21.3 ps           21.0 ps
-Static IR drop, summed (VDD, VSS)           3%                  2.09%, 1.53%      2.19%, 1.77%
-DRC, LVS, routing                           clean               clean             clean
-==========================================  ==================  ================  ================
+======================================  ========================  ========================  ========================
+Target                                  Limit                     Run 024 (1.2)             Run 021 (1.1.1)
+======================================  ========================  ========================  ========================
+Die cells, taps, fill and spares aside  at most 130,000 (the      128,769                   140,006
+                                        specification: about
+                                        117,000)
+Partition cells                         about 26,000, at most     24,559 placed, 320 of     20,650 synthesized,
+                                        52,000                    them spare                25,597 placed
+Top cells                               about 13,000, at most     23,892 synthesized,       24,146 synthesized,
+                                        26,000                    32,133 placed, 320 of     37,618 placed
+                                                                  them spare
+Power, partition, workload              at most 29.5 mW           30.76 mW (open)           30.83 mW
+Power, die, workload                    at most 142.5 mW          147.9 mW (open)           149.6 mW
+Setup, func, SS 0.63 V 100 C, 5% OCV,   0.8888 ns, at least       +39.7 ps (top +41.6)      +26.7 ps (top +26.7)
+flat                                    +25 ps
+Hold, every corner and mode, sign-off   at least +2 ps            +7.4 ps top, +8.3 ps      +2.3 ps (shift, TT,
+                                                                  partition                 top)
+Hold, FF and TT, both modes, flat       at least +2 ps            +7.4 ps FF, +13.4 ps      func +8.9 ps, shift
+                                                                  TT, in both modes         +5.6 ps (FF)
+Scan shift, 100 MHz                     setup and hold met        +691.3 ps setup           +720.4 ps setup
+Uncertainty                             25 ps setup, 8 ps hold    applied in every mode     applied in every mode
+SLVT cells, partition and top           run 021's counts          2,066 and 626             2,189 and 2,015
+SLVT share, partition and top           at most 32%               8.4%, 1.9%                8.6%, 5.4%
+Partition utilization                   52%                       52.0% (2,264 sites)       51.95%
+Die area, partition and top             21,980 and 119,700 um2    21,838 and 119,105 um2    21,969 and 119,646 um2
+Channel between partitions              at most 12 um             11.88 um                  11.88 um
+Layers, partitions and top              M1-M6, M1-M7              met                       met
+PLL halo, cells and foreign wires       clear                     clear                     clear
+Spare cells, partition and top          about 1%                  1.30%, 1.00%              none
+Throughput                              11.9 Gpx/s                17.35 Gpx/s (15.42        17.35 Gpx/s
+                                                                  pixels per cycle)
+Clock insertion and skew, flat          595 ps, 100 ps            376.0, 29.5 ps            373.6, 31.0 ps
+Port registers from the mean            30 ps                     21.3 ps                   21.0 ps
+Static IR drop, partition (VDD, VSS)    1.0%                      0.43%, 0.46%              0.54%, 0.67%
+Static IR drop, top (VDD, VSS)          2.0%                      1.66%, 1.07%              1.65%, 1.10%
+Static IR drop, summed (VDD, VSS)       3%                        2.09%, 1.53%              2.19%, 1.77%
+Static IR drop, PLL pins                2%                        1.24%, 0.07%              1.24%, 0.07%
+DRC, LVS, routing                       clean                     clean                     clean
+Coverage, mutants                       90%, 85% and 70%          100% lines and            100%; 90% and 100%
+                                                                  branches; 90% and 100%
+======================================  ========================  ========================  ========================
 
 By class of sign-off's power (``make power-classes``), the top's own cells
 draw 20.65 mW against 22.09 mW in release 1.1.1. Paths that touch the
@@ -295,15 +354,17 @@ stated power, so those figures are estimates. The sign-off excerpts are in
 
 * The partition draws 30.76 mW in the workload against the target of
   29.5 mW, and the die 147.9 mW against 142.5 mW. Both goals stand in
-  ``signoff/pending``. Flops and the clock tree and gates draw 8.9 of the
-  partition's 12.8 mW of standard-cell power, and none of the plan's
+  ``signoff/pending``, with the top's levels check, which reads the
+  partition's open verdict. Flops and the clock tree and gates draw 8.9 of
+  the partition's 12.8 mW of standard-cell power (70%), and none of the plan's
   measures changes them. Three attempts on the partition (the plan's
   measures, clock gates inferred in synthesis, leaf buffers of BUFx8 at
   most) gave 0.07 mW in all against release 1.1.1 (runs 023 and 024). Clock
   gates in the top's synthesis saved 2.96 mW at the top but broke the tree
   bounds and were dropped.
 * Release 1.2 is not signed off at the release bars, which allow nothing
-  open: both levels fail there on the power goals alone (run 025).
+  open: both levels fail there on the power goals alone (runs 025 and
+  028).
 * With ``--seed 2`` the bench of release 1.2 (that of 1.1.1 with the credit
   testbench) catches 25 of 30 mutants (83.3%, under the 85% bar) and 17 of
   20 controls, as in release 1.1.1. The credit testbench catches a scheduler
@@ -315,8 +376,19 @@ stated power, so those figures are estimates. The sign-off excerpts are in
   are proved to change no output by induction on a word-level model of the
   error-row buffer (``make formal-mutants-eco-err-row-induct``), and each
   control ends in a counterexample.
+* The margins are thin in two places: the partition's setup at SS (+41.7 ps
+  at the level) and the port registers' spread of 21.3 ps against 30 ps.
+* The layout's repair loads only the slow and fast corners. Release 1.2
+  pads the strap registers, whose shift hold is thinnest at TT, and reads
+  flat hold at TT in both modes in every run.
+* The top synthesizes 23,892 cells against the plan's 13,000, the
+  difference being registers that the interface needs. It places 32,133,
+  where release 1.1.1 placed 37,618.
+* The credit testbench is in the extra bench, since sign-off's bench takes
+  twelve runs.
 * The weaknesses of releases 1.1.1 and 1.0 below stand, except that both
-  levels of release 1.2 carry spare cells.
+  levels of release 1.2 carry 32 groups of spare gates. Neither level has
+  spare flops.
 
 
 3. Release 1.1.1
@@ -357,7 +429,9 @@ timing lay within -9.9 to +15.6 ps of flat timing (bound +/-20 ps). The
 ECO's own goals, which sign-off judges, all passed, and ``signoff/pending``
 is empty, so release 1.1.1 is signed off. ``make handoff RELEASE=1.0`` on
 the same build gives release 1.0's 26 layout and view files with the same
-hashes as before.
+hashes as before. The 26 hashes of each release are committed in
+``runs/021_handoff_1.0.sha256`` and ``runs/021_handoff_1.1.1.sha256``, and
+runs 024, 025 and 028 kept them file for file.
 
 3.2 The ECO
 -----------
@@ -386,9 +460,20 @@ buffers (about 30), 256 D nets of the port registers (256), 63 register
 outputs (about 72), 11 buffers shared with a scan input (about 14), 40 other
 changed nets, clock leaves and scan links (about 42) and 392 neighbours whose
 wiring alone changed (about 250). Repair and the router's neighbours took
-what the estimate had kept in hand. Sign-off counts one net fewer. The
-record of the attempt, with its slack reading and its three layouts, is
-``runs/019_mirror_eco_port_registers.rst``.
+what the estimate had kept in hand. Sign-off counts one net fewer (1,405).
+The breakdown (``scripts/eco_net_breakdown.py``) is a diagnosis, and
+sign-off's goals judge. The record of the attempt, with its slack reading and
+its three layouts, is ``runs/019_mirror_eco_port_registers.rst``.
+
+The ECO's added cells are shown below, drawn by ``scripts/eco_picture.py``
+(``make picture-mirror``).
+
+.. figure:: img/allium_ed_mirror_eco.png
+   :alt: the mirror ECO's added cells on the 1.0 top
+
+   The mirror ECO's added cells in red, run 021: the code selects at the
+   egress port registers in the west and east channels, the column logic and
+   flops in the spine
 
 3.3 What is closed
 ------------------
@@ -445,7 +530,14 @@ file.
   test, whose stimulus is described in ``tests/formal/eco_proofs.rst``. The
   default draw, which sign-off judges, catches 27 of 30 and 20 of 20.
 * The setup slack of the ECO's top fell from +35.3 ps to +26.7 ps at SS,
-  since the code selects sit after the port registers' input logic.
+  since the code selects add a buffer and a select after the port
+  registers' input logic.
+* The margins are thin in two places: shift hold at TT is +2.3 ps at the
+  top, and the port registers lie within 21.0 ps of their mean arrival
+  against 30 ps.
+* Up to run 021 the flat shift check held ``scan_en`` at its port, so the
+  partitions' gated registers were not timed in flat shift timing. The check
+  times them from run 022 on.
 * The mirror runs can't see the reset value of the mirror flag at the ports,
   since a legal configuration always sets it, and do not observe which
   partition a sub-field takes.
@@ -474,9 +566,12 @@ clear that bit. Bits 14 and 15 stay ignored.
 
 The partition ``ed_part`` and its layout are those of release 1.0. The
 committed RTL, testbench, reference model and scripts of release 1.0 are kept,
-and the patches of the mirror are applied to a copy in the build folder. The
-top is changed by an ECO on its routed database before fill, and is then
-filled again and signed off with its own configuration, ``allium_ed_mirror``.
+and the patches of the mirror (``eco/mirror/``), whose RTL patch changes
+``ed_cfg``, ``ed_egress`` and the top module, are applied by make to a copy
+in the build folder. The reference model's own tests pass on both versions
+of the model. The top is changed by an ECO on its routed database before
+fill, and is then filled again and signed off with its own configuration,
+``allium_ed_mirror``.
 
 4.1 Release
 -----------
@@ -597,7 +692,18 @@ eighteen bench runs in both simulators. The sign-off excerpts are in
 
 Release 1.0 holds the RTL of both levels (frozen at commit ``7f253a3``), the
 layout of the partition ``ed_part`` and of the top ``allium_ed``, and the
-hand-off views that ``make handoff`` writes for chip integration.
+hand-off views that ``make handoff`` writes for chip integration. The
+hand-off of each release holds the top's GDS with the partitions merged and
+the PLL as a placeholder cell, the top's LEF and its Liberty and SPEF at SS,
+TT and FF, both levels' netlists and SDCs, and the partition's and PLL's
+views, with a manifest of each file's stage, sign-off run, commit and hash.
+The full sign-off reports and the project's flat checks are copied under
+``reports/``. The routed top of release 1.0 is shown below.
+
+.. figure:: img/allium_ed_routed.png
+   :alt: routed top level of release 1.0
+
+   Routed top of release 1.0, run 016
 
 5.1 Release
 -----------
@@ -633,7 +739,11 @@ RTL at its 154 outputs and the 1,132 input pins of its SRAMs, with
 ``scan_en`` at 0 and the registers not paired one to one. A difference in the
 eight registers can therefore reach no output and no SRAM. A
 register-by-register proof by the same tool leaves the same eight points
-undecided, so they are proved only through what they drive.
+undecided, so they are proved only through what they drive. On a copy of
+the netlist whose gate in front of lane 0's ``s2_within_mid`` register was
+changed from AO221 to OA221, the target fails at a write-data pin of an
+error-row SRAM (``runs/016_make_signoff.rst``). ``make signoff`` runs it
+from release 1.1 on.
 
 5.2 What is closed
 ------------------
@@ -658,12 +768,17 @@ DRC, LVS, routing                           clean         clean
 
 Paths that touch the SRAMs rest on their typical-only views, and power and IR
 on the macros' stated power, so those figures are estimates. The full table
-of targets is in the README, and the sign-off excerpts in ``runs/excerpts.rst``.
+of targets of releases 1.2 and 1.1.1 is in section 2.3, and the sign-off
+excerpts of release 1.0 are in ``runs/excerpts.rst``.
 
 The changes since the first complete sign-off (run 014) are these. The top's
 VSS drop fell from 2.86% to 1.10% once every bump centre lay on an M8 strap
 of its own rail and both bump arrays were set from the die's centre (runs
-015 and 016). The partition's nine development checks are back as bound
+015 and 016). The static drop maps of run 016 are
+``doc/img/allium_ed_ir_vdd_run016.png`` and
+``doc/img/allium_ed_ir_vss_run016.png``, and those of runs 014, before the
+top's grid was mended, and 015 are beside them. The partition's nine
+development checks are back as bound
 testbench checkers. The formal proofs of two surviving mutants are kept. The
 hand-off views, partition budgets, integration notes and placed-cell report
 were added.
