@@ -302,6 +302,7 @@ include flow/bench12.mk
 include flow/r121.mk
 include flow/r121_bench.mk
 include flow/r13.mk
+include flow/r13_bench.mk
 
 # ============================================================================
 # Continuous integration
