@@ -17,8 +17,10 @@
 # release 1.2 make (flow/r12.mk), whose build folder is the r12/ of this one
 # and whose top and partition are its own. Release 1.2.1 is the interlock ECO
 # on the final 1.2 top, with the partitions and the PLL of 1.2, and is handed
-# off by the same make.
-RELEASE ?= 1.2.1
+# off by the same make. Release 1.3 is handed off by the release 1.3 make
+# (flow/r13.mk), in the r13/ of this build folder, with its own partition,
+# top and constraints.
+RELEASE ?= 1.3
 
 release_layout_1.0  = $(TOP)
 release_signoff_1.0 = $(TOP_SIGNOFF)
@@ -44,8 +46,14 @@ release_checks_1.2.1  = $(R121_CHECK_DIR)/*.log $(R121_CHECK_DIR)/*.txt $(R121)/
 release_gds_1.2.1     = r121-gds (flow/top/merge_gds.py)
 release_folder_1.2.1  = $(BUILD)/handoff_1.2.1
 
+release_layout_1.3  = $(TOP)
+release_signoff_1.3 = $(TOP_SIGNOFF)
+release_checks_1.3  = $(CHECKS)/*.log $(CHECKS)/*.txt $(TOP)/reports/final_check_halo.txt
+release_gds_1.3     = gds-top, release 1.3 (flow/top/merge_gds.py)
+release_folder_1.3  = $(BUILD)/handoff_1.3
+
 ifeq ($(release_folder_$(RELEASE)),)
-$(error RELEASE=$(RELEASE): the hand-off knows releases 1.0, 1.1.1, 1.2 and 1.2.1)
+$(error RELEASE=$(RELEASE): the hand-off knows releases 1.0, 1.1.1, 1.2, 1.2.1 and 1.3)
 endif
 
 # The views of each release keep the hashes of their record; those of
@@ -56,10 +64,17 @@ release_hashes_1.2   = runs/025_handoff_1.2.sha256
 release_hashes_1.2.1 = runs/028_handoff_1.2.1.sha256
 
 # From the root make, the targets of releases 1.2 and 1.2.1 run in the
-# release 1.2 make.
+# release 1.2 make, and those of 1.3 in the release 1.3 make.
 ifneq ($(filter 1.2 1.2.1,$(RELEASE)),)
 ifeq ($(R12_MAKE),)
 HANDOFF_DELEGATED := 1
+HANDOFF_VARS       = $(R12_VARS)
+endif
+endif
+ifeq ($(RELEASE),1.3)
+ifeq ($(R13_MAKE),)
+HANDOFF_DELEGATED := 1
+HANDOFF_VARS       = $(R13_VARS)
 endif
 endif
 
@@ -140,8 +155,8 @@ HANDOFF_GDS_CHECK = klayout -b -zz -r scripts/check_handoff_gds.py -rd top=alliu
 
 ifdef HANDOFF_DELEGATED
 handoff check-handoff-timing check-handoff-timing-fault check-handoff-gds-fault check-handoff-hashes \
-check-handoff-kept check-handoff-kept-fault:
-	$(MAKE) --no-print-directory $(R12_VARS) RELEASE=$(RELEASE) $@
+check-handoff-kept check-handoff-kept-fault check-handoff-lef check-handoff-lef-fault:
+	$(MAKE) --no-print-directory $(HANDOFF_VARS) RELEASE=$(RELEASE) $@
 else
 handoff:
 	@missing=$$(for file in $(HANDOFF_INPUTS); do [ -f $$file ] || echo $$file; done); \
@@ -222,6 +237,22 @@ check-handoff-kept-fault:
 	rm -rf $(FAULTS)/kept && cp -r $(HANDOFF) $(FAULTS)/kept
 	echo "# planted" >> $(FAULTS)/kept/allium_ed.lef
 	$(call expect_failure,kept_lef,differs: allium_ed.lef,( $(call handoff_kept,$(FAULTS)/kept) ))
+
+# Release 1.3 keeps 1.2's outline: the top abstract's size and every pin,
+# in order, as in 1.2's hand-off of run 025.
+LEF_PINS_REFERENCE := runs/025_allium_ed_lef_pins.txt
+
+.PHONY: check-handoff-lef check-handoff-lef-fault
+check-handoff-lef:
+	python3 scripts/lef_pins.py check $(HANDOFF)/allium_ed.lef allium_ed $(LEF_PINS_REFERENCE)
+
+# one pin shape moved by one track must be refused
+check-handoff-lef-fault:
+	@mkdir -p $(FAULTS)
+	awk '/^  PIN s_axis_l_tdata\[0\]$$/ {pin = 1} pin && /RECT/ && !done {$$2 = sprintf("%.3f", $$2 + 0.024); done = 1} {print}' \
+	  $(HANDOFF)/allium_ed.lef > $(FAULTS)/moved_pin.lef
+	$(call expect_failure,moved_pin,LEF PINS FAIL: .*s_axis_l_tdata\[0\],\
+	  python3 scripts/lef_pins.py check $(FAULTS)/moved_pin.lef allium_ed $(LEF_PINS_REFERENCE))
 
 # The check of the GDS must fail on a top without the PLL's placeholder.
 .PHONY: check-handoff-gds-fault
