@@ -35,7 +35,7 @@ r13-src: $(R13_SRC)/stamp
 $(R13_BUILD)/stamps/src: $(wildcard rtl/*.sv tb/*.sv model/*.py tests/cases/*/* eco/mirror/cases/*/* eco/interlock/cases/*/*) \
     tests/credit/ed_credit_tb.sv design.json designs/ed_part.json $(MIRROR_PATCHES) $(R121_PATCHES) $(R13_PATCHES) \
     eco/mirror/tests.txt eco/interlock/tests.txt signoff/allium_ed_r13.toml signoff/ed_part_r13.toml \
-    scripts/eco_design_runs.py FORCE
+    constraints/r13/allium_ed_func.sdc constraints/r13/ed_part_func.sdc scripts/eco_design_runs.py FORCE
 	$(call content_stamp,$^,$(R13_SRC) $(R13_STRAPS) $(R13_PERIOD))
 
 $(R13_SRC)/stamp: $(R13_BUILD)/stamps/src
@@ -49,9 +49,10 @@ $(R13_SRC)/stamp: $(R13_BUILD)/stamps/src
 	  patch -s -p1 -d $(R13_SRC) --no-backup-if-mismatch < $$patch || exit 1; \
 	done
 	python3 scripts/eco_design_runs.py design.json $(R13_SRC) $(R13_TESTS) signoff/allium_ed_r13.toml \
-	  --plusarg $(R13_STRAPS) > $(R13_JSON) || { rm -f $(R13_JSON); exit 1; }
+	  --plusarg $(R13_STRAPS) --sdc constraints/r13/allium_ed_func.sdc > $(R13_JSON) || { rm -f $(R13_JSON); exit 1; }
 	python3 scripts/eco_design_runs.py designs/ed_part.json $(R13_SRC) - signoff/ed_part_r13.toml \
-	  --plusarg $(R13_STRAPS) --clock clk=$(R13_PERIOD) > $(R13_PART_JSON) || { rm -f $(R13_PART_JSON); exit 1; }
+	  --plusarg $(R13_STRAPS) --clock clk=$(R13_PERIOD) --sdc constraints/r13/ed_part_func.sdc \
+	  > $(R13_PART_JSON) || { rm -f $(R13_PART_JSON); exit 1; }
 	touch $@
 
 # ============================================================================
@@ -104,14 +105,68 @@ ESTIMATE_TOP_SPEF  ?= $(BUILD)/r12/signoff/allium_ed_r121/parasitics/SS.spef
 ESTIMATE_PART_SPEF ?= $(BUILD)/r12/signoff/ed_part/parasitics/SS.spef
 ESTIMATE_CLOCKS ?= propagated
 ESTIMATE_SDC    ?= constraints/r13/allium_ed_func.sdc
+ESTIMATE_SLACK  ?= 0
 
 .PHONY: timing-classes
 timing-classes:
 	@mkdir -p $(ESTIMATE)
 	FLAT_TOP_NETLIST=$(ESTIMATE_TOP_V) FLAT_PART_NETLIST=$(ESTIMATE_PART_V) \
 	  FLAT_TOP_SPEF=$(ESTIMATE_TOP_SPEF) FLAT_PART_SPEF=$(ESTIMATE_PART_SPEF) FLAT_CLOCKS=$(ESTIMATE_CLOCKS) \
-	  FLAT_LIBS="$(CHECK_LIBS_SS)" FLAT_SDC=$(ESTIMATE_SDC) CLASS_OUT=$(ESTIMATE)/$(ESTIMATE_NAME).tsv \
+	  FLAT_LIBS="$(CHECK_LIBS_SS)" FLAT_SDC=$(ESTIMATE_SDC) CLASS_SLACK_MAX=$(ESTIMATE_SLACK) CLASS_OUT=$(ESTIMATE)/$(ESTIMATE_NAME).tsv \
 	  $(FLAT_STA) scripts/timing_classes.tcl > $(ESTIMATE)/$(ESTIMATE_NAME).log 2>&1 \
 	  || { tail -20 $(ESTIMATE)/$(ESTIMATE_NAME).log; exit 1; }
 	python3 scripts/timing_classes.py $(ESTIMATE)/$(ESTIMATE_NAME).tsv \
 	  | tee $(ESTIMATE)/$(ESTIMATE_NAME).txt
+
+# ============================================================================
+# Project checks
+# ============================================================================
+# Run in the release 1.3 make (make r13-r13-checks): the layout checks of
+# both levels, flat timing, scan and the bench runs of the patched copy.
+# The bench checks are those of flow/r13_bench.mk.
+R13_CHECK_LIST := utilization channel vt-part vt-top die-cells ir-sum clock-tree flat-timing scan-part scan-top \
+                  xprop-r13 bench-r13 bench-credit-r13 core-period-r13
+inputs_xprop-r13        =
+inputs_bench-r13        =
+inputs_bench-credit-r13 =
+inputs_core-period-r13  = $(TOP_FINAL_V) $(PART_FINAL_V)
+
+.PHONY: r13-checks
+r13-checks:
+	$(MAKE) --no-print-directory project-checks PROJECT_CHECKS="$(R13_CHECK_LIST)" \
+	  | sed -u 's/^project-checks:/r13-checks:/'
+
+# The function checks alone, on the patched sources, for CI
+.PHONY: signoff-r13-function
+signoff-r13-function: r13-src
+	signoff run $(TOP_TOML) -D build=$(BUILD) -j $(THREADS) --only lock,design,bench,coverage,mutants \
+	  --out $(BUILD)/signoff/allium_ed.function
+
+# Each check that release 1.3 adds, on its planted fault
+.PHONY: r13-faults
+r13-faults: fault-bench-r13 fault-timing-classes
+	$(MAKE) --no-print-directory check-handoff-lef-fault RELEASE=1.3
+
+# ============================================================================
+# CI
+# ============================================================================
+# Both levels through placement with the floorplan, scan and halo checks,
+# the placed partition's equivalence and sign-off's early runs. The scan
+# shift runs on the placed netlists, whose chains are stitched.
+CI_CHECKS = $(BUILD)/checks_ci
+CI_SCAN   = CHECKS=$(CI_CHECKS) PART_FINAL_V=$(PART)/5_place.v TOP_FINAL_V=$(TOP)/5_place.v
+
+.PHONY: ci-r13-part ci-r13-top
+ci-r13-part: place-part check-part equiv-part signoff-early-part
+	$(MAKE) --no-print-directory check-scan-part $(CI_SCAN)
+
+ci-r13-top: place-top check-top signoff-early-top check-bump-sources
+	$(MAKE) --no-print-directory check-scan-top $(CI_SCAN)
+
+# a table cut after 100 lines must be refused
+.PHONY: fault-timing-classes
+fault-timing-classes:
+	@mkdir -p $(FAULTS)
+	head -100 $(ESTIMATE)/$(ESTIMATE_NAME).tsv > $(FAULTS)/classes_cut.tsv
+	$(call expect_failure,classes_cut,TIMING CLASSES FAIL: no END line,\
+	  python3 scripts/timing_classes.py $(FAULTS)/classes_cut.tsv)

@@ -5,7 +5,7 @@
 """Print the design file of a patched copy of the sources.
 
 Usage: eco_design_runs.py DESIGN.json COPY TESTS.txt[,TESTS.txt...] CONFIG.toml
-                          [--plusarg ARG] [--clock PORT=NS]
+                          [--plusarg ARG] [--clock PORT=NS] [--sdc FILE]
 
 Paths under rtl/, tb/, model/ and tests/ are moved into COPY. Each 'add NAME'
 line of a TESTS.txt adds a +test=NAME run to the bench, and each 'extra NAME'
@@ -15,7 +15,8 @@ read in the order given; '-' reads none.
 
 --plusarg ARG appends ARG to every run of the bench, and every run of
 CONFIG.toml's extra benches must carry it too. --clock PORT=NS sets the
-period and target of the design's clock on PORT.
+period and target of the design's clock on PORT. --sdc FILE names the
+flow's constraints.
 """
 
 import json
@@ -29,7 +30,7 @@ def fail(message):
 
 def main():
     args = sys.argv[1:]
-    options = {'--plusarg': None, '--clock': None}
+    options = {'--plusarg': None, '--clock': None, '--sdc': None}
     while len(args) > 4 and args[-2] in options:
         options[args[-2]] = args[-1]
         args = args[:-2]
@@ -118,6 +119,12 @@ def main():
             fail(f'{design_file} has {len(clocks)} clocks on {port}')
         clocks[0]['period_ns'] = period
         clocks[0]['target_ns'] = period
+
+    # the flow's constraints
+    if options['--sdc'] is not None:
+        if 'flow' not in design:
+            fail(f'{design_file} has no flow to name {options["--sdc"]} in')
+        design['flow']['sdc'] = [options['--sdc']]
 
     json.dump(design, sys.stdout, indent=2)
     sys.stdout.write('\n')

@@ -5,8 +5,9 @@
 """Usage: timing_classes.py TABLE.tsv [--rst]
 
 Reads the table of scripts/timing_classes.tcl and prints, for each class of
-path, the failing endpoints, WNS and TNS, and the Vt content of the class's
-ten worst paths. The table must end with its END line, and every line must
+path, the failing endpoints, the worst slack of the endpoints listed (which
+may include some that pass), TNS, and the Vt content of the class's ten
+worst paths. The table must end with its END line, and every line must
 parse.
 """
 
@@ -123,7 +124,7 @@ def main():
     if count != end[0]:
         fail(f'{count} paths read, the END line gives {end[0]}')
 
-    header = ('class', 'endpoints', 'WNS ps', 'TNS ps', 'LVT/RVT/SLVT')
+    header = ('class', 'failing', 'WNS ps', 'TNS ps', 'LVT/RVT/SLVT')
     rows = []
     for name in CLASSES:
         entries = sorted(paths.get(name, []))
@@ -138,9 +139,11 @@ def main():
                     mix[vt] += 1
         total = sum(mix.values()) or 1
         vts = '/'.join(f"{100 * mix[vt] / total:.0f}" for vt in ('LVT', 'RVT', 'SLVT'))
-        rows.append((name, str(len(entries)), f'{entries[0][0]:.1f}',
-                     f'{sum(entry[0] for entry in entries):.1f}', vts + ' %'))
-    rows.append(('all', str(count), f'{end[1]:.1f}', f'{end[2]:.1f}', ''))
+        failing = [entry[0] for entry in entries if entry[0] < 0]
+        rows.append((name, str(len(failing)), f'{entries[0][0]:.1f}',
+                     f'{sum(failing):.1f}', vts + ' %'))
+    failing = sum(1 for entries in paths.values() for entry in entries if entry[0] < 0)
+    rows.append(('all', str(failing), f'{end[1]:.1f}', f'{end[2]:.1f}', ''))
 
     widths = [max(len(row[column]) for row in rows + [header]) for column in range(5)]
     if rst:
@@ -162,7 +165,7 @@ def main():
                 print(f'worst {name}: {slack:.1f} ps, {startpoint} -> {endpoint}, {len(cells)} cells')
     if end[3]:
         print(f'note: {end[3]}, so the figures are estimates')
-    print(f'TIMING CLASSES {count} failing endpoints, WNS {end[1]:.1f} ps, TNS {end[2]:.1f} ps')
+    print(f'TIMING CLASSES {failing} failing endpoints of {count} listed, WNS {end[1]:.1f} ps, TNS {end[2]:.1f} ps')
 
 
 if __name__ == '__main__':

@@ -3,9 +3,10 @@
 # ----------------------------------------------------------------------------
 # Run in sta with the inputs of scripts/flat_design.tcl, FLAT_SDC and
 # CLASS_OUT. Writes one line per endpoint that misses setup at the loaded
-# corner: slack, endpoint, startpoint, the cells along the worst path to it
-# with their masters, and ends with an END line, so that a table cut short
-# is refused by scripts/timing_classes.py.
+# corner, or whose slack is under CLASS_SLACK_MAX ps when that is set:
+# slack, endpoint, startpoint, the cells along the worst path to it with
+# their masters, and ends with an END line, so that a table cut short is
+# refused by scripts/timing_classes.py.
 
 source [file join [file dirname [info script]] flat_design.tcl]
 
@@ -26,8 +27,12 @@ report_parasitic_annotation
 # Failing endpoints
 # ============================================================================
 set limit 200000
+set slack_max 0.0
+if {[info exists ::env(CLASS_SLACK_MAX)] && $::env(CLASS_SLACK_MAX) ne ""} {
+    set slack_max $::env(CLASS_SLACK_MAX)
+}
 set ends [find_timing_paths -path_delay max -group_path_count $limit -endpoint_path_count 1 \
-              -slack_max 0.0 -sort_by_slack]
+              -slack_max $slack_max -sort_by_slack]
 if {[llength $ends] >= $limit} {
     error "more than $limit failing endpoints"
 }
@@ -60,4 +65,4 @@ set wns [worst_slack -max]
 set tns [total_negative_slack -max]
 puts $out "END\t[llength $ends]\t$wns\t$tns\t[join $estimate {, }]"
 close $out
-puts [format "TIMING CLASSES %d failing endpoints, WNS %.1f ps, TNS %.1f ps" [llength $ends] $wns $tns]
+puts [format "TIMING CLASSES %d endpoints under %.1f ps, WNS %.1f ps, TNS %.1f ps" [llength $ends] $slack_max $wns $tns]
