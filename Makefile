@@ -276,6 +276,12 @@ signoff-early-part: $(PART)/5_place.odb sram-views-part
 	signoff run $(PART_TOML) -D build=$(BUILD) -j $(THREADS) --out $(BUILD)/signoff/ed_part.early \
 	  --early $(PART)/5_place.def
 
+# Sign-off's function checks alone, for CI
+.PHONY: signoff-function-part
+signoff-function-part:
+	signoff run $(PART_TOML) -D build=$(BUILD) -j $(THREADS) --only lock,design,bench \
+	  --out $(BUILD)/signoff/ed_part.function
+
 # CI: synthesis and layout through placement, the floorplan check, the
 # equivalence of the placed netlist and sign-off's early run. The stages
 # themselves stop on an unconstrained endpoint, an unmatched constraint, an
@@ -318,39 +324,28 @@ ci:
 
 # Every level is rebuilt to GDS and judged, the partition's views written
 # and its routed netlist proved against the RTL before the top is built,
-# then the project's own checks run. The mirror ECO of release 1.1.1
-# follows on the routed 1.0 top, with its own sign-off and checks. The
-# hand-off views of 1.0 and 1.1.1 are written and their hashes compared with
-# those of run 021, and 1.1.1's are compared with flat timing. Release 1.2
-# is built, signed off and checked in its own make, and its hand-off views
-# are written, compared with flat timing and with the hashes of run 025.
-# The 1.2.1 ECO follows on the final 1.2 top: its hand patch is proved, its
-# layout made, signed off and checked, and its hand-off views compared with
-# flat timing and, where they must be kept, with those of 1.2, and with the
-# hashes of run 028. Sign-off refuses --record with --release, so the
-# release bars of 1.2 and 1.2.1 are runs of their own on the same build, in
-# folders of their own. A failure
-# does not stop the later steps.
+# then the project's own checks run. A failure does not stop the later
+# steps. Three makes run side by side, each with its own log, and no file
+# is made by two of them:
 #
-# Releases 1.0 and 1.1.1 build in this folder and releases 1.2 and 1.2.1 in
-# its r12/, so the two run side by side, each with its own log. The 1.0 side
-# then waits until the 1.2 top has been signed off and takes over the 1.2
-# project checks, the 1.2 hand-off and the release bars of 1.2, while the
-# other side goes on with the 1.2.1 ECO, whose release bars wait for those
-# of the 1.2 partition. Each side's make finds every layout it reads already
-# built by then, so no file is made by both.
+# - releases 1.0 and 1.1.1 in this folder: both levels, the mirror ECO of
+#   1.1.1 on the routed 1.0 top, and the hand-off views of both, whose
+#   hashes are compared with run 021's (1.1.1's also with flat timing);
+# - releases 1.2 and 1.2.1 in its r12/: both 1.2 levels, the 1.2.1 ECO on
+#   the final 1.2 top with its hand patch proved first, and the hand-off
+#   views of both, compared with flat timing and with the hashes of runs
+#   025 and 028 (1.2.1's kept files also with 1.2's);
+# - release 1.3 in its r13/: both levels judged at the release bars, its
+#   checks, bench and faults, and its hand-off views, compared with flat
+#   timing and with 1.2's outline and pins.
+#
+# Sign-off refuses --record with --release, so release 1.3 is run with
+# --release alone, against the rows that its development runs recorded.
 SIGNOFF_LOGS  = $(BUILD)/logs/signoff
-SIGNOFF_R12   = $(SIGNOFF_LOGS)/r12_top_signed
-SIGNOFF_R12_PART = $(SIGNOFF_LOGS)/r12_part_bars_done
-SIGNOFF_LANES = r10 r12
+SIGNOFF_LANES = r10 r12 r13
+R13_BARS      = SIGNOFF_FLAGS=--release
 
-# The release bars read the partition's run at the bars, so the tops'
-# runs wait for it.
-R12_BARS = SIGNOFF_FLAGS=--release PART_SIGNOFF=$(BUILD)/r12/signoff/ed_part.release \
-           TOP_SIGNOFF=$(BUILD)/r12/signoff/allium_ed.release \
-           R121_SIGNOFF=$(BUILD)/r12/signoff/allium_ed_r121.release
-
-.PHONY: signoff signoff-lane-r10 signoff-lane-r12
+.PHONY: signoff $(foreach lane,$(SIGNOFF_LANES),signoff-lane-$(lane))
 signoff:
 	@rm -rf $(SIGNOFF_LOGS) && mkdir -p $(SIGNOFF_LOGS)
 	@for lane in $(SIGNOFF_LANES); do \
@@ -373,16 +368,6 @@ signoff-lane-r10:
 	$(MAKE) --no-print-directory mirror-checks || status=1; \
 	$(MAKE) --no-print-directory handoff check-handoff-hashes RELEASE=1.0 || status=1; \
 	$(MAKE) --no-print-directory handoff check-handoff-timing check-handoff-hashes RELEASE=1.1.1 || status=1; \
-	echo "signoff: waiting for the 1.2 top's sign-off"; \
-	while [ ! -f $(SIGNOFF_R12) ]; do sleep 30; done; \
-	( rc=0; $(MAKE) --no-print-directory r12-project-checks || rc=1; \
-	  $(MAKE) --no-print-directory handoff check-handoff-timing check-handoff-hashes RELEASE=1.2 || rc=1; exit $$rc ) \
-	  > $(SIGNOFF_LOGS)/r12_checks.log 2>&1 & checks=$$!; \
-	$(MAKE) --no-print-directory r12-signoff-part $(R12_BARS) || status=1; \
-	touch $(SIGNOFF_R12_PART); \
-	$(MAKE) --no-print-directory r12-signoff-top $(R12_BARS) || status=1; \
-	wait $$checks || status=1; \
-	echo "signoff: the 1.2 checks and hand-off, log $(SIGNOFF_LOGS)/r12_checks.log"; cat $(SIGNOFF_LOGS)/r12_checks.log; \
 	exit $$status
 
 signoff-lane-r12:
@@ -391,13 +376,22 @@ signoff-lane-r12:
 	$(MAKE) --no-print-directory r12-signoff-part || status=1; \
 	$(MAKE) --no-print-directory r12-equiv-part-final || status=1; \
 	$(MAKE) --no-print-directory r12-signoff-top || status=1; \
-	touch $(SIGNOFF_R12); \
+	$(MAKE) --no-print-directory r12-project-checks || status=1; \
+	$(MAKE) --no-print-directory handoff check-handoff-timing check-handoff-hashes RELEASE=1.2 || status=1; \
 	$(MAKE) --no-print-directory r12-r121-equiv-patch || status=1; \
 	$(MAKE) --no-print-directory r12-signoff-r121 || status=1; \
 	$(MAKE) --no-print-directory r12-r121-checks || status=1; \
 	$(MAKE) --no-print-directory handoff check-handoff-timing check-handoff-kept check-handoff-hashes RELEASE=1.2.1 || status=1; \
 	$(MAKE) --no-print-directory r12-r121-faults || status=1; \
-	echo "signoff: waiting for the 1.2 partition's release bars"; \
-	while [ ! -f $(SIGNOFF_R12_PART) ]; do sleep 30; done; \
-	$(MAKE) --no-print-directory r12-signoff-r121 $(R12_BARS) || status=1; \
+	exit $$status
+
+signoff-lane-r13:
+	@status=0; \
+	$(MAKE) --no-print-directory r13-views-part || status=1; \
+	$(MAKE) --no-print-directory r13-signoff-part $(R13_BARS) || status=1; \
+	$(MAKE) --no-print-directory r13-equiv-part-final || status=1; \
+	$(MAKE) --no-print-directory r13-signoff-top $(R13_BARS) || status=1; \
+	$(MAKE) --no-print-directory r13-r13-checks || status=1; \
+	$(MAKE) --no-print-directory handoff check-handoff-timing check-handoff-lef RELEASE=1.3 || status=1; \
+	$(MAKE) --no-print-directory r13-r13-faults || status=1; \
 	exit $$status

@@ -145,6 +145,12 @@ signoff-early-top: $(TOP)/5_place.odb
 
 ci-top: place-top check-top signoff-early-top check-bump-sources
 
+# Sign-off's function checks alone, for CI
+.PHONY: signoff-function-top
+signoff-function-top:
+	signoff run $(TOP_TOML) -D build=$(BUILD) -j $(THREADS) --only lock,design,bench \
+	  --out $(BUILD)/signoff/allium_ed.function
+
 # ============================================================================
 # Clock tree, routing and finish
 # ============================================================================
