@@ -203,7 +203,7 @@ signoff-part: $(PART)/final.gds sram-views-part
 
 # Checks on the placed partition
 check-part: $(PART)/5_place.odb
-	RESULTS=$(PART) MACRO_LEFS="$(SRAM_LEFS)" \
+	RESULTS=$(PART) MACRO_LEFS="$(SRAM_LEFS)" $(if $(PART_OUTLINE_SETTINGS),PART_SETTINGS_FILE=$(PART_OUTLINE_SETTINGS)) \
 	  openroad -no_init -no_splash -exit -threads $(THREADS) scripts/check_floorplan.tcl \
 	  2>&1 | tee $(PART)/reports/check_floorplan.txt; \
 	  grep -q "^FLOORPLAN PASS" $(PART)/reports/check_floorplan.txt

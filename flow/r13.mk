@@ -70,7 +70,7 @@ R13_VARS = R13_MAKE=1 R13_BUILD=$(R13_BUILD) BUILD=$(R13_BUILD) THREADS=$(THREAD
            PART_FLOW="flow/r13/part flow/r12/part" PART_TOML=signoff/ed_part_r13.toml PART_CLOCK_GATING=1 \
            PART_SDC=constraints/r13/ed_part_func.sdc PART_JSON=$(R13_PART_JSON) PART_INCLUDE=$(R13_SRC)/rtl \
            PART_RTL="$(patsubst rtl/%,$(R13_SRC)/rtl/%,$(PART_RTL))" \
-           PART_SETTINGS="$(R13_PART_SETTINGS)" \
+           PART_SETTINGS="$(R13_PART_SETTINGS)" PART_OUTLINE_SETTINGS=flow/r13/part/settings.tcl \
            PART_COMMON="flow/part/settings.tcl flow/r12/part/settings.tcl flow/r13/part/settings.tcl flow/common/open.tcl" \
            TOP_FLOW="flow/r13/top flow/r12/top" TOP_TOML=signoff/allium_ed_r13.toml \
            TOP_SDC=constraints/r13/allium_ed_func.sdc \

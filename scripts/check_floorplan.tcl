@@ -3,7 +3,12 @@
 # ----------------------------------------------------------------------------
 # Any fault, or a view that can't be read, ends the run with exit 1.
 
-source flow/part/settings.tcl
+# A release with its own outline names its settings in PART_SETTINGS_FILE.
+if {[info exists ::env(PART_SETTINGS_FILE)] && $::env(PART_SETTINGS_FILE) ne ""} {
+    source $::env(PART_SETTINGS_FILE)
+} else {
+    source flow/part/settings.tcl
+}
 set def [expr {[info exists ::env(DEF)] ? $::env(DEF) : "$::env(RESULTS)/5_place.def"}]
 
 set faults 0
