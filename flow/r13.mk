@@ -150,18 +150,13 @@ r13-faults: fault-bench-r13 fault-timing-classes
 # ============================================================================
 # CI
 # ============================================================================
-# Both levels through placement with the floorplan, scan and halo checks,
-# the placed partition's equivalence and sign-off's early runs. The scan
-# shift runs on the placed netlists, whose chains are stitched.
-CI_CHECKS = $(BUILD)/checks_ci
-CI_SCAN   = CHECKS=$(CI_CHECKS) PART_FINAL_V=$(PART)/5_place.v TOP_FINAL_V=$(TOP)/5_place.v
-
+# Both levels through placement with the floorplan and scan-chain check of
+# the partition and the halo check of the top, the placed partition's
+# equivalence and sign-off's early runs. The scan shift simulations of the
+# placed top take ten minutes, so they run with the project's checks only.
 .PHONY: ci-r13-part ci-r13-top
 ci-r13-part: place-part check-part equiv-part signoff-early-part
-	$(MAKE) --no-print-directory check-scan-part $(CI_SCAN)
-
 ci-r13-top: place-top check-top signoff-early-top check-bump-sources
-	$(MAKE) --no-print-directory check-scan-top $(CI_SCAN)
 
 # a table cut after 100 lines must be refused
 .PHONY: fault-timing-classes
