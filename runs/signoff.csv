@@ -63,6 +63,22 @@ allium_ed_r121,synth_cells,24160
 allium_ed_r121,throughput_gpx_s,17.3475
 allium_ed_r121,timed_endpoints,31512
 allium_ed_r121,wire_length_um,448666
+allium_ed_r13,bench_cycles,4250
+allium_ed_r13,bench_pixels_per_cycle,15.42
+allium_ed_r13,cell_area_um2,5102.81
+allium_ed_r13,core_area_um2,119015
+allium_ed_r13,die_area_um2,119105
+allium_ed_r13,excepted_endpoints,88
+allium_ed_r13,exceptions,22
+allium_ed_r13,hold_slack_ns,0.004761
+allium_ed_r13,max_delays_ns,3.8
+allium_ed_r13,period_ns,20
+allium_ed_r13,power_mw,154.973
+allium_ed_r13,setup_slack_ns,0.040645
+allium_ed_r13,synth_cells,23994
+allium_ed_r13,throughput_gpx_s,19.275
+allium_ed_r13,timed_endpoints,31512
+allium_ed_r13,wire_length_um,456730
 ed_part,bench_cycles,4250
 ed_part,bench_pixels_per_cycle,15.42
 ed_part,cell_area_um2,4076.63
@@ -91,3 +107,17 @@ ed_part_r12,setup_slack_ns,0.041708
 ed_part_r12,synth_cells,20675
 ed_part_r12,timed_endpoints,28252
 ed_part_r12,wire_length_um,170521
+ed_part_r13,bench_cycles,4250
+ed_part_r13,bench_pixels_per_cycle,15.42
+ed_part_r13,cell_area_um2,4106.49
+ed_part_r13,core_area_um2,17412.8
+ed_part_r13,die_area_um2,21838.2
+ed_part_r13,excepted_endpoints,0
+ed_part_r13,exceptions,4
+ed_part_r13,hold_slack_ns,0.008134
+ed_part_r13,period_ns,0.8
+ed_part_r13,power_mw,32.0473
+ed_part_r13,setup_slack_ns,0.027808
+ed_part_r13,synth_cells,21409
+ed_part_r13,timed_endpoints,28252
+ed_part_r13,wire_length_um,175340
