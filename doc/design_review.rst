@@ -16,7 +16,8 @@ had landed after the first full sign-off are C1 to C5. The mirror of release
 plan of release 1.1.1, which moves the code reversal, was reviewed the same
 way (G1 to G4), and so was the plan of release 1.2, which lays both levels
 out again for area and power (H1 to H5), and the plan of release 1.2.1,
-which adds a tag interlock as a metal-only ECO on 1.2's spares (I1 to I3).
+which adds a tag interlock as a metal-only ECO on 1.2's spares (I1 to I3),
+and the plan of release 1.3, the 1.25 GHz speed grade (J1 to J4).
 Testbench runs are named as ``+test=NAME``, the project's own
 flow checks by their script, and sign-off checks by their name. The mirror's
 runs are those of its patched testbench.
@@ -434,3 +435,57 @@ The findings, their fixes and the runs that cover them are listed below.
      - ``make r12-r121-check-start`` on the rebuilt 1.2 (equal), and
        ``check-handoff-hashes`` for 1.0, 1.1.1 and 1.2 in one clean
        ``make signoff`` with 1.2.1 (run 028: 26 files each, equal)
+   * - J1
+     - Under the benches as locked, release 1.3 only ever runs at 1.125 GHz.
+       Both benches tie ``pll_cfg`` to 12'h8AD and the top bench expects the
+       core period ``period_ns x 2/45``, while sign-off's workload must run
+       the core clock at the SDC's 0.800 ns, so power, IR and the top's
+       levels check would fail at both 1.3 levels.
+     - high
+     - The 1.3 bench patch, after the interlock's, reads the straps from
+       ``+pll_cfg`` (12'h8AD by default) and expects ``period_ns x M/N``
+       from them. Every run of 1.3's design files and extra benches carries
+       ``+pll_cfg=8B2``. At 0.800 ns the patch also keeps the random reset
+       points of ``reset_core`` and ``mirror_reset`` inside the core cycle,
+       since the eighth fell on the next edge (run 029).
+     - sign-off's bench, gatesim and power checks on both 1.3 levels
+       (``period_ns=0.8`` and 32.4 and 156.3 mW in run 029),
+       ``make r13-check-core-period-r13`` (the monitor on the routed
+       netlists) and its fault ``core_period_straps`` (the 1.3 netlist with
+       12'h8AD, refused at 0.8889 ns)
+   * - J2
+     - Keeping 15.42 pixels per cycle forbids the registers the plan allows:
+       one more cycle gives 4,251 cycles and 15.417.
+     - medium
+     - The throughput target is the locked bar (at least 17.92 Gpx/s), and
+       ``bench_cycles`` may grow by the latency that the specification
+       states before the run. Release 1.3 adds none (specification, section
+       18.1), so the goal stays at 4,250 cycles.
+     - sign-off's ``throughput_gpx_s`` limit (19.275 Gpx/s) and
+       ``bench_cycles`` goal (4,250) on the 1.3 top (run 029)
+   * - J3
+     - ``make signoff`` would no longer run the command on the earlier
+       releases, and view hashes do not cover the ECOs' frozen checks,
+       gate-level simulation, coverage, mutants, faults, scan or four-state.
+     - medium
+     - ``make signoff`` keeps the sign-off and checks of every level of
+       every release on three sides, the release-bar repeats of 1.2 and
+       1.2.1 leave it, and 1.3's levels are judged at the release bars on
+       the third. The hashes of 1.2.1's 26 hand-off view files are committed
+       from run 028's build and compared like the others.
+     - ``check-handoff-hashes`` for release 1.2.1 against
+       ``runs/028_handoff_1.2.1.sha256`` (26 files, equal, on run 028's
+       build), and one clean ``make signoff`` with every earlier verdict and
+       hash
+   * - J4
+     - The estimate came from a layout without the interlock cone: 1.2's
+       top has none, and 1.2.1's worst path runs through its three x1 spare
+       levels, about -50.9 ps at 0.800 ns.
+     - low
+     - The estimate times the final 1.2 partition, the final 1.2.1 top and a
+       placed synthesis of 1.3's top at 0.800 ns, with the scheduler's hold
+       cone from ``busy_q``, ``snap_tag`` and the beat's tag as a class of
+       its own (specification, section 18.2).
+     - ``make timing-classes``: the hold cone at -50.9 ps on 1.2.1, with no
+       failing endpoint of the placed 1.3 top, and above +30 ps in flat
+       timing of the routed 1.3 pair (run 029)

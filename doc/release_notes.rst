@@ -14,8 +14,112 @@ release 1.1 and makes the same ECO in a smaller form, within its own bounds.
 Release 1.2 has exactly the function of release 1.1.1 on new base layers at
 both levels, with less repair, less power and spare cells. Release 1.2.1 adds
 a tag interlock as a metal-only ECO on the spare cells of the 1.2 top.
+Release 1.3 is a 1.25 GHz speed grade of release 1.2.1 on new base layers,
+inside 1.2's outline.
 
-1. Release 1.2.1
+1. Release 1.3
+==============
+
+Release 1.3 has exactly the function of release 1.2.1, with the tag
+interlock synthesized, and runs the core clock at 1.25 GHz (0.800 ns) from
+the PLL straps 12'h8B2 (N = 50, M = 2). It gives 15.42 pixels per cycle x
+1.25 GHz = 19.28 Gpx/s, above the 17.92 Gpx/s of a three-sub-frame display
+mode, where 1.2.1 gives 17.35. Both levels are laid out again inside 1.2's
+die and partition outlines, with 1.2's pins and pin order, bump arrays,
+channel, spine, PLL position and SRAM places, so the top's abstract keeps
+1.2's size and pins and 1.3 drops into the chip floorplan of 1.2. The
+straps, the constraints, the timing views, the netlists and every layer of
+the GDS change. A chip that keeps 1.2's straps runs 1.3 at 1.125 GHz. The
+Allium-ED Specification, section 18, gives the estimate, the measures and
+the timing by class.
+
+1.1 Release
+-----------
+
+Both levels were signed off with ``--record`` on the layouts of commit
+``b49b4a4`` (run 030), whose figures sign-off now compares at the release
+bars. The verdicts are given below.
+
+======================  ==================================
+Level                   Sign-off, run 030
+======================  ==================================
+``ed_part_r13``         SIGNOFF PASS, 28 checks passed
+``allium_ed_r13``       SIGNOFF PASS, 29 checks passed
+======================  ==================================
+
+1.2 What changed
+----------------
+
+The changes against release 1.2.1 are listed below.
+
+========================================  ==========================================
+Item                                      Change
+========================================  ==========================================
+core clock                                0.800 ns; the partition's port budgets
+                                          400.0 ps a side in functional mode
+straps                                    12'h8B2, from 12'h8AD
+interlock                                 synthesized with the scheduler, in place
+                                          of 31 spare gates
+RTL                                       none beyond 1.2.1's patches; the error
+                                          loop keeps its four stages
+latency                                   none added; the workload takes 4,250
+                                          cycles
+placement repair of the partition         setup repaired with Vt swaps and sizing
+                                          to zero slack before the tree
+testbench                                 straps from ``+pll_cfg``; the random
+                                          reset points of two tests kept inside
+                                          the 0.800 ns cycle (``tests/r13``)
+========================================  ==========================================
+
+1.3 What is closed
+------------------
+
+The figures of release 1.3 against its targets and release 1.2 are given
+below. Timing is sign-off's unless marked flat. SRAM paths are timed on
+typical-only views with a 10% derate, and power and IR rest on the macros'
+stated power, so those figures are estimates.
+
+===================================  ============  ===============  ============
+Figure                               1.2, run 025  Target           1.3, run 030
+===================================  ============  ===============  ============
+``clk_core`` period                  0.8888 ns     0.800 ns         0.800 ns
+setup WNS, SS, flat                  +39.7 ps      at least 0       +26.8 ps
+setup WNS, sign-off, partition       +41.7 ps      at least 0       +27.8 ps
+setup WNS, sign-off, top             +41.6 ps      at least 0       +40.6 ps
+hold WNS, sign-off, partition        +8.3 ps       at least +2 ps   +8.1 ps
+hold WNS, sign-off, top              +7.4 ps       at least +2 ps   +4.8 ps
+throughput                           17.35 Gpx/s   at least 17.92   19.275 Gpx/s
+``bench_cycles``                     4,250         at most 4,250    4,250
+SLVT cells, partition                8.4%          at most 32%      11.7%
+SLVT cells, top                      1.9%          at most 32%      5.8%
+die cells, taps, fill, spares aside  128,769       at most 135,000  133,675
+``ed_part`` power (estimate)         30.76 mW      at most 33.5 mW  32.05 mW
+top power (estimate)                 147.9 mW      at most 162 mW   154.97 mW
+die area, partition                  21,838 um2    at most 21,839   21,838 um2
+die area, top                        119,105 um2   at most 119,106  119,105 um2
+partition utilization                52.0%         52 +/- 1%        52.4%
+static IR, partition (VDD)           0.43%         at most 1.0%     0.60%
+static IR, top (VDD)                 1.66%         at most 2.0%     1.73%
+static IR, sum (VDD)                 2.09%         at most 3%       2.33%
+spare groups                         32 a level    32 a level       32 a level
+===================================  ============  ===============  ============
+
+1.4 What is open
+----------------
+
+Nothing of release 1.3 stands in ``signoff/pending``. The release is to be
+recorded from one clean ``make signoff``.
+
+- The second mutant draw (``--seed 2``) has not been run on release 1.3.
+  On 1.2.1's function it catches 25 of 30 mutants, under the 85% bar
+  (section 2.4).
+- The bench's random reset points of ``reset_core`` and ``mirror_reset``
+  are moved for 1.3 (section 1.2), so 1.3 runs those two tests with
+  stimulus that differs from 1.2.1's.
+- Sign-off's bench takes twelve runs; the other nine runs and the credit
+  bench run as its extra benches, and the partition checkers outside it.
+
+2. Release 1.2.1
 ================
 
 Release 1.2.1 changes one rule of the ingress. A first segment whose tag is
@@ -31,7 +135,7 @@ abstract, constraints, partition and PLL are those of 1.2, and wafers held
 before the first metal take it. The Allium-ED Specification, section 17,
 gives the readings on 1.2, the patch and the method.
 
-1.1 Release
+2.1 Release
 -----------
 
 The release is made from commit ``65d49a7`` on a rebuild of release 1.2
@@ -58,7 +162,7 @@ changes of M1. A spare's output had no wiring in release 1.2, so it can't
 be joined without one, and the merged M1 mask of the two releases is equal
 (XOR area 0, ``make r12-check-masks-r121``), so the item is open as a
 limit of the check. The top's levels check reads release 1.2's partition,
-whose power goal stays open as in section 2.4. At the release bars
+whose power goal stays open as in section 3.4. At the release bars
 (``SIGNOFF_FLAGS=--release``, run 027) the top fails on these two items
 alone, with the record check among the passed ones.
 
@@ -74,7 +178,7 @@ fewer than in run 027, since a clean checkout has no lock to compare. The
 ``runs/028_handoff_1.2.1.sha256``, against which ``make signoff`` now
 compares them.
 
-1.2 What changed
+2.2 What changed
 ----------------
 
 ========================================  ==========================================
@@ -118,7 +222,7 @@ and 1.2.1 DEFs.
    wiring by layer (M2 green, M3 blue, M4 yellow, M5 magenta) and the kept
    wiring of changed nets in grey
 
-1.3 What is closed
+2.3 What is closed
 ------------------
 
 Every goal of release 1.2.1 is met, from sign-off's run 027 on the 1.2.1
@@ -179,7 +283,7 @@ r12-fault-bench-r121`` runs a scheduler without the interlock term, which
 fails the interleave check, and one with a slot's credit count reloaded in
 every cycle, which fails the credit checker, each in both simulators.
 
-1.4 What is open
+2.4 What is open
 ----------------
 
 * Sign-off's frozen item ``layer/M1`` counts 56 new VIA12 cuts while the
@@ -195,7 +299,7 @@ every cycle, which fails the credit checker, each in both simulators.
   since the slot still has a free position when its early beat arrives; the
   new credit checker catches it, but sign-off builds its bench without the
   checkers. Mutants 4, 17, 25 and 27 and controls 92, 102 and 104 are those
-  of release 1.2 (section 2.4).
+  of release 1.2 (section 3.4).
 * The tag-interleave check fires only where the sink holds back several
   segments of the old sub-field, which the last round of ``interlock_wait``
   does.
@@ -204,7 +308,7 @@ every cycle, which fails the credit checker, each in both simulators.
 * The weaknesses of release 1.2 below stand.
 
 
-2. Release 1.2
+3. Release 1.2
 ==============
 
 Release 1.2 lays out both levels again from the 1.0 RTL with the mirror
@@ -219,7 +323,7 @@ section 16, gives the measures and their estimate. The flow scripts and
 settings of release 1.2 are in ``flow/r12/`` and its make in ``flow/r12.mk``,
 so the scripts that build releases 1.0 and 1.1.1 are unchanged.
 
-2.1 Release
+3.1 Release
 -----------
 
 The release is made from commit ``cb2be03``. Run 025 cloned it into an
@@ -257,7 +361,7 @@ with 224 files, and the stream-port timing of its views lay within -8.0 to
 +15.3 ps of flat timing (bound +/-20 ps). Their hashes are committed in
 ``runs/025_handoff_1.2.sha256``.
 
-2.2 What changed
+3.2 What changed
 ----------------
 
 The measures and what each gave are listed below, from the classes of
@@ -288,7 +392,7 @@ clock gates in the top's synthesis (2.96 mW less at the top) were dropped,
 since their registers came 40 to 130 ps after the others, against the tree
 bounds and the port rule. Both are recorded in ``runs/023_r12_layouts.rst``.
 
-2.3 What is closed
+3.3 What is closed
 ------------------
 
 Every target of the specification holds at release 1.2, and so do its own
@@ -349,7 +453,7 @@ stated power, so those figures are estimates. The sign-off excerpts are in
 ``runs/excerpts_1.2.rst``, and the record of the run in
 ``runs/024_make_signoff.rst``.
 
-2.4 What is open
+3.4 What is open
 ----------------
 
 * The partition draws 30.76 mW in the workload against the target of
@@ -391,7 +495,7 @@ stated power, so those figures are estimates. The sign-off excerpts are in
   spare flops.
 
 
-3. Release 1.1.1
+4. Release 1.1.1
 ================
 
 Release 1.1.1 reverses the codes of a mirrored segment once per eye, at the
@@ -403,7 +507,7 @@ sink that works with release 1.1 works unchanged. The Allium-ED
 Specification, section 15.3, gives the new placement and section 15.5 the
 estimate by class.
 
-3.1 Release
+4.1 Release
 -----------
 
 The release is made from commit ``83fd0d2``. Its figures come from run 021,
@@ -433,7 +537,7 @@ hashes as before. The 26 hashes of each release are committed in
 ``runs/021_handoff_1.0.sha256`` and ``runs/021_handoff_1.1.1.sha256``, and
 runs 024, 025 and 028 kept them file for file.
 
-3.2 The ECO
+4.2 The ECO
 -----------
 
 The ECO starts from the routed 1.0 top before fill. It adds 448 gates and
@@ -475,7 +579,7 @@ The ECO's added cells are shown below, drawn by ``scripts/eco_picture.py``
    egress port registers in the west and east channels, the column logic and
    flops in the spine
 
-3.3 What is closed
+4.3 What is closed
 ------------------
 
 Every target of the specification holds at the ECO's layout. The main ones
@@ -514,7 +618,7 @@ replays a mirrored case of the reference model (``eco/mirror/cases``), and
 every egress beat of every replayed case is compared bit for bit with its
 file.
 
-3.4 What is open
+4.4 What is open
 ----------------
 
 * With ``--seed 2``, sign-off's second mutant draw, the 1.1.1 bench catches
@@ -548,7 +652,7 @@ file.
 * The weaknesses of release 1.0 below stand.
 
 
-4. Release 1.1
+5. Release 1.1
 ==============
 
 Bit 13 of a configuration beat is now the mirror flag M of its eye. With
@@ -573,7 +677,7 @@ of the model. The top is changed by an ECO on its routed database before
 fill, and is then filled again and signed off with its own configuration,
 ``allium_ed_mirror``.
 
-4.1 Release
+5.1 Release
 -----------
 
 The release is made from commit ``17770b2``, and release 1.1 builds from that
@@ -597,7 +701,7 @@ Level                   Sign-off, run 018                   Release bars, same b
 
 The ECO's top passes every check that the top's locked limits set, and the
 project's own checks passed 11 of 11 on it. The one item that is not met is
-the ECO's own goal on the nets that it reroutes (section 3.2). It stands in
+the ECO's own goal on the nets that it reroutes (section 4.2). It stands in
 ``signoff/pending``, so ``make signoff`` gives SIGNOFF OPEN, and the release
 bars, which allow nothing open, fail on it. Release 1.1 is therefore not
 signed off. It goes on from the ECO's routed database of run 018, whose
@@ -605,7 +709,7 @@ hand-off views ``make handoff`` wrote into ``build/handoff_1.1`` (MANIFEST
 PASS, 221 files) and whose stream-port timing lay within -9.4 to +15.6 ps of
 flat timing (bound +/-20 ps).
 
-4.2 The ECO
+5.2 The ECO
 -----------
 
 The ECO starts from the routed 1.0 top before fill. It adds 672 gates and
@@ -630,7 +734,7 @@ shares with the code buffer, most of the repair buffers and the 292
 neighbouring nets that the router rewired (``runs/017_mirror_eco.rst``).
 The bound stays, and the miss is the one open item of the release.
 
-4.3 What is closed
+5.3 What is closed
 ------------------
 
 Every target of the specification holds at the ECO's layout. The main ones
@@ -664,7 +768,7 @@ eighteen bench runs in both simulators. The sign-off excerpts are in
 ``runs/excerpts_1.1.rst``, and the record of the run in
 ``runs/018_make_signoff.rst``.
 
-4.4 What is open
+5.4 What is open
 ----------------
 
 * The nets rerouted by the ECO, 1,976 against its own bound of 1,625, stand
@@ -687,7 +791,7 @@ eighteen bench runs in both simulators. The sign-off excerpts are in
 * The weaknesses of release 1.0 below stand, except that ``make signoff``
   now runs ``make equiv-part-final``.
 
-5. Release 1.0
+6. Release 1.0
 ==============
 
 Release 1.0 holds the RTL of both levels (frozen at commit ``7f253a3``), the
@@ -705,7 +809,7 @@ The full sign-off reports and the project's flat checks are copied under
 
    Routed top of release 1.0, run 016
 
-5.1 Release
+6.1 Release
 -----------
 
 The release is made from commit ``67dd112``. Its figures come from run 016,
@@ -745,7 +849,7 @@ changed from AO221 to OA221, the target fails at a write-data pin of an
 error-row SRAM (``runs/016_make_signoff.rst``). ``make signoff`` runs it
 from release 1.1 on.
 
-5.2 What is closed
+6.2 What is closed
 ------------------
 
 Every target of the specification is met in run 016, among them the
@@ -768,7 +872,7 @@ DRC, LVS, routing                           clean         clean
 
 Paths that touch the SRAMs rest on their typical-only views, and power and IR
 on the macros' stated power, so those figures are estimates. The full table
-of targets of releases 1.2 and 1.1.1 is in section 2.3, and the sign-off
+of targets of releases 1.2 and 1.1.1 is in section 3.3, and the sign-off
 excerpts of release 1.0 are in ``runs/excerpts.rst``.
 
 The changes since the first complete sign-off (run 014) are these. The top's
@@ -783,7 +887,7 @@ testbench checkers. The formal proofs of two surviving mutants are kept. The
 hand-off views, partition budgets, integration notes and placed-cell report
 were added.
 
-5.3 What is open
+6.3 What is open
 ----------------
 
 Nothing is open in sign-off, and ``signoff/pending`` is empty. These

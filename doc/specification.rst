@@ -1432,3 +1432,33 @@ partition ports
 Hold repair keeps release 1.2's margins and method, the clock trees keep
 their bounds (30 ps in the partition, 20 ps on the top's leaves), and the
 port registers stay within 30 ps of the mean arrival.
+
+18.4 Results
+------------
+
+The first layouts (run 029) met 0.800 ns with no failing class in flat
+timing, but the die held 135,869 cells against its 135,000, since the
+placement repair of a 20 ps margin added about 360 cells a partition. With
+that repair made to zero slack, and the tree stage's 15 ps margin kept,
+both levels were laid out again and signed off (run 030). The table below
+gives flat timing of the routed levels at SS by class, against the
+estimate.
+
+===============================  ======================  ======================
+Class                            1.2 / 1.2.1 at 0.800    1.3, run 030
+                                 failing, WNS ps         failing, WNS ps
+===============================  ======================  ======================
+loop S0 (v)                      36, -28.0               0, +39.1
+loop S2 (level)                  32, -43.8               0, +36.7
+loop S3 (error)                  552, -47.1              0, +27.8
+partition, other lane registers  88, -32.4               0, +33.3
+scheduler hold cone              100, -50.9              0, above +40
+port registers, ingress          439, -49.1              0, +26.8
+port registers, egress           66, -20.0               0, above +40
+every other class                0                       0, above +40
+===============================  ======================  ======================
+
+The SLVT share rose from 8.4% to 11.7% in the partition and from 1.9% to
+5.8% at the top, against the 32% cap, and the loop needed no change of its
+RTL. The other figures of release 1.3 are given in the Allium-ED Release
+Notes, section 1.

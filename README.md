@@ -64,13 +64,13 @@ rest on the macros' stated power, so those figures are estimates.
 Five rows stand in `signoff/pending`, and releases 1.2 and 1.2.1 fail the
 release bars on them alone (runs 025 and 028); 1.0 and 1.1.1 have none.
 
-- Release 1.2's power: partition 30.76 mW against 29.5 mW and die 147.9 mW against 142.5 mW after three attempts, and the top's levels check on the partition (release notes, section 2.4).
-- Release 1.2.1's frozen M1 item (56 new VIA12, the M1 mask equal, which `make r12-check-masks-r121` checks) and its levels check on 1.2's partition (section 1.4).
-- The second mutant draw (`--seed 2`) catches 25 of 30 mutants, under the 85% bar (sections 1.4, 2.4 and 3.4).
-- Thin margins: 1.2.1's setup of +37.9 ps through three x1 spare levels, and the port registers' spread of 21.3 ps against 30 ps (sections 1.4 and 2.4).
-- The bench: sign-off's bench takes twelve runs, and the partition and credit checkers run outside it (sections 1.4, 3.4 and 5.3).
+- Release 1.2's power: partition 30.76 mW against 29.5 mW and die 147.9 mW against 142.5 mW after three attempts, and the top's levels check on the partition (release notes, section 3.4).
+- Release 1.2.1's frozen M1 item (56 new VIA12, the M1 mask equal, which `make r12-check-masks-r121` checks) and its levels check on 1.2's partition (section 2.4).
+- The second mutant draw (`--seed 2`) catches 25 of 30 mutants, under the 85% bar (sections 2.4, 3.4 and 4.4).
+- Thin margins: 1.2.1's setup of +37.9 ps through three x1 spare levels, and the port registers' spread of 21.3 ps against 30 ps (sections 2.4 and 3.4).
+- The bench: sign-off's bench takes twelve runs, and the partition and credit checkers run outside it (sections 2.4, 4.4 and 6.3).
 - The PLL is a behavioural model and abstract, and its layout must replace the placeholder cell (Integration Notes, section 10).
-- Eight quantizer registers are proved only through what they drive (section 5.1), and release 1.2 has spare gates but no spare flops (section 2.4).
+- Eight quantizer registers are proved only through what they drive (section 6.1), and release 1.2 has spare gates but no spare flops (section 3.4).
 
 ## Building and testing
 
