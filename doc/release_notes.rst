@@ -86,6 +86,7 @@ Figure                               1.2, run 025  Target           1.3, run 030
 setup WNS, SS, flat                  +39.7 ps      at least 0       +26.8 ps
 setup WNS, sign-off, partition       +41.7 ps      at least 0       +27.8 ps
 setup WNS, sign-off, top             +41.6 ps      at least 0       +40.6 ps
+hold WNS, flat, every corner, mode   +7.4 ps       at least +2 ps   +4.8 ps
 hold WNS, sign-off, partition        +8.3 ps       at least +2 ps   +8.1 ps
 hold WNS, sign-off, top              +7.4 ps       at least +2 ps   +4.8 ps
 throughput                           17.35 Gpx/s   at least 17.92   19.275 Gpx/s
@@ -98,9 +99,9 @@ top power (estimate)                 147.9 mW      at most 162 mW   154.97 mW
 die area, partition                  21,838 um2    at most 21,839   21,838 um2
 die area, top                        119,105 um2   at most 119,106  119,105 um2
 partition utilization                52.0%         52 +/- 1%        52.4%
-static IR, partition (VDD)           0.43%         at most 1.0%     0.60%
-static IR, top (VDD)                 1.66%         at most 2.0%     1.73%
-static IR, sum (VDD)                 2.09%         at most 3%       2.33%
+static IR, partition, VDD / VSS      0.43 / 0.46%  at most 1.0%     0.49 / 0.60%
+static IR, top, VDD / VSS            1.66 / 1.07%  at most 2.0%     1.73 / 1.11%
+static IR, sum, VDD / VSS            2.09 / 1.53%  at most 3%       2.21 / 1.71%
 spare groups                         32 a level    32 a level       32 a level
 ===================================  ============  ===============  ============
 
@@ -109,6 +110,12 @@ spare groups                         32 a level    32 a level       32 a level
 
 Nothing of release 1.3 stands in ``signoff/pending``. The release is to be
 recorded from one clean ``make signoff``.
+
+- The hand-off's timing check fails on one group of 48. At SS the view
+  asks for 24.0 ps more hold at ``s_axis_l_tdata[153]`` than flat timing
+  (bound 20 ps), so the view is pessimistic there. The difference lies in
+  the timing model's early delays through the port's two AO32 cells, not in
+  extraction (``runs/030_r13_recorded.rst``).
 
 - The second mutant draw (``--seed 2``) has not been run on release 1.3.
   On 1.2.1's function it catches 25 of 30 mutants, under the 85% bar
