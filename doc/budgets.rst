@@ -31,13 +31,18 @@ below.
 Mode             Period      Max delay   Derivation
 ===============  ==========  ==========  =============================================
 func             888.8 ps    444.4 ps    888.8 / 2, inputs and outputs alike
+func, 1.3        800.0 ps    400.0 ps    800.0 / 2, inputs and outputs alike
 shift            10,000 ps   5,000 ps    10,000 / 2, inputs and outputs alike
 ===============  ==========  ==========  =============================================
 
 The minimum delay is 0 in both modes, so hold at the pin is met by each side
 on its own. With the 25 ps setup uncertainty the partition keeps
 444.4 - 25 = 419.4 ps from an input pin to its first register, and the same
-from its last register to an output pin. The fast-corner repair at each level
+from its last register to an output pin. Release 1.3 runs the core at
+800.0 ps, so each side keeps 400.0 - 25 = 375.0 ps; its partition's
+constraints derive the budget from their own period in the same way. In run
+030 no partition port path of 1.3 was within 40 ps of its budget in flat
+timing at SS (Allium-ED Specification, section 18.4). The fast-corner repair at each level
 covers the 8 ps hold uncertainty and the skew of the port registers against
 the mean.
 
