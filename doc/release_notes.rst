@@ -113,9 +113,10 @@ recorded from one clean ``make signoff``.
 
 - The hand-off's timing check fails on one group of 48. At SS the view
   asks for 24.0 ps more hold at ``s_axis_l_tdata[153]`` than flat timing
-  (bound 20 ps), so the view is pessimistic there. The difference lies in
-  the timing model's early delays through the port's two AO32 cells, not in
-  extraction (``runs/030_r13_recorded.rst``).
+  (bound 20 ps), so the view is pessimistic there. The layout tool's
+  timer, which writes the view, gives the port's two AO32 cells early
+  delays about 24 ps shorter in all than the static timer of flat timing
+  does on the same parasitics (``runs/030_r13_recorded.rst``).
 
 - The second mutant draw (``--seed 2``) has not been run on release 1.3.
   On 1.2.1's function it catches 25 of 30 mutants, under the 85% bar

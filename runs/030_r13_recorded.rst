@@ -87,6 +87,10 @@ At ``s_axis_l_tdata[153]`` the view asks for 24.0 ps more hold than flat
 timing at SS, so it is pessimistic. The port's path runs through a BUFx4,
 two AO32 cells and an HB2 cell into its ingress register, with 85.0 ps of
 flat hold slack. A views session that read sign-off's own parasitics in
-place of its extraction gave +25.2 ps, so the difference lies in the timing
-model's early delays, not in extraction. Every other group lies within -5.9
-to +16.7 ps. The check stays as it is, and the miss is listed.
+place of its extraction gave +25.2 ps, so the difference is not extraction.
+In that session the layout tool's timer gives the two AO32 cells early
+delays of 20.3 and 19.5 ps, where the static timer of flat timing gives 30.9
+and 33.5 ps on the same parasitics, and the timing view is written by the
+layout tool's timer. Every other group lies within -5.9 to +16.7 ps. The
+check stays as it is, and the miss is listed. Writing 1.3's timing views
+with the static timer of flat timing was not tried.
