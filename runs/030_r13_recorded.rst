@@ -92,5 +92,8 @@ In that session the layout tool's timer gives the two AO32 cells early
 delays of 20.3 and 19.5 ps, where the static timer of flat timing gives 30.9
 and 33.5 ps on the same parasitics, and the timing view is written by the
 layout tool's timer. Every other group lies within -5.9 to +16.7 ps. The
-check stays as it is, and the miss is listed. Writing 1.3's timing views
-with the static timer of flat timing was not tried.
+check stays as it is, and the miss is listed. A first view written by the
+static timer of flat timing (its ``write_timing_model``, on the same
+netlist, parasitics and stand-in clock port) was 220 to 390 ps away from
+flat timing at every port, by far more than the clock network's spread;
+its cause was not found, and it was not pursued further in this run.
