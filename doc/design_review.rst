@@ -449,7 +449,8 @@ The findings, their fixes and the runs that cover them are listed below.
        points of ``reset_core`` and ``mirror_reset`` inside the core cycle,
        since the eighth fell on the next edge (run 029).
      - sign-off's bench, gatesim and power checks on both 1.3 levels
-       (``period_ns=0.8`` and 32.4 and 156.3 mW in run 029),
+       (``period_ns=0.8``, 24 of 24 gate-level runs, 32.05 and 154.97 mW in
+       run 030),
        ``make r13-check-core-period-r13`` (the monitor on the routed
        netlists) and its fault ``core_period_straps`` (the 1.3 netlist with
        12'h8AD, refused at 0.8889 ns)
@@ -462,7 +463,7 @@ The findings, their fixes and the runs that cover them are listed below.
        states before the run. Release 1.3 adds none (specification, section
        18.1), so the goal stays at 4,250 cycles.
      - sign-off's ``throughput_gpx_s`` limit (19.275 Gpx/s) and
-       ``bench_cycles`` goal (4,250) on the 1.3 top (run 029)
+       ``bench_cycles`` goal (4,250) on the 1.3 top (runs 029 and 030)
    * - J3
      - ``make signoff`` would no longer run the command on the earlier
        releases, and view hashes do not cover the ECOs' frozen checks,
@@ -487,5 +488,5 @@ The findings, their fixes and the runs that cover them are listed below.
        cone from ``busy_q``, ``snap_tag`` and the beat's tag as a class of
        its own (specification, section 18.2).
      - ``make timing-classes``: the hold cone at -50.9 ps on 1.2.1, with no
-       failing endpoint of the placed 1.3 top, and above +30 ps in flat
-       timing of the routed 1.3 pair (run 029)
+       failing endpoint of the placed 1.3 top, and above +40 ps in flat
+       timing of the routed 1.3 pair (runs 029 and 030)

@@ -118,9 +118,14 @@ recorded from one clean ``make signoff``.
   delays about 24 ps shorter in all than the static timer of flat timing
   does on the same parasitics (``runs/030_r13_recorded.rst``).
 
-- The second mutant draw (``--seed 2``) has not been run on release 1.3.
-  On 1.2.1's function it catches 25 of 30 mutants, under the 85% bar
-  (section 2.4).
+- The second mutant draw (``--seed 2``) on the 1.3 top catches 25 of 30
+  mutants (83.3%, under the 85% bar; two more were proved equivalent), with
+  the survivors of 1.2.1's draw: 0, 4, 17, 25 and 27, and controls 92, 102
+  and 104 (section 2.4). Mutants 4 and 27 and controls 102 and 104 change
+  no output, as the word-level proofs of release 1.2 show for the same
+  partition RTL. No better test was written for 0, 17 and 25 in this
+  release. The default draw, which sign-off judges, catches 90% and 100%
+  of the controls.
 - The bench's random reset points of ``reset_core`` and ``mirror_reset``
   are moved for 1.3 (section 1.2), so 1.3 runs those two tests with
   stimulus that differs from 1.2.1's.
