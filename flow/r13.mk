@@ -97,12 +97,22 @@ endif
 # routed 1.3 layout as it comes. ESTIMATE_TOP_V and ESTIMATE_PART_V name
 # the netlists; SPEFs given as "none" leave a placed level without
 # parasitics and the clocks ideal.
+# In the release 1.3 make the pair is 1.3's own, as sign-off left it.
 ESTIMATE        ?= $(BUILD)/estimate_r13
+ifeq ($(R13_MAKE),)
 ESTIMATE_NAME   ?= final_r121
 ESTIMATE_TOP_V  ?= $(BUILD)/r12/signoff/allium_ed_r121/layout/final.v
 ESTIMATE_PART_V ?= $(BUILD)/r12/signoff/ed_part/layout/final.v
 ESTIMATE_TOP_SPEF  ?= $(BUILD)/r12/signoff/allium_ed_r121/parasitics/SS.spef
 ESTIMATE_PART_SPEF ?= $(BUILD)/r12/signoff/ed_part/parasitics/SS.spef
+else
+ESTIMATE_NAME   ?= routed_r13
+ESTIMATE_TOP_V  ?= $(BUILD)/signoff/allium_ed/layout/final.v
+ESTIMATE_PART_V ?= $(BUILD)/signoff/ed_part/layout/final.v
+ESTIMATE_TOP_SPEF  ?= $(BUILD)/signoff/allium_ed/parasitics/SS.spef
+ESTIMATE_PART_SPEF ?= $(BUILD)/signoff/ed_part/parasitics/SS.spef
+ESTIMATE_SLACK  ?= 40
+endif
 ESTIMATE_CLOCKS ?= propagated
 ESTIMATE_SDC    ?= constraints/r13/allium_ed_func.sdc
 ESTIMATE_SLACK  ?= 0
@@ -158,10 +168,10 @@ r13-faults: fault-bench-r13 fault-timing-classes
 ci-r13-part: place-part check-part equiv-part signoff-early-part
 ci-r13-top: place-top check-top signoff-early-top check-bump-sources
 
-# a table cut after 100 lines must be refused
+# the table without its END line must be refused
 .PHONY: fault-timing-classes
-fault-timing-classes:
+fault-timing-classes: timing-classes
 	@mkdir -p $(FAULTS)
-	head -100 $(ESTIMATE)/$(ESTIMATE_NAME).tsv > $(FAULTS)/classes_cut.tsv
+	sed '$$d' $(ESTIMATE)/$(ESTIMATE_NAME).tsv > $(FAULTS)/classes_cut.tsv
 	$(call expect_failure,classes_cut,TIMING CLASSES FAIL: no END line,\
 	  python3 scripts/timing_classes.py $(FAULTS)/classes_cut.tsv)
