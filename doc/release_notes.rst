@@ -37,15 +37,22 @@ the timing by class.
 -----------
 
 Both levels were signed off with ``--record`` on the layouts of commit
-``b49b4a4`` (run 030), whose figures sign-off now compares at the release
-bars. The verdicts are given below.
+``b49b4a4`` (run 030), whose figures sign-off compares at the release bars.
+A ``make signoff`` of commit ``2a573ad`` from an empty build folder, beside
+the lock (run 031), rebuilt both levels byte for byte and judged them at the
+release bars. The verdicts are given below.
 
-======================  ==================================
-Level                   Sign-off, run 030
-======================  ==================================
-``ed_part_r13``         SIGNOFF PASS, 28 checks passed
-``allium_ed_r13``       SIGNOFF PASS, 29 checks passed
-======================  ==================================
+======================  ================================  ==================================
+Level                   Sign-off, run 030                 Release bars, run 031
+======================  ================================  ==================================
+``ed_part_r13``         SIGNOFF PASS, 28 checks passed    SIGNOFF PASS, 29 checks passed
+``allium_ed_r13``       SIGNOFF PASS, 29 checks passed    SIGNOFF PASS, 30 checks passed
+======================  ================================  ==================================
+
+Run 031 is not a clean record of every release, since the 1.0 top's
+sign-off was killed for memory in mid-run and run again on the same build,
+and the 1.2.1 side had not ended at the session's end
+(``runs/031_make_signoff.rst``).
 
 1.2 What changed
 ----------------
@@ -108,8 +115,9 @@ spare groups                         32 a level    32 a level       32 a level
 1.4 What is open
 ----------------
 
-Nothing of release 1.3 stands in ``signoff/pending``. The release is to be
-recorded from one clean ``make signoff``.
+Nothing of release 1.3 stands in ``signoff/pending``. One clean ``make
+signoff`` of every release, with nothing else running beside it, is still
+to be made.
 
 - The hand-off's timing check fails on one group of 48. At SS the view
   asks for 24.0 ps more hold at ``s_axis_l_tdata[153]`` than flat timing

@@ -29,7 +29,7 @@ release 1.1 (run 018, commit `17770b2`), which 1.1.1 replaces.
 | 1.1.1 | horizontal mirror, an ECO on 1.0's routed top | `ed_part` and `allium_ed_mirror` SIGNOFF PASS, 27 and 29 checks, and PASS at the release bars | run 021, `83fd0d2` |
 | 1.2 | 1.1.1's function on new base layers and a new outline, with spare cells | both levels SIGNOFF OPEN, 26 checks each, on the power goals (the top also on the partition's verdict); FAIL at the release bars, 27 checks, on the same items alone | run 025, `cb2be03` (figures of run 024) |
 | 1.2.1 | tag interlock, a metal-only ECO on 31 spares of the 1.2 top; a drop-in replacement for 1.2 | `allium_ed_r121` SIGNOFF OPEN, 28 checks (27 in run 028, with no lock to compare), on frozen M1 and levels; FAIL at the release bars on these alone | run 027, `65d49a7`; run 028, `93d061e` |
-| 1.3 | 1.25 GHz speed grade of 1.2.1 on 1.2's outline, core clock 0.800 ns, straps 12'h8B2 | `ed_part_r13` and `allium_ed_r13` SIGNOFF PASS, 28 and 29 checks (with `--record`); the clean `make signoff` at the release bars is running | run 030, `b66ccd3` |
+| 1.3 | 1.25 GHz speed grade of 1.2.1 on 1.2's outline, core clock 0.800 ns, straps 12'h8B2 | `ed_part_r13` and `allium_ed_r13` SIGNOFF PASS, 28 and 29 checks (with `--record`), and PASS at the release bars, 29 and 30 checks, in `make signoff`; its hand-off timing check fails on one group | run 030, `b66ccd3`; run 031, `2a573ad` |
 
 ## Targets and results
 
