@@ -18,8 +18,9 @@ The run is not clean. At 12:20 the kernel's out-of-memory killer ended the
 1.0 top's sign-off (a sign-off process of 7 GB), while a second mutant draw
 and a CI run were started beside the three sides. The 1.0 top's sign-off,
 its project checks and its hand-off were then run again on the same build,
-beside the remaining steps, and the session's landing came before the 1.2.1
-side had ended.
+beside the remaining steps (SIGNOFF PASS, 29 checks; project checks 10 of
+10; hand-off hashes equal to run 021), and the session's landing came
+before the 1.2.1 side had ended.
 
 Verdicts
 ========
@@ -51,8 +52,9 @@ Hand-off
 - 1.2: timing within -8.0 to +15.3 ps, and HANDOFF HASHES PASS, 26 files as
   in run 025.
 - 1.0: failed in the run on the missing sign-off report of the killed top.
-  Its project checks and hand-off were run again on the same build after
-  the top's sign-off, and had not ended when the session landed.
+  After the top's sign-off was run again, its project checks passed 10 of
+  10 on the same build, and its hand-off was run again: MANIFEST PASS and HANDOFF HASHES PASS, 26
+  files as in run 021.
 - 1.3: MANIFEST PASS (224 files). The timing check failed on the group that
   run 030 found (SS ``s_axis_l`` data hold, +24.0 ps), and make stopped
   there, so the abstract's check did not run in the run. On the same build
