@@ -35,7 +35,8 @@ r13-src: $(R13_SRC)/stamp
 $(R13_BUILD)/stamps/src: $(wildcard rtl/*.sv tb/*.sv model/*.py tests/cases/*/* eco/mirror/cases/*/* eco/interlock/cases/*/*) \
     tests/credit/ed_credit_tb.sv design.json designs/ed_part.json $(MIRROR_PATCHES) $(R121_PATCHES) $(R13_PATCHES) \
     eco/mirror/tests.txt eco/interlock/tests.txt signoff/allium_ed_r13.toml signoff/ed_part_r13.toml \
-    constraints/r13/allium_ed_func.sdc constraints/r13/ed_part_func.sdc scripts/eco_design_runs.py FORCE
+    constraints/r13/allium_ed_func.sdc constraints/r13/allium_ed_shift.sdc constraints/r13/ed_part_func.sdc \
+    scripts/eco_design_runs.py FORCE
 	$(call content_stamp,$^,$(R13_SRC) $(R13_STRAPS) $(R13_PERIOD))
 
 $(R13_SRC)/stamp: $(R13_BUILD)/stamps/src
@@ -73,7 +74,7 @@ R13_VARS = R13_MAKE=1 R13_BUILD=$(R13_BUILD) BUILD=$(R13_BUILD) THREADS=$(THREAD
            PART_SETTINGS="$(R13_PART_SETTINGS)" PART_OUTLINE_SETTINGS=flow/r13/part/settings.tcl \
            PART_COMMON="flow/part/settings.tcl flow/r12/part/settings.tcl flow/r13/part/settings.tcl flow/common/open.tcl" \
            TOP_FLOW="flow/r13/top flow/r12/top" TOP_TOML=signoff/allium_ed_r13.toml \
-           TOP_SDC=constraints/r13/allium_ed_func.sdc \
+           TOP_SDC=constraints/r13/allium_ed_func.sdc TOP_SHIFT_SDC=constraints/r13/allium_ed_shift.sdc \
            TOP_SETTINGS="$(R13_TOP_SETTINGS)" \
            TOP_COMMON="flow/top/settings.tcl flow/r12/top/settings.tcl flow/r13/top/settings.tcl flow/common/open.tcl" \
            TOP_INCLUDE=$(R13_SRC)/rtl TOP_ROUTED_PNG=doc/img/allium_ed_r13_routed.png \

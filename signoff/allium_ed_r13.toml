@@ -68,7 +68,7 @@ sdc  = ["constraints/r13/allium_ed_func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc  = ["constraints/allium_ed_shift.sdc"]
+sdc  = ["constraints/r13/allium_ed_shift.sdc"]
 
 # ------------------------------------------------------------------
 # Ports

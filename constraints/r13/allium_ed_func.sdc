@@ -112,7 +112,10 @@ set_false_path -hold -through [get_pins u_pll/LOCK]
 # rst_ref_n clears the reference reset synchronizer at once and is released
 # on ref_clk, so its path is bounded to a tenth of the reference period.
 set_max_delay [expr {$ref_period / 10}] -ignore_clock_latency -from [get_ports rst_ref_n]
-# The reference reset's release is resynchronized, so it has no hold relation.
+# rst_ref_n also clears the core reset synchronizer at once, like rst_core_n,
+# and is released on clk_core there, so that path gets rst_core_n's bound.
+set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_ref_n] -to [get_clocks clk_core]
+# Both releases of rst_ref_n are resynchronized, so it has no hold relation.
 set_false_path -hold -from [get_ports rst_ref_n]
 
 # ============================================================================
