@@ -99,18 +99,18 @@ check-clock-tree:
 TOP_SDC_func  = $(TOP_SDC)
 TOP_SDC_shift = $(TOP_SHIFT_SDC)
 
-# Setup at the slow corner and hold at the fast one, in both modes. Every
-# run is made before the target fails.
-FLAT_RUNS ?= func:SS:setup func:FF:hold shift:SS:setup shift:FF:hold
+# Setup at the slow corner and hold at the slow and the fast one, in both
+# modes. Every run is made before the target fails.
+FLAT_RUNS ?= func:SS:setup func:SS:hold func:FF:hold shift:SS:setup shift:SS:hold shift:FF:hold
 FLAT_FLOOR_setup ?= 0
 FLAT_FLOOR_hold  ?= 0
 
 # $(1) mode, $(2) corner, $(3) setup or hold
 flat_run = $(call FLAT_ENV,$(2)) FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_CHECK=$(3) FLAT_FLOOR=$(FLAT_FLOOR_$(3)) \
              FLAT_SDC=$(TOP_SDC_$(1)) $(FLAT_STA) scripts/check_flat_timing.tcl \
-             > $(CHECKS)/flat_$(1)_$(2).log 2>&1 \
+             > $(CHECKS)/flat_$(1)_$(2)_$(3).log 2>&1 \
            || failed=$$((failed + 1)); \
-           grep -E '^(Error|FLAT|note)' $(CHECKS)/flat_$(1)_$(2).log || tail -5 $(CHECKS)/flat_$(1)_$(2).log;
+           grep -E '^(Error|FLAT|note)' $(CHECKS)/flat_$(1)_$(2)_$(3).log || tail -5 $(CHECKS)/flat_$(1)_$(2)_$(3).log;
 
 check-flat-timing:
 	@mkdir -p $(CHECKS)

@@ -98,7 +98,7 @@ docs-faults:
 	$(call doc_failure,budgets_no_report,BUDGETS FAIL: .*report.json,\
 	  python3 scripts/budgets.py --part-signoff $(DOC_FAULTS)/empty --top-signoff $(TOP_SIGNOFF) \
 	  --checks $(CHECKS) --part-lef $(PART_LEF) --clock-check scripts/check_clock_tree.tcl --out $(DOC_FAULTS)/budgets.rst)
-	$(call doc_failure,excerpts_no_checks,EXCERPTS FAIL: .*flat_func_SS.log,\
+	$(call doc_failure,excerpts_no_checks,EXCERPTS FAIL: .*flat_func_SS_setup.log,\
 	  python3 scripts/signoff_excerpts.py --part-signoff $(PART_SIGNOFF) --top-signoff $(TOP_SIGNOFF) \
 	  --checks $(DOC_FAULTS)/empty --halo $(HALO_REPORT) --out $(DOC_FAULTS)/excerpts.rst)
 	python3 -c "import json, sys; report = json.load(open(sys.argv[1])); del report['checks']['ir']; \

@@ -20,7 +20,7 @@ R12_VARS = R12_MAKE=1 BUILD=$(R12_BUILD) THREADS=$(THREADS) SIGNOFF_THREADS=$(SI
            TOP_INCLUDE=$(R12_SRC)/rtl TOP_ROUTED_PNG=doc/img/allium_ed_r12_routed.png \
            DOC_GEN=doc/generated/r12 BUMP_MAP_PNG=doc/img/bump_map_r12.png EXCERPTS_OUT=runs/excerpts_1.2.rst \
            DOC_TOP_RTL=$(R12_SRC)/rtl/allium_ed.sv \
-           FLAT_RUNS="func:SS:setup func:FF:hold func:TT:hold shift:SS:setup shift:FF:hold shift:TT:hold" \
+           FLAT_RUNS="func:SS:setup func:SS:hold func:FF:hold func:TT:hold shift:SS:setup shift:SS:hold shift:FF:hold shift:TT:hold" \
            FLAT_FLOOR_setup=25 FLAT_FLOOR_hold=2 VT_MAX_COUNT_PART=2189 VT_MAX_COUNT_TOP=2015 \
            PROJECT_CHECKS="utilization channel vt-part vt-top die-cells ir-sum clock-tree flat-timing scan-part scan-top xprop" \
            TOP_RTL="$(patsubst rtl/%,$(R12_SRC)/rtl/%,$(TOP_RTL))"

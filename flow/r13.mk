@@ -80,7 +80,7 @@ R13_VARS = R13_MAKE=1 R13_BUILD=$(R13_BUILD) BUILD=$(R13_BUILD) THREADS=$(THREAD
            TOP_INCLUDE=$(R13_SRC)/rtl TOP_ROUTED_PNG=doc/img/allium_ed_r13_routed.png \
            DOC_GEN=doc/generated/r13 BUMP_MAP_PNG=doc/img/bump_map_r12.png EXCERPTS_OUT=runs/excerpts_1.3.rst \
            DOC_TOP_RTL=$(R13_SRC)/rtl/allium_ed.sv \
-           FLAT_RUNS="func:SS:setup func:FF:hold func:TT:hold shift:SS:setup shift:FF:hold shift:TT:hold" \
+           FLAT_RUNS="func:SS:setup func:SS:hold func:FF:hold func:TT:hold shift:SS:setup shift:SS:hold shift:FF:hold shift:TT:hold" \
            FLAT_FLOOR_setup=0 FLAT_FLOOR_hold=2 DIE_CELLS_MAX=135000 \
            PROJECT_CHECKS="utilization channel vt-part vt-top die-cells ir-sum clock-tree flat-timing scan-part scan-top xprop" \
            TOP_RTL="$(patsubst rtl/%,$(R13_SRC)/rtl/%,$(TOP_RTL))"

@@ -2,9 +2,9 @@
 # check_flat_timing.tcl - flat setup or hold across both levels
 # ----------------------------------------------------------------------------
 # Run in sta once for each mode and corner, with the top's SDC of that mode
-# (scripts/flat_design.tcl gives the inputs). FLAT_CHECK is setup at the
-# slow corner and hold at the fast one. FLAT_CLOCKS=ideal leaves the clocks
-# ideal, for a placed database without a tree.
+# (scripts/flat_design.tcl gives the inputs). FLAT_CHECK is setup or hold.
+# FLAT_CLOCKS=ideal leaves the clocks ideal, for a placed database without a
+# tree.
 
 source [file join [file dirname [info script]] flat_design.tcl]
 

@@ -22,7 +22,8 @@ import textwrap
 GENERATOR = "scripts/signoff_excerpts.py"
 MODES = ("func", "shift")
 CORNERS = ("SS", "TT", "FF")
-FLAT_RUNS = (("func", "SS", "setup"), ("func", "FF", "hold"), ("shift", "SS", "setup"), ("shift", "FF", "hold"))
+FLAT_RUNS = (("func", "SS", "setup"), ("func", "SS", "hold"), ("func", "FF", "hold"),
+             ("shift", "SS", "setup"), ("shift", "SS", "hold"), ("shift", "FF", "hold"))
 
 
 class Missing(Exception):
@@ -102,11 +103,11 @@ def slack_rows(reports):
 def flat_rows(checks):
     rows = []
     for mode, corner, kind in FLAT_RUNS:
-        text = read(f"{checks}/flat_{mode}_{corner}.log")
+        text = read(f"{checks}/flat_{mode}_{corner}_{kind}.log")
         found = re.search(rf"^FLAT {mode} {corner} {kind}\s+WNS\s+(-?[\d.]+) ps\s+TNS\s+(-?[\d.]+) ps", text, re.M)
         result = re.search(r"^FLAT TIMING (PASS|FAIL).*$", text, re.M)
         if not found or not result:
-            raise Missing(f"{checks}/flat_{mode}_{corner}.log has no FLAT line for {mode} {corner} {kind}")
+            raise Missing(f"{checks}/flat_{mode}_{corner}_{kind}.log has no FLAT line for {mode} {corner} {kind}")
         rows.append([mode, corner, kind, f"{float(found.group(1)):+.1f}", found.group(2), result.group(1)])
     return rows
 
