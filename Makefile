@@ -392,6 +392,7 @@ signoff-lane-r13:
 	$(MAKE) --no-print-directory r13-equiv-part-final || status=1; \
 	$(MAKE) --no-print-directory r13-signoff-top $(R13_BARS) || status=1; \
 	$(MAKE) --no-print-directory r13-r13-checks || status=1; \
-	$(MAKE) --no-print-directory handoff check-handoff-timing check-handoff-lef RELEASE=1.3 || status=1; \
+	$(MAKE) --no-print-directory handoff check-handoff-lef RELEASE=1.3 || status=1; \
+	$(MAKE) --no-print-directory check-handoff-timing RELEASE=1.3 || status=1; \
 	$(MAKE) --no-print-directory r13-r13-faults || status=1; \
 	exit $$status
