@@ -155,19 +155,19 @@ signoff-r13-function: r13-src
 
 # Each check that release 1.3 adds, on its planted fault
 .PHONY: r13-faults
-r13-faults: fault-bench-r13 fault-timing-classes
+r13-faults: fault-bench-r13 fault-timing-classes check-top-floorplan-faults
 	$(MAKE) --no-print-directory check-handoff-lef-fault RELEASE=1.3
 
 # ============================================================================
 # CI
 # ============================================================================
-# Both levels through placement with the floorplan and scan-chain check of
-# the partition and the halo check of the top, the placed partition's
+# Both levels through placement with the floorplan and scan-chain checks of
+# both levels and the halo check of the top, the placed partition's
 # equivalence and sign-off's early runs. The scan shift simulations of the
 # placed top take ten minutes, so they run with the project's checks only.
 .PHONY: ci-r13-part ci-r13-top
 ci-r13-part: place-part check-part equiv-part signoff-early-part
-ci-r13-top: place-top check-top signoff-early-top check-bump-sources
+ci-r13-top: place-top check-top check-top-floorplan signoff-early-top check-bump-sources
 
 # the table without its END line must be refused
 .PHONY: fault-timing-classes

@@ -76,7 +76,7 @@ TOP_LAYOUT_ENV = RESULTS=$(TOP) LIB_FILES="$(SLOW_LIBS) $(PLL_LIB_SS) $(PART_LIB
                  MACRO_LEFS="$(PLL_LEF) $(PART_LEF)" SDC=$(TOP_SDC)
 
 .PHONY: top synth-top floorplan-top place-top picture-top check-top \
-        check-halo-faults signoff-early-top ci-top
+        check-halo-faults check-top-floorplan check-top-floorplan-faults signoff-early-top ci-top
 
 top: place-top
 synth-top: $(TOP)/synth/synth.v
@@ -130,6 +130,24 @@ check-top: $(TOP)/5_place.odb scripts/check_halo.py
 # planted in the halo, and on a layout cut short.
 check-halo-faults: $(TOP)/5_place.odb scripts/check_halo.py scripts/check_halo_faults.py
 	python3 scripts/check_halo_faults.py $(TOP)/faults -- $(HALO_ARGS)
+
+# Floorplan, pins, layers and scan chains of the placed top against the
+# release's settings files
+TOP_FLOORPLAN_ENV = TOP_SETTINGS_FILES="$(filter %settings.tcl,$(TOP_SETTINGS))" MACRO_LEFS="$(PLL_LEF) $(PART_LEF)"
+TOP_FLOORPLAN_RUN = openroad -no_init -no_splash -exit -threads $(THREADS) scripts/check_top_floorplan.tcl
+
+check-top-floorplan: $(TOP)/5_place.odb scripts/check_top_floorplan.tcl
+	@mkdir -p $(TOP)/reports
+	DEF=$(TOP)/5_place.def $(TOP_FLOORPLAN_ENV) $(TOP_FLOORPLAN_RUN) 2>&1 \
+	  | tee $(TOP)/reports/check_top_floorplan.txt; \
+	  grep -q "^TOP FLOORPLAN PASS" $(TOP)/reports/check_top_floorplan.txt
+
+# The check must fail on a broken top chain link, swapped partition scan
+# outputs, a pin on the wrong edge, a turned partition, a moved PLL, signal
+# layers onto M8 and a layout cut short.
+check-top-floorplan-faults: $(TOP)/5_place.odb scripts/check_top_floorplan.tcl scripts/check_top_floorplan_faults.py
+	$(TOP_FLOORPLAN_ENV) python3 scripts/check_top_floorplan_faults.py $(TOP)/faults $(TOP)/5_place.def \
+	  -- $(TOP_FLOORPLAN_RUN)
 
 picture-top: doc/img/allium_ed_placed.png
 

@@ -97,6 +97,7 @@ content of their inputs changes. Layout results repeat exactly at a fixed
 | `make r12-r121-equiv-patch`, `r12-r121-eco`, `r12-signoff-r121`, `r12-r121-checks`, `r12-check-masks-r121`, `r12-r121-slack`, `r12-r121-faults` | the 1.2.1 hand patch proved, its ECO on the final 1.2 top, its sign-off and checks, the masks that differ from 1.2, the slack through the patched pins, each 1.2.1 check on its planted fault |
 | `make r13-src`, `r13-r13-checks`, `r13-r13-faults`, `r13-check-bench-r13`, `timing-classes` | 1.3's patched sources, its project and bench checks, each on its planted fault, flat setup timing by class |
 | `make place-part`, `place-top`, `views-part`, `gds-part`, `gds-top` | a level through placement, the partition's views, the GDS |
+| `make check-top-floorplan`, `check-top-floorplan-faults` | the placed top against its release's settings (partition and PLL places and orientations, pin edges and order, routing layers, the partition chains on their ports and the top's chains), and that check on seven planted faults; `r13-` runs them on 1.3 |
 | `make mirror-src`, `eco-mirror`, `signoff-mirror`, `mirror-checks` | the mirror's patched sources, its ECO on the routed 1.0 top, its sign-off and checks |
 | `make eco-path-slack`, `check-mirror-cases`, `power-classes`, `hold-gap` | diagnostics: egress slack on 1.0, the mirrored reference case, power by cell class, the repair's hold gap |
 | `make project-checks`, `check-faults`, `check-checkers`, `formal-mutants` | the project's own checks, each on its planted fault, the partition checkers on planted RTL faults, the proofs of surviving mutants that change no output (outside CI) |
