@@ -47,7 +47,8 @@ release 1.2.
 
 Release 1.3 runs the function of release 1.2.1 at 1.25 GHz on the outline,
 pins and abstract of release 1.2, with the straps tied to 12'h8B2 in place
-of 12'h8AD. Section 13 gives what changes for the chip.
+of 12'h8AD, and mends the reset fault of the earlier releases (section 2).
+Section 13 gives what changes for the chip.
 
 
 1. Clocks
@@ -87,18 +88,35 @@ following order is used:
 4. Send a configuration beat on each eye before the first sample segment.
 
 ``rst_core_n`` alone restarts the encoder without touching the PLL.
-``rst_ref_n`` alone also resets the core, because the PLL unlocks. A change
-of ``pll_cfg`` unlocks the PLL and resets the core in the same way. In every
-case ``s_axis_*_tready`` and ``m_axis_*_tvalid`` fall at once and stay low
-until the ports open again, and the interface specification (section 5)
-gives the effect of each reset on data in flight.
+``rst_ref_n`` alone resets the core at once, as ``rst_core_n`` does, and at
+the next ``ref_clk`` edge it also resets the straps, so the PLL unlocks and
+locks again after release. A change of ``pll_cfg`` unlocks the PLL and
+resets the core when it is registered (section 3). In every case
+``s_axis_*_tready`` and ``m_axis_*_tvalid`` fall as soon as the core is
+reset, even while the clock is stopped, and stay low until the ports open
+again. The interface specification (section 5) gives the effect of each
+reset on data in flight.
+
+Releases 1.0 to 1.2.1 have a fault here, which release 1.3 mends. Their core
+sees ``rst_ref_n`` only at the next ``ref_clk`` rising edge, through the
+strap registers and LOCK. Until then, for up to one ``ref_clk`` period
+(22.5 core cycles at 1.125 GHz), tready and tvalid stay as they were, and
+beats are still taken and offered. The beats taken then are dropped when
+LOCK falls. A source that presents its restart configuration beat as soon as
+it asserts ``rst_ref_n`` therefore has that beat taken and dropped, and the
+sub-field that follows is discarded under rule 1 of the interface
+specification, section 2.3. With ``test_mode`` at 1, ``rst_ref_n`` alone
+never closes the ports and never resets the core. With these releases
+``rst_core_n`` must be asserted together with ``rst_ref_n``, or the source
+must hold its beats until the ports have closed.
 
 
 3. Straps
 =========
 
-``pll_cfg`` is registered on ``ref_clk``. The straps should be tied, because
-any change unlocks the PLL and resets the core. The value 0 disables the PLL.
+``pll_cfg`` is registered on ``ref_clk`` and should be tied, because a change
+acts as a reset and the PLL then locks again at the new period (interface
+specification, section 5.1). The value 0 disables the PLL.
 The strap inputs are timed against ``ref_clk`` with an input delay of 4 ns of
 its 20 ns period. The value to tie for each release is given below, with the
 fields of the Allium-ED Specification, section 7.2, and the core clock that
@@ -320,7 +338,7 @@ exactly the function of release 1.1.
 ========================================
 
 In release 1.2.1 a first segment whose tag is still carried by a sub-field
-that one of its eye's partitions holds waits with tready low until that
+that one of its eye's partitions holds waits at the ingress until that
 sub-field's tlast segment has been transferred on ``m_axis`` (Allium-ED
 Interface Specification, section 2.3, rule 2). The code segments of two
 sub-fields with one tag then never interleave on an eye's ``m_axis``, so a
@@ -353,8 +371,9 @@ Release 1.3 has the function of release 1.2.1 and runs its core clock at
 1.25 GHz (0.800 ns), with ``pll_cfg`` tied to 12'h8B2 (section 3). It keeps
 release 1.2's outline, pins, pin order, bump arrays and abstract: the top's
 LEF has the size of release 1.2's and every one of its pins, so a floorplan
-made for release 1.2 or 1.2.1 takes it. The ports, protocols, resets and
-supply pins are those of release 1.2.1. The Allium-ED Specification,
+made for release 1.2 or 1.2.1 takes it. The ports, protocols and supply pins
+are those of release 1.2.1, and the resets are those of section 2, without
+the fault of the earlier releases. The Allium-ED Specification,
 section 18, gives the speed grade and its estimate. The stream budgets of
 section 4 stay as they are in picoseconds, so the neighbour's share of a
 cycle is unchanged and the block's own share is 88.8 ps shorter. The views

@@ -127,23 +127,28 @@ any other effect. The rules below apply to each eye on its own.
 2. A segment with first = 1 opens sub-field ``tag`` if a configuration is in
    force, row = 0, col = 0, color ≤ 2 and ``tag`` is not already open.
    Otherwise it is discarded. When it can open but neither partition of the
-   eye is free, the beat waits with tready low. From release 1.2.1 it also
-   waits while a sub-field with the same ``tag`` is still held in one of the
-   eye's partitions, until that sub-field's tlast segment has been
-   transferred on ``m_axis`` (rule 6). The free partition with the lower
-   index is taken. The first segment is itself delivered as row 0, col 0.
+   eye is free, it waits. From release 1.2.1 it also waits while a sub-field
+   with the same ``tag`` is still held in one of the eye's partitions, until
+   that sub-field's tlast segment has been transferred on ``m_axis``
+   (rule 6). The free partition with the lower index is taken. The first
+   segment is itself delivered as row 0, col 0.
 3. A segment with first = 0 and ``tag`` open is delivered to that sub-field's
    partition if row < H and col < W/8, and discarded otherwise. Its color field
    is ignored. A segment with first = 0 and ``tag`` not open is discarded.
 4. Sub-field ``tag`` closes, and the tag can be used again, when its segment
    with row = H-1 and col = W/8-1 has been delivered.
-5. A delivered segment waits with tready low until the scheduler holds a
-   credit for its row slot (row mod 16) on that partition, and until no
-   segment for the same input SRAM ((row mod 16) div 4) of that partition was
-   sent in the previous 3 cycles.
+5. A delivered segment waits until the scheduler holds a credit for its row
+   slot (row mod 16) on that partition, and until no segment for the same
+   input SRAM ((row mod 16) div 4) of that partition was sent in the
+   previous 3 cycles.
 6. A partition is free again once the code segment with tlast of its
-   sub-field has been transferred on ``m_axis``.
+   sub-field has been transferred on ``m_axis``. Counted from the edge at
+   which that tlast is transferred, a waiting first segment is sent to the
+   partition at the second edge, and a full ingress slice takes its next
+   beat at the third.
 
+A beat that must wait (rules 2 and 5) waits in the two-entry ingress slice
+behind the port, so it and the next beat are taken and tready is then low.
 tready can also be low in other cycles while the ingress pipeline is full. The
 malformed cases and their outcome are collected in section 7.
 
@@ -201,7 +206,10 @@ then 1 on the segment of row H-1, col 0.
 
 Each partition has a 4-entry buffer at the top, and the eye's two buffers feed
 one egress port. When both hold a segment, the buffer that did not supply the
-previous segment goes first. When only one holds a segment, it goes.
+previous segment goes first. When only one holds a segment, it goes, and
+``m_axis_*_tvalid`` has no empty cycle while a buffer holds a segment. The
+choice is made when the egress port register is loaded, so the segment that
+``m_axis`` holds during a stall was chosen before it.
 
 Within one partition the segments leave in the order in which they complete.
 A checker may rely on two properties of that order: the segments of one row
@@ -294,10 +302,11 @@ The stream input and output delays (400 ps and 480 ps) are taken against the
 core clock at the mean arrival of the block's registers, which is the edge
 that ``clk_core_out`` presents at its pin.
 
-``pll_cfg`` is registered on ``ref_clk`` and must be static in operation.
-Any change of the registered straps drops LOCK at once, which resets the core.
-The mission value of each release is given below, with the core clock that
-the 50 MHz reference then gives.
+``pll_cfg`` is registered on ``ref_clk`` and should be tied. A change acts as
+a reset. LOCK falls at the ``ref_clk`` edge that registers it and rises 32
+``ref_clk`` cycles later at the new period, and the ports then open as in
+section 5.3. The mission value of each release is given below, with the core
+clock that the 50 MHz reference then gives.
 
 =============  ===========  ======================  ======================
 Releases       ``pll_cfg``  Fields                  Core clock
@@ -326,10 +335,10 @@ Reset            Effect
                  sub-fields in flight and code segments not yet transferred are lost. The
                  SRAMs keep their contents, which are never read before they are written
                  again. The PLL stays locked and ``clk_core_out`` keeps running.
-``rst_ref_n``    The strap registers are reset to 0, so the PLL is disabled, LOCK falls and
-                 CLK_OUT and ``clk_core_out`` stop low. LOCK low resets the core as
-                 ``rst_core_n`` does. After release the straps are sampled again and the
-                 PLL locks anew.
+``rst_ref_n``    The core is reset at once, as by ``rst_core_n``. At the next ``ref_clk``
+                 edge the strap registers are reset to 0, so the PLL is disabled, LOCK
+                 falls and CLK_OUT and ``clk_core_out`` stop low. After release the straps
+                 are sampled again and the PLL locks anew.
 both             The core is reset as above, and the later release governs.
 ===============  ==========================================================================
 
@@ -351,8 +360,10 @@ Reset                       Min. low    Stream ports open
 
 The core synchronizer has two stages and is followed by a hold counter of 64
 core cycles, so no port opens before edge 66. The registered distribution of
-the reset to the port's unit adds at most 8 cycles. Because the counter gives
-every pipeline, credit and handshake of the core its own 64 cycles of reset, a
+the reset to the port's unit adds at most 8 cycles. ``s_axis_*_tready`` and
+``m_axis_*_tvalid`` can first be high after edge 66 to 74, so the first
+transfer takes place at edge 67 to 75. Because the counter gives every
+pipeline, credit and handshake of the core its own 64 cycles of reset, a
 pin only has to clear the synchronizer, and 5 ns does so with margin at any
 clock state. ``rst_ref_n`` must span one ``ref_clk`` period so that its
 synchronizer sees it at a clock edge. The reference synchronizer releases after
@@ -369,7 +380,9 @@ counter has expired and the unit behind the port has left reset. No beat is
 accepted or offered in between. A beat on ``m_axis`` that was offered but not
 transferred when the reset came is withdrawn. A beat on ``s_axis`` is accepted
 only at an edge where tready is high, so a beat in flight at the reset is not
-accepted.
+accepted. Releases 1.0 to 1.2.1 close the ports on ``rst_ref_n`` only at the
+next ``ref_clk`` edge, and in test mode not at all (Allium-ED Release Notes,
+section 6.3).
 
 In the first cycle in which a port is open again, the ingress accepts a beat
 as it would at any later time. Because rule 1 of section 2.3 applies, the
@@ -391,7 +404,7 @@ same word                                     that was returned after the previo
                                               was read, and a segment is read only after all four of its
                                               words are written.
 input SRAM, two segments for one SRAM         The scheduler keeps them at least 4 cycles apart. The later
-                                              one waits at the ingress with tready low.
+                                              one waits in the ingress slice (section 2.3, rule 5).
 input SRAM, read port                         Only the lane that owns the SRAM reads it, in four different
                                               phases, so reads never meet.
 error-row SRAM, single port                   One write and one read in every 16 cycles, in fixed different
@@ -404,13 +417,14 @@ configuration beat and sub-fields in flight   Sub-fields in flight keep their sn
                                               segment has left. The new configuration applies to sub-fields
                                               whose first segment is accepted after it.
 configuration of one eye and the other eye    No effect, each eye has its own.
-new first segment while both partitions are   The beat waits with tready low and blocks every later beat of
-busy                                          the eye until a partition is free. If neither open sub-field
+new first segment while both partitions are   The beat and the next one are taken into the ingress slice
+busy                                          (section 2.3), tready is then low, and every later beat of the
+                                              eye waits until a partition is free. If neither open sub-field
                                               has delivered its last segment, the eye stalls until a core
                                               reset, so the source sends a new first segment only after the
                                               last segment of an open sub-field.
 first segment with a tag that is open         Discarded. The open sub-field is not affected.
-tag used again after it closed                Release 1.2.1: the new first segment waits with tready low
+tag used again after it closed                Release 1.2.1: the new first segment waits in the ingress slice
                                               until the old sub-field's tlast segment has been transferred,
                                               so the code segments of two sub-fields with one tag never
                                               interleave on ``m_axis`` and a sink may key on the tag alone.
@@ -451,8 +465,11 @@ first = 0 with row ≥ H or col ≥ W/8                              discarded
 first = 0 with color different from the sub-field's              delivered, color ignored
 tlast set on any beat                                            ignored
 segment out of the order of section 2.4, or repeated             delivered. Its sub-field's codes are
-                                                                 undefined and the eye can stall until a
-                                                                 core reset. The other eye is not affected.
+                                                                 undefined, and its code segments keep the
+                                                                 tag, color, rows, columns, order and tlast
+                                                                 of section 3, unless the eye stalls. The
+                                                                 eye can stall until a core reset. The
+                                                                 other eye is not affected.
 ===============================================================  =========================================
 
 The rules after a core reset in mid-sub-field follow from the same table.

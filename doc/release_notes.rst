@@ -15,17 +15,19 @@ Release 1.2 has exactly the function of release 1.1.1 on new base layers at
 both levels, with less repair, less power and spare cells. Release 1.2.1 adds
 a tag interlock as a metal-only ECO on the spare cells of the 1.2 top.
 Release 1.3 is a 1.25 GHz speed grade of release 1.2.1 on new base layers,
-inside 1.2's outline.
+inside 1.2's outline, and mends a fault of ``rst_ref_n`` that the earlier
+releases have.
 
 1. Release 1.3
 ==============
 
-Release 1.3 has exactly the function of release 1.2.1, with the tag
-interlock synthesized, and runs the core clock at 1.25 GHz (0.800 ns) from
-the PLL straps 12'h8B2 (N = 50, M = 2). It gives 15.42 pixels per cycle x
-1.25 GHz = 19.28 Gpx/s, above the 17.92 Gpx/s of a three-sub-frame display
-mode, where 1.2.1 gives 17.35. Both levels are laid out again inside 1.2's
-die and partition outlines, with 1.2's pins and pin order, bump arrays,
+Release 1.3 has the function of release 1.2.1, with the tag interlock
+synthesized and the fault of ``rst_ref_n`` mended (section 1.2), and runs
+the core clock at 1.25 GHz (0.800 ns) from the PLL straps 12'h8B2 (N = 50,
+M = 2). It gives 15.42 pixels per cycle x 1.25 GHz = 19.28 Gpx/s, above the
+17.92 Gpx/s of a three-sub-frame display mode, where 1.2.1 gives 17.35. Both
+levels are laid out again inside 1.2's die and partition outlines, with
+1.2's pins and pin order, bump arrays,
 channel, spine, PLL position and SRAM places, so the top's abstract keeps
 1.2's size and pins and 1.3 drops into the chip floorplan of 1.2. The
 straps, the constraints, the timing views, the netlists and every layer of
@@ -67,8 +69,15 @@ core clock                                0.800 ns; the partition's port budgets
 straps                                    12'h8B2, from 12'h8AD
 interlock                                 synthesized with the scheduler, in place
                                           of 31 spare gates
-RTL                                       none beyond 1.2.1's patches; the error
-                                          loop keeps its four stages
+RTL                                       the core reset clear of ``ed_clk_rst``
+                                          (``eco/r13/rtl_ref_reset.patch``)
+                                          beyond 1.2.1's patches; the error loop
+                                          keeps its four stages
+``rst_ref_n`` (fixed)                     clears the core reset synchronizer at
+                                          once, so the ports close as soon as it
+                                          falls, also between ``ref_clk`` edges
+                                          and in test mode (section 6.3 gives the
+                                          fault of releases 1.0 to 1.2.1)
 latency                                   none added; the workload takes 4,250
                                           cycles
 placement repair of the partition         setup repaired with Vt swaps and sizing
@@ -144,8 +153,8 @@ to be made.
 ================
 
 Release 1.2.1 changes one rule of the ingress. A first segment whose tag is
-still carried by a sub-field held in one of its eye's partitions waits with
-tready low until that sub-field's tlast segment has been transferred on
+still carried by a sub-field held in one of its eye's partitions waits at
+the ingress until that sub-field's tlast segment has been transferred on
 ``m_axis``, and then opens (Allium-ED Interface Specification, section 2.3,
 rule 2, and section 6). On each eye's ``m_axis`` the code segments of two
 sub-fields with one tag then never interleave, so a sink may key on the tag
@@ -297,12 +306,14 @@ back to back. ``interlock_reset`` pulses ``rst_core_n`` and then
 ``rst_ref_n``, which drops LOCK, while both eyes hold a first segment. Each
 run compares every code segment with the reference model bit for bit, and a
 check on each eye's ``m_axis`` fails when segments of two sub-fields with one
-tag interleave. After the old tlast the ingress must take its next beat
-within 3 cycles. A first segment with a tag that is open is still
-discarded. A new checker follows each row slot's input credits. ``make
-r12-fault-bench-r121`` runs a scheduler without the interlock term, which
-fails the interleave check, and one with a slot's credit count reloaded in
-every cycle, which fails the credit checker, each in both simulators.
+tag interleave. The ingress must take its next beat by the third edge after
+the one at which the old tlast is transferred (Allium-ED Interface
+Specification, section 2.3, rule 6). A first segment with a tag that is open
+is still discarded. A new checker follows each row slot's input credits.
+``make r12-fault-bench-r121`` runs a scheduler without the interlock term,
+which fails the interleave check, and one with a slot's credit count
+reloaded in every cycle, which fails the credit checker, each in both
+simulators.
 
 2.4 What is open
 ----------------
@@ -933,3 +944,16 @@ weaknesses are known.
   ``make equiv-part-final``, which neither ``make signoff`` nor CI runs.
 * Neither level has spare cells, and every free site holds plain fill, so any
   later metal-only change needs new base layers as well.
+* Releases 1.0 to 1.2.1 clear the core reset synchronizer by
+  ``rst_core_n & (pll_lock | test_mode)``, so ``rst_ref_n`` reaches the core
+  only at the next ``ref_clk`` rising edge, through the strap registers and
+  LOCK. Until that edge, up to one ``ref_clk`` period (22.5 core cycles at
+  1.125 GHz), tready and tvalid stay as they were and beats are still taken
+  and offered. The beats taken then are dropped when LOCK falls, so a source
+  that presents its restart configuration beat as soon as it asserts
+  ``rst_ref_n`` has that beat taken and dropped, and the sub-field that
+  follows is discarded (Allium-ED Interface Specification, section 2.3,
+  rule 1). With ``test_mode`` at 1, ``rst_ref_n`` alone never closes the
+  ports and never resets the core. The work-around is to assert
+  ``rst_core_n`` with ``rst_ref_n``, or to hold the source until the ports
+  have closed. Release 1.3 mends the fault (section 1.2).

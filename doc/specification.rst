@@ -25,10 +25,10 @@ horizontal mirror of each eye's codes, which section 15 describes.
 
 A sub-field is one color of one sub-frame of one eye. Within a sub-field every
 sample, plus the error diffused to it from its neighbours, is quantized in
-raster order to the nearest of 16 unit-amplitude phase levels. The complex
-error is spread 7/16 to the right neighbour and 3/16, 5/16 and 1/16 to the
-lower-left, lower and lower-right neighbours. Sub-fields are independent, so no
-error crosses a sub-field boundary.
+raster order to the nearest of 16 unit-amplitude phase levels, by the rule of
+section 2.3. The complex error is spread 7/16 to the right neighbour and 3/16,
+5/16 and 1/16 to the lower-left, lower and lower-right neighbours. Sub-fields
+are independent, so no error crosses a sub-field boundary.
 
 The design has two levels. The partition ``ed_part`` is hardened once and placed
 four times. The left eye uses ``u_part_nw`` and ``u_part_sw``, the right eye
@@ -58,7 +58,7 @@ Unit              Copies   Function
 ================  =======  ==========================================================
 ``ed_in_buf``     1        writes segments into the four input SRAMs, returns credits
 ``ed_lane``       LANES    four interleaved rows through the four-cycle error loop
-``ed_quant``      LANES    nearest-level decision inside the loop
+``ed_quant``      LANES    level decision of section 2.3, inside the loop
 ``ed_err_row``    1        holds the error row between row groups in four SRAMs
 ``ed_code_asm``   1        collects 32 levels per code segment, sends with credits
 ================  =======  ==========================================================
@@ -121,7 +121,9 @@ are the only rounding and tie rules of the design.
 2. If aI ≥ aQ the major component is aI, the minor aQ and the axis I.
    Otherwise the major is aQ, the minor aI and the axis Q.
 3. t = 0 if 8192·minor ≤ 1629·major, else t = 1 if 8192·minor ≤ 5474·major,
-   else t = 2.
+   else t = 2. This rule defines the level. Because 1629 and 5474 are
+   rounded, a value within 0.004 degrees of a boundary can take the farther
+   level, less than 1 LSB farther away (about 1 value in 10,000).
 4. m = t on axis I, and m = 4 - t on axis Q.
 5. With sI = (vI < 0) and sQ = (vQ < 0), the level is k = m for neither sign,
    8 - m for sI alone, 8 + m for both, and (16 - m) mod 16 for sQ alone.
@@ -325,9 +327,10 @@ the scheduler and the staging register (estimate). A partition produces one
 code segment every 8 cycles on average, so its 4 output credits cover a round
 trip of up to 32 cycles, against about 8 through the egress buffer (estimate).
 
-A 3840 x 2160 sub-field takes 2,073,600 cycles (1.84 ms) in one partition. An
-eye needs 720 sub-fields per second, or 360 per partition, so each partition is
-busy 66% of the time.
+With source and sink at full rate, a sub-field takes W·H/4 + 149 to 151 cycles
+from its first segment to its tlast, so 3840 x 2160 takes about 2,073,750
+cycles (1.84 ms) in one partition. An eye needs 720 sub-fields per second, or
+360 per partition, so each partition is busy 66% of the time.
 
 The workload run of the testbench prints ``FIGURE pixels_per_cycle N``, where N
 is the pixels retired at both egress ports divided by the core cycles from the
@@ -354,8 +357,8 @@ Clock           Source             Period     Modes        Reaches
 ==============  =================  =========  ===========  ==================================
 
 ``ref_clk`` and ``clk_core`` are asynchronous. No data crosses between them.
-The straps are sampled on ``ref_clk`` and are static in operation, and LOCK
-only clears the core reset synchronizer asynchronously.
+The straps are sampled on ``ref_clk``, and LOCK only clears the core reset
+synchronizer asynchronously.
 
 7.2 PLL
 -------
@@ -404,14 +407,19 @@ The reference reset synchronizer is asserted asynchronously by ``rst_ref_n``
 and released after two ``ref_clk`` edges. It resets the strap registers
 synchronously to 0, which disables the PLL.
 
-The core reset synchronizer is cleared asynchronously while ``rst_core_n`` is
-low or LOCK is low, and released on ``clk_core``. It must be cleared
-asynchronously because a synchronizer clocked by a stopped clock would never
-see lock fall. In test mode LOCK is ignored, because the core then runs on
-``test_clk``. ASAP7 scan flops have no asynchronous reset, so the synchronized
-reset is distributed to every unit and partition as a registered synchronous
-reset, in at most 8 stages. The ingress leaves reset last, so that no segment
-reaches a partition that is still in reset.
+The core reset synchronizer is cleared asynchronously by
+``rst_core_n & rst_ref_n & (pll_lock | test_mode)`` and released on
+``clk_core``. It must be cleared asynchronously because a synchronizer clocked
+by a stopped clock would never see lock fall. In test mode LOCK is ignored,
+because the core then runs on ``test_clk``. Releases 1.0 to 1.2.1 clear it by
+``rst_core_n & (pll_lock | test_mode)`` only, so ``rst_ref_n`` reaches their
+core at the next ``ref_clk`` edge through the strap registers and LOCK, and
+never in test mode (Allium-ED Release Notes, section 6.3).
+
+ASAP7 scan flops have no asynchronous reset, so the synchronized reset is
+distributed to every unit and partition as a registered synchronous reset, in
+at most 8 stages. The ingress leaves reset last, so that no segment reaches a
+partition that is still in reset.
 
 No registered stage moves while the clock is stopped. After the synchronizer
 releases, a hold counter (cleared with the synchronizer) therefore holds the
@@ -1117,13 +1125,14 @@ least +7.4 ps at FF and TT in both modes, and sign-off's hold at least
 
 Release 1.2.1 makes one change of function, as a metal-only ECO on the spare
 cells of the final release 1.2 top. A first segment whose tag is still
-carried by a sub-field held in one of its eye's partitions waits with tready
-low until that sub-field's tlast segment has been transferred on ``m_axis``,
-and then opens as before (Allium-ED Interface Specification, section 2.3,
-rule 2). On each eye's ``m_axis`` the code segments of two sub-fields with
-one tag then never interleave. The partitions, the PLL and every cell of the
-1.2 top keep their places and sizes, and only the changed nets are routed,
-on M2 to M5, so the wafers can be held before the first metal.
+carried by a sub-field held in one of its eye's partitions waits in the
+ingress slice until that sub-field's tlast segment has been transferred on
+``m_axis``, and then opens as before (Allium-ED Interface Specification,
+section 2.3, rule 2). On each eye's ``m_axis`` the code segments of two
+sub-fields with one tag then never interleave. The partitions, the PLL and
+every cell of the 1.2 top keep their places and sizes, and only the changed
+nets are routed, on M2 to M5, so the wafers can be held before the first
+metal.
 
 17.1 Function
 -------------
@@ -1138,13 +1147,16 @@ is that sub-field's tag:
    inflight = busy_q[0] & (snap_tag[0] == tag) | busy_q[1] & (snap_tag[1] == tag)
    hold     = first & (~any_free | inflight) | ~has_credit | sram_busy
 
-The partition is released, and ``busy_q`` cleared, when the sub-field's
-tlast has been transferred, and the ingress takes its next beat 3 cycles
-later (the release, the scheduler's state and the ingress slice). A source
-that rotates two or more tags over sub-fields that finish in the order they
-opened never meets the new hold, because a tag comes round again only after
-its old sub-field has finished. The RTL change is ``eco/interlock/rtl.patch``
-on the 1.2 sources, with its testbench and model changes beside it.
+The hold stops only a beat that is delivered, so a first segment that cannot
+open is discarded at once. The partition is released, and ``busy_q``
+cleared, when the sub-field's tlast has been transferred. The waiting first
+segment then goes to the partition, and a full ingress slice takes its next
+beat, at the edges given in the Allium-ED Interface Specification, section
+2.3, rule 6. A source that rotates two or
+more tags over sub-fields that finish in the order they opened never meets
+the new hold, because a tag comes round again only after its old sub-field
+has finished. The RTL change is ``eco/interlock/rtl.patch`` on the 1.2
+sources, with its testbench and model changes beside it.
 
 17.2 Readings on release 1.2
 ----------------------------
@@ -1335,9 +1347,10 @@ can't be reached without a VIA12.
 Release 1.3 runs the function of release 1.2.1 with the core clock at
 1.25 GHz (period 0.800 ns) on new base layers, inside release 1.2's die and
 partition outlines, pins, bump arrays, channel, spine, PLL position and SRAM
-places, so the top's abstract equals 1.2's. A three-sub-frame display mode
-needs 3840 x 2160 pixels x 3 colours x 3 sub-frames x 120 Hz x 2 eyes =
-17.92 Gpx/s. Release 1.2.1 gives 15.42 pixels per cycle x 1.125 GHz =
+places, so the top's abstract equals 1.2's. Its function differs from 1.2.1's
+only in the core reset clear of section 7.4, which also takes ``rst_ref_n``.
+A three-sub-frame display mode needs 3840 x 2160 pixels x 3 colours x
+3 sub-frames x 120 Hz x 2 eyes = 17.92 Gpx/s. Release 1.2.1 gives 15.42 pixels per cycle x 1.125 GHz =
 17.35 Gpx/s, and release 1.3 gives 15.42 x 1.25 = 19.28 Gpx/s.
 
 18.1 Straps and latency
