@@ -15,7 +15,7 @@ R13_SRC     := $(R13_BUILD)/src
 R13_JSON    := $(R13_SRC)/design.json
 R13_PART_JSON := $(R13_SRC)/ed_part.json
 R13_PATCHES := $(sort $(wildcard eco/r13/*.patch))
-R13_TESTS   := eco/mirror/tests.txt,eco/interlock/tests.txt
+R13_TESTS   := eco/mirror/tests.txt,eco/interlock/tests.txt,eco/r13/tests.txt
 
 # PLL straps of 1.3: enable, M = 2, N = 50, so the core runs at 20 ns x 2/50
 # = 0.800 ns from the 50 MHz reference. Every run of 1.3's design files
@@ -34,7 +34,7 @@ r13-src: $(R13_SRC)/stamp
 
 $(R13_BUILD)/stamps/src: $(wildcard rtl/*.sv tb/*.sv model/*.py tests/cases/*/* eco/mirror/cases/*/* eco/interlock/cases/*/*) \
     tests/credit/ed_credit_tb.sv design.json designs/ed_part.json $(MIRROR_PATCHES) $(R121_PATCHES) $(R13_PATCHES) \
-    eco/mirror/tests.txt eco/interlock/tests.txt signoff/allium_ed_r13.toml signoff/ed_part_r13.toml \
+    eco/mirror/tests.txt eco/interlock/tests.txt eco/r13/tests.txt signoff/allium_ed_r13.toml signoff/ed_part_r13.toml \
     constraints/r13/allium_ed_func.sdc constraints/r13/allium_ed_shift.sdc constraints/r13/ed_part_func.sdc \
     scripts/eco_design_runs.py FORCE
 	$(call content_stamp,$^,$(R13_SRC) $(R13_STRAPS) $(R13_PERIOD))

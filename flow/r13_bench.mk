@@ -130,8 +130,12 @@ check-core-period-r13: $(R13_NETLIST_DIR)/obj/bench
 #                   the monitor sees no edge. Verilator stops at the bench's
 #                   $error before the final block, so only four states run.
 #   core_period_sdc a copy of the SDC without its core period.
+#   ref_reset_clear an RTL copy whose core reset clear leaves out rst_ref_n,
+#                   as releases 1.0 to 1.2.1 have it. The two rst_ref_n
+#                   tests must fail in both simulators.
 R13_FAULTS       := $(R13_CHECKS)/faults
-R13_FAULT_DIRS   := $(R13_FAULTS)/no_interlock $(R13_FAULTS)/credit_reload $(R13_FAULTS)/pll_ratio
+R13_FAULT_DIRS   := $(R13_FAULTS)/no_interlock $(R13_FAULTS)/credit_reload $(R13_FAULTS)/pll_ratio \
+                    $(R13_FAULTS)/ref_reset_clear
 R13_PLL_FAULTY   := $(R13_FAULTS)/pll_ratio/ed_pll_model.sv
 R13_FAULT_MODELS := $(filter-out models/ed_pll_model.sv,$(wildcard models/*.sv))
 
@@ -145,6 +149,8 @@ r13_fault_run = ( DESIGN_FILE=$(R13_JSON) BUILD_DIR=$(1)/bench THREADS=$(THREADS
 R13_INTERLOCK_RUN := +test=interlock_wait +max_errors=50 $(R13_STRAPS)
 R13_CREDIT_RUN    := +test=smallest $(R13_STRAPS)
 R13_RATIO_RUN     := +test=smallest $(R13_STRAPS)
+R13_REF_RUN       := +test=reset_ref_ports $(R13_STRAPS)
+R13_REF_TEST_RUN  := +test=reset_ref_test_mode $(R13_STRAPS)
 
 .PHONY: fault-bench-r13
 fault-bench-r13: FAULTS := $(R13_FAULTS)
@@ -160,6 +166,20 @@ fault-bench-r13: r13-src $(R13_NETLIST_DIR)/obj/bench
 	  $(call r13_fault_run,$(R13_FAULTS)/no_interlock,$(call r13_fault_rtl,$(R13_FAULTS)/no_interlock,models/*.sv),verilator,$(R13_INTERLOCK_RUN)))
 	$(call expect_failure,no_interlock_fourstate,ERROR .*interleave on m_axis with tag,\
 	  $(call r13_fault_run,$(R13_FAULTS)/no_interlock,$(call r13_fault_rtl,$(R13_FAULTS)/no_interlock,models/*.sv),fourstate,$(R13_INTERLOCK_RUN)))
+
+	cp -r $(R13_SRC)/rtl $(R13_FAULTS)/ref_reset_clear/rtl
+	sed -i 's/core_clear_n = rst_core_n & rst_ref_n & (pll_lock | test_mode)/core_clear_n = rst_core_n \& (pll_lock | test_mode)/' \
+	  $(R13_FAULTS)/ref_reset_clear/rtl/ed_clk_rst.sv
+	@grep -q 'core_clear_n = rst_core_n & (pll_lock | test_mode)' $(R13_FAULTS)/ref_reset_clear/rtl/ed_clk_rst.sv \
+	  || { echo "fault-bench-r13: the core reset clear was not found in ed_clk_rst.sv"; exit 1; }
+	$(call expect_failure,ref_reset_ports_verilator,ERROR .*after 1 ns of rst_ref_n low,\
+	  $(call r13_fault_run,$(R13_FAULTS)/ref_reset_clear/ports,$(call r13_fault_rtl,$(R13_FAULTS)/ref_reset_clear,models/*.sv),verilator,$(R13_REF_RUN)))
+	$(call expect_failure,ref_reset_test_mode_verilator,ERROR .*after 1 ns of rst_ref_n low,\
+	  $(call r13_fault_run,$(R13_FAULTS)/ref_reset_clear/test_mode,$(call r13_fault_rtl,$(R13_FAULTS)/ref_reset_clear,models/*.sv),verilator,$(R13_REF_TEST_RUN)))
+	$(call expect_failure,ref_reset_ports_fourstate,ERROR .*after 1 ns of rst_ref_n low,\
+	  $(call r13_fault_run,$(R13_FAULTS)/ref_reset_clear/ports,$(call r13_fault_rtl,$(R13_FAULTS)/ref_reset_clear,models/*.sv),fourstate,$(R13_REF_RUN)))
+	$(call expect_failure,ref_reset_test_mode_fourstate,ERROR .*after 1 ns of rst_ref_n low,\
+	  $(call r13_fault_run,$(R13_FAULTS)/ref_reset_clear/test_mode,$(call r13_fault_rtl,$(R13_FAULTS)/ref_reset_clear,models/*.sv),fourstate,$(R13_REF_TEST_RUN)))
 
 	python3 tests/credit/plant_credit_fault.py reload:1:8 $(R13_SRC)/rtl $(R13_FAULTS)/credit_reload/rtl
 	$(call expect_failure,credit_reload_verilator,input_credits: partition 1.* slot 8: a segment sent without a credit,\

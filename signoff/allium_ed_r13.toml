@@ -43,14 +43,16 @@ max    = 162.0                      # 147.9 in run 025
 # Sign-off's bench takes twelve runs at most. The design file of the copy
 # holds the six mirror runs and six of the 1.0 runs; the other six 1.0
 # runs, listed as 'extra' in eco/mirror/tests.txt, run here, on the same
-# testbench. Every run carries the 1.3 straps.
+# testbench. So do the runs of eco/interlock/tests.txt and eco/r13/tests.txt
+# listed as 'extra'. Every run carries the 1.3 straps.
 [[extra_bench]]
 top      = "allium_ed_tb"
 files    = ["$build/src/tb/ed_tb_pkg.sv", "$build/src/tb/allium_ed_tb.sv"]
 plusargs = ["+test=full_width +pll_cfg=8B2", "+test=three_groups +pll_cfg=8B2", "+test=saturate +pll_cfg=8B2",
             "+test=config_in_flight +pll_cfg=8B2", "+test=backpressure +pll_cfg=8B2",
             "+test=single_subfield +pll_cfg=8B2", "+test=reset_ref +pll_cfg=8B2",
-            "+test=mirror_sustained +pll_cfg=8B2", "+test=mirror_config_bits +pll_cfg=8B2"]
+            "+test=mirror_sustained +pll_cfg=8B2", "+test=mirror_config_bits +pll_cfg=8B2",
+            "+test=reset_ref_ports +pll_cfg=8B2", "+test=reset_ref_test_mode +pll_cfg=8B2"]
 
 # Input credits of the row slots under long egress stalls, 32 stalls per
 # partition with the start stepped by 4 cycles
