@@ -65,20 +65,20 @@ allium_ed_r121,timed_endpoints,31512
 allium_ed_r121,wire_length_um,448666
 allium_ed_r13,bench_cycles,4250
 allium_ed_r13,bench_pixels_per_cycle,15.42
-allium_ed_r13,cell_area_um2,5102.81
+allium_ed_r13,cell_area_um2,5153.96
 allium_ed_r13,core_area_um2,119015
 allium_ed_r13,die_area_um2,119105
-allium_ed_r13,excepted_endpoints,88
-allium_ed_r13,exceptions,22
-allium_ed_r13,hold_slack_ns,0.004761
+allium_ed_r13,excepted_endpoints,98
+allium_ed_r13,exceptions,23
+allium_ed_r13,hold_slack_ns,0.007361
 allium_ed_r13,max_delays_ns,3.8
 allium_ed_r13,period_ns,20
-allium_ed_r13,power_mw,154.973
-allium_ed_r13,setup_slack_ns,0.040645
-allium_ed_r13,synth_cells,23994
+allium_ed_r13,power_mw,155.117
+allium_ed_r13,setup_slack_ns,0.019789
+allium_ed_r13,synth_cells,23740
 allium_ed_r13,throughput_gpx_s,19.275
 allium_ed_r13,timed_endpoints,31512
-allium_ed_r13,wire_length_um,456730
+allium_ed_r13,wire_length_um,449206
 ed_part,bench_cycles,4250
 ed_part,bench_pixels_per_cycle,15.42
 ed_part,cell_area_um2,4076.63
