@@ -153,8 +153,14 @@ Stream          Neighbour's budget                               Minimum delay
 
 .. include:: generated/streams.rst
 
-Every stream port met its budget in run 016 with the setup and hold slack
-given above. The clock-to-output time that a sink sees is the time used by
+Every stream port of release 1.0 met its budget in run 016 with the setup
+and hold slack given above. Release 1.3 keeps the budgets in picoseconds, so
+at its 0.800 ns period 375.0 and 295.0 ps are left to the block. Its figures
+are given below.
+
+.. include:: generated/r13/streams.rst
+
+Every stream port of release 1.3 met its budget in run 032. The clock-to-output time that a sink sees is the time used by
 the ``m_axis_*`` outputs, counted from the edge at ``clk_core_out``.
 
 The block's own timing views (``allium_ed_ss.lib``, ``_tt`` and ``_ff`` of the
@@ -190,6 +196,11 @@ Pins                                                        Side
 The north and south pins are on M5. The egress pins alternate between M4 and
 M6, so that all pins of an eye fit the 12 um channel mouth.
 
+Releases 1.2, 1.2.1 and 1.3 share a new outline and its pins, which are
+given below for release 1.3.
+
+.. include:: generated/r13/pins.rst
+
 
 6. Supplies and bumps
 =====================
@@ -224,6 +235,15 @@ drops 1.65% on VDD (worst at ``u_part_nw``) and 1.10% on VSS (at
 at its centre, and the centre of every bump lies on an M8 strap of its own
 rail. A chip that feeds the bumps through a package with resistance of its
 own must add that drop.
+
+Release 1.3 keeps the bumps of release 1.2 on its outline, and draws the
+power of its workload run at 1.25 GHz. Its bumps and supplies are given
+below. The sums of partition and top drop are 2.21% on VDD and 1.71% on VSS
+in run 032.
+
+.. include:: generated/r13/bumps.rst
+
+.. include:: generated/r13/supplies.rst
 
 
 7. PLL keep-out
@@ -275,6 +295,9 @@ the top's chains keep the reference registers as one run in the middle of
 chain 16. Its chains are those given below.
 
 .. include:: generated/r12/scan_chains.rst
+
+Release 1.3 is stitched as release 1.2, and its chains in run 032 are those
+given above.
 
 
 9. Figures that are estimates
@@ -390,8 +413,23 @@ Netlists                    new, from the layout of release 1.3
 GDS                         new, with new base layers
 ==========================  ====================================================
 
-Release 1.3 is in progress. Its measured figures will be given here once it
-is signed off.
+Release 1.3 was signed off in run 032, on the layouts that ``make signoff``
+rebuilt and judged at the release bars. The figures that concern the chip
+are given below. Power and IR rest on the SRAMs' and the PLL's stated power,
+so they are estimates.
+
+=========================================  =====================================
+Figure                                     Release 1.3, run 032
+=========================================  =====================================
+core clock                                 0.800 ns from 12'h8B2
+setup WNS at SS, flat across both levels   +7.9 ps, at ``s_axis_r_tdata[1]``
+hold WNS, flat, SS, TT and FF, both modes  +7.4 ps, at FF
+clock insertion and skew, flat             387.9 ps and 41.2 ps
+``clk_core_out`` after the PLL output      345.2 ps at SS, 184.8 ps at FF
+stream port registers from their mean      24.6 ps
+block power, workload at TT                155.1 mW, 215.7 mA on ``VDD``
+static IR, partition and top summed        2.21% on ``VDD``, 1.71% on ``VSS``
+=========================================  =====================================
 
 
 14. Weaknesses
