@@ -554,7 +554,7 @@ The pin sides and their densities are given below.
 ===================================  ======================  =====  ==========================
 Pins                                 Side                    Count  Density
 ===================================  ======================  =====  ==========================
-``s_axis_l_*``, ``s_axis_r_*``       north, spine            572    7.2 per um, on two layers
+``s_axis_l_*``, ``s_axis_r_*``       north, spine            572    7.2 per um, on M5
 ``clk_core_out``                     north, spine centre     1
 ``m_axis_l_*``                       west, channel mouth     154    12.8 per um, on M4 and M6
 ``m_axis_r_*``                       east, channel mouth     154    12.8 per um, on M4 and M6
@@ -563,11 +563,11 @@ partition pins (each)                pin edge, spine side    471    about 45 um 
 ===================================  ======================  =====  ==========================
 
 572 ingress pins on the 80 um spine need an average pitch of 0.14 um, which is
-three M5 tracks, so they are spread over two vertical layers. The 154 egress
-pins of an eye fit the 12 um channel mouth at two tracks each on M4 (48 nm) and
-M6 (64 nm), which give 125 and 93 places. A partition's 471 pins at two M4
-tracks each take about 45 um of its 172.5 um pin edge, which leaves room to keep
-the south partitions' pins north of the halo.
+three M5 tracks, so they fit on M5 alone with a free track between any two.
+The 154 egress pins of an eye fit the 12 um channel mouth at two tracks each
+on M4 (48 nm) and M6 (64 nm), which give 125 and 93 places. A partition's 471
+pins at two M4 tracks each take about 45 um of its 172.5 um pin edge, which
+leaves room to keep the south partitions' pins north of the halo.
 
 9.4 PLL and halo
 ----------------
