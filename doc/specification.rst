@@ -1453,25 +1453,30 @@ The first layouts (run 029) met 0.800 ns with no failing class in flat
 timing, but the die held 135,869 cells against its 135,000, since the
 placement repair of a 20 ps margin added about 360 cells a partition. With
 that repair made to zero slack, and the tree stage's 15 ps margin kept,
-both levels were laid out again and signed off (run 030). The table below
-gives flat timing of the routed levels at SS by class, against the
-estimate.
+both levels were laid out again (run 030). The top was laid out once more
+with ``rst_ref_n`` in the core reset clear of section 7.4 (run 032), and
+the partition came out unchanged. The table below gives flat timing of the
+routed levels of run 032 at SS by class, against the estimate.
 
 ===============================  ======================  ======================
-Class                            1.2 / 1.2.1 at 0.800    1.3, run 030
+Class                            1.2 / 1.2.1 at 0.800    1.3, run 032
                                  failing, WNS ps         failing, WNS ps
 ===============================  ======================  ======================
 loop S0 (v)                      36, -28.0               0, +39.1
 loop S2 (level)                  32, -43.8               0, +36.7
 loop S3 (error)                  552, -47.1              0, +27.8
 partition, other lane registers  88, -32.4               0, +33.3
-scheduler hold cone              100, -50.9              0, above +40
-port registers, ingress          439, -49.1              0, +26.8
+scheduler hold cone              100, -50.9              0, +38.2
+port registers, ingress          439, -49.1              0, +7.9
 port registers, egress           66, -20.0               0, above +40
 every other class                0                       0, above +40
 ===============================  ======================  ======================
 
+The worst ingress path runs from ``s_axis_r_tdata[1]`` through three hold
+buffers of the top's repair into a port register whose clock arrives
+75.6 ps ahead of the mean arrival at which the port is timed.
+
 The SLVT share rose from 8.4% to 11.7% in the partition and from 1.9% to
-5.8% at the top, against the 32% cap, and the loop needed no change of its
+7.5% at the top, against the 32% cap, and the loop needed no change of its
 RTL. The other figures of release 1.3 are given in the Allium-ED Release
 Notes, section 1.
