@@ -476,10 +476,11 @@ The findings, their fixes and the runs that cover them are listed below.
        from run 028's build and compared like the others.
      - ``check-handoff-hashes`` for release 1.2.1 against
        ``runs/028_handoff_1.2.1.sha256`` (26 files, equal, on run 028's
-       build). ``make signoff`` of run 031 gave 1.3 at the release bars and
-       the earlier verdicts and hashes of 1.1.1 and 1.2, but not yet one
-       clean record of every level (the 1.0 top was killed for memory and
-       run again, and the 1.2.1 side had not ended)
+       build). ``make signoff`` of run 033 gave 1.3 at the release bars and
+       the earlier verdicts, checks and hashes of 1.0 and 1.2, but not yet
+       one clean record of every level (the 1.3 top was killed for memory
+       and its side run again, and the 1.1.1 and 1.2.1 steps had not ended
+       at landing)
    * - J4
      - The estimate came from a layout without the interlock cone: 1.2's
        top has none, and 1.2.1's worst path runs through its three x1 spare

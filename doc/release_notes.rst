@@ -38,23 +38,24 @@ the timing by class.
 1.1 Release
 -----------
 
-Both levels were signed off with ``--record`` on the layouts of commit
-``b49b4a4`` (run 030), whose figures sign-off compares at the release bars.
-A ``make signoff`` of commit ``2a573ad`` from an empty build folder, beside
-the lock (run 031), rebuilt both levels byte for byte and judged them at the
+The partition was signed off on the layouts of commit ``b49b4a4`` with
+``--record`` (run 030), and the top, laid out again with ``rst_ref_n`` in
+the core reset clear, with ``--record`` on the sources of commit
+``035a330`` (run 032). Sign-off compares those figures at the release bars.
+A ``make signoff`` of commit ``606b3e4`` from an empty build folder, beside
+the lock (run 033), rebuilt both levels byte for byte and judged them at the
 release bars. The verdicts are given below.
 
 ======================  ================================  ==================================
-Level                   Sign-off, run 030                 Release bars, run 031
+Level                   Sign-off, run 032                 Release bars, run 033
 ======================  ================================  ==================================
-``ed_part_r13``         SIGNOFF PASS, 28 checks passed    SIGNOFF PASS, 29 checks passed
+``ed_part_r13``         SIGNOFF PASS, 29 checks passed    SIGNOFF PASS, 29 checks passed
 ``allium_ed_r13``       SIGNOFF PASS, 29 checks passed    SIGNOFF PASS, 30 checks passed
 ======================  ================================  ==================================
 
-Run 031 is not a clean record of every release, since the 1.0 top's
-sign-off was killed for memory in mid-run and run again on the same build,
-and the 1.2.1 side had not ended at the session's end
-(``runs/031_make_signoff.rst``).
+Run 033 is not a clean record. The 1.3 top's sign-off was killed for
+memory in mid-run, and the 1.3 side was run again on the same build from
+that step on (``runs/033_make_signoff.rst``).
 
 1.2 What changed
 ----------------
@@ -84,7 +85,12 @@ placement repair of the partition         setup repaired with Vt swaps and sizin
                                           to zero slack before the tree
 testbench                                 straps from ``+pll_cfg``; the random
                                           reset points of two tests kept inside
-                                          the 0.800 ns cycle (``tests/r13``)
+                                          the 0.800 ns cycle; two ``rst_ref_n``
+                                          tests in mid-traffic, on the PLL and
+                                          on ``test_clk``, and the ports expected
+                                          shut when ``rst_ref_n`` falls
+                                          (``tests/r13``)
+flat timing                               hold at SS as well, in both modes
 ========================================  ==========================================
 
 1.3 What is closed
@@ -96,22 +102,23 @@ typical-only views with a 10% derate, and power and IR rest on the macros'
 stated power, so those figures are estimates.
 
 ===================================  ============  ===============  ============
-Figure                               1.2, run 025  Target           1.3, run 030
+Figure                               1.2, run 025  Target           1.3, run 032
 ===================================  ============  ===============  ============
 ``clk_core`` period                  0.8888 ns     0.800 ns         0.800 ns
-setup WNS, SS, flat                  +39.7 ps      at least 0       +26.8 ps
+setup WNS, SS, flat                  +39.7 ps      at least 0       +7.9 ps
 setup WNS, sign-off, partition       +41.7 ps      at least 0       +27.8 ps
-setup WNS, sign-off, top             +41.6 ps      at least 0       +40.6 ps
-hold WNS, flat, every corner, mode   +7.4 ps       at least +2 ps   +4.8 ps
+setup WNS, sign-off, top             +41.6 ps      at least 0       +19.8 ps
+hold WNS, flat, FF and TT            +7.4 ps       at least +2 ps   +7.4 ps
+hold WNS, flat, SS, func / shift     not run       at least +2 ps   +21.5 / +10.9 ps
 hold WNS, sign-off, partition        +8.3 ps       at least +2 ps   +8.1 ps
-hold WNS, sign-off, top              +7.4 ps       at least +2 ps   +4.8 ps
+hold WNS, sign-off, top              +7.4 ps       at least +2 ps   +7.4 ps
 throughput                           17.35 Gpx/s   at least 17.92   19.275 Gpx/s
 ``bench_cycles``                     4,250         at most 4,250    4,250
 SLVT cells, partition                8.4%          at most 32%      11.7%
-SLVT cells, top                      1.9%          at most 32%      5.8%
-die cells, taps, fill, spares aside  128,769       at most 135,000  133,675
+SLVT cells, top                      1.9%          at most 32%      7.5%
+die cells, taps, fill, spares aside  128,769       at most 135,000  134,513
 ``ed_part`` power (estimate)         30.76 mW      at most 33.5 mW  32.05 mW
-top power (estimate)                 147.9 mW      at most 162 mW   154.97 mW
+top power (estimate)                 147.9 mW      at most 162 mW   155.12 mW
 die area, partition                  21,838 um2    at most 21,839   21,838 um2
 die area, top                        119,105 um2   at most 119,106  119,105 um2
 partition utilization                52.0%         52 +/- 1%        52.4%
@@ -121,6 +128,11 @@ static IR, sum, VDD / VSS            2.09 / 1.53%  at most 3%       2.21 / 1.71%
 spare groups                         32 a level    32 a level       32 a level
 ===================================  ============  ===============  ============
 
+In run 033 the hand-off's timing views of 1.3 lie within -7.0 to +15.3 ps
+of flat timing at SS, TT and FF once its clock reconvergence credit is left
+out (bound +/-20 ps), and the top's abstract keeps 1.2's size and its 1,033
+pins in order.
+
 1.4 What is open
 ----------------
 
@@ -128,14 +140,11 @@ Nothing of release 1.3 stands in ``signoff/pending``. One clean ``make
 signoff`` of every release, with nothing else running beside it, is still
 to be made.
 
-- The hand-off's timing check fails on one group of 48. At SS the view
-  asks for 24.0 ps more hold at ``s_axis_l_tdata[153]`` than flat timing
-  (bound 20 ps), so the view is pessimistic there. The layout tool's
-  timer, which writes the view, gives the port's two AO32 cells early
-  delays about 24 ps shorter in all than the static timer of flat timing
-  does on the same parasitics (``runs/030_r13_recorded.rst``).
-
-- The second mutant draw (``--seed 2``) on the 1.3 top catches 25 of 30
+- Flat setup is +7.9 ps at SS, at ``s_axis_r_tdata[1]`` into its ingress
+  register, through three hold buffers of the top's repair (Allium-ED
+  Specification, section 18.4). Sign-off gives the top +19.8 ps.
+- The second mutant draw (``--seed 2``) on the 1.3 top of run 030, before
+  the ``rst_ref_n`` change and not made again since, catches 25 of 30
   mutants (83.3%, under the 85% bar; two more were proved equivalent), with
   the survivors of 1.2.1's draw: 0, 4, 17, 25 and 27, and controls 92, 102
   and 104 (section 2.4). Mutants 4 and 27 and controls 102 and 104 change
@@ -146,7 +155,7 @@ to be made.
 - The bench's random reset points of ``reset_core`` and ``mirror_reset``
   are moved for 1.3 (section 1.2), so 1.3 runs those two tests with
   stimulus that differs from 1.2.1's.
-- Sign-off's bench takes twelve runs; the other nine runs and the credit
+- Sign-off's bench takes twelve runs; the other eleven runs and the credit
   bench run as its extra benches, and the partition checkers outside it.
 
 2. Release 1.2.1

@@ -29,3 +29,5 @@ run,date,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,note
 029,2026-12-27,allium_ed_r13,signoff,0.0238,0.000,0.0070,0,0,,135869,first 1.3 layouts at 0.800 ns with a placement margin of 20 ps; flat setup +13.9 ps and no failing class; ed_part_r13 and allium_ed_r13 FAIL on gatesim (a bench race at 0.800 ns in reset_core) and record; die 135869 cells over 135000; power 32.39 and 156.27 mW
 030,2026-12-27,allium_ed_r13,signoff,0.0406,0.000,0.0048,0,0,,133675,release 1.3 layouts of b49b4a4 with the placement margin at 0 and the bench race fixed; ed_part_r13 and allium_ed_r13 SIGNOFF PASS with --record (28 and 29); flat setup +26.8 ps and hold +4.8 ps; r13-checks 14/14; hand-off timing FAIL on ss s_axis_l data hold (view pessimistic by 24.0 ps); abstract equal to 1.2
 031,2026-12-27,all,signoff,0.0406,0.000,0.0048,0,0,,133675,make signoff of 2a573ad on three sides beside the lock; ed_part_r13 and allium_ed_r13 SIGNOFF PASS at the release bars (29 and 30) with layouts equal to run 030; the 1.0 top sign-off killed for memory and run again on the same build (SIGNOFF PASS 29, checks 10/10, hand-off hashes equal to run 021); 1.1.1 and 1.2 hand-off hashes equal to runs 021 and 025; 1.3 hand-off timing FAIL on one group; the 1.2.1 side not ended at landing
+032,2026-12-27,allium_ed_r13,signoff,0.0079,0.000,0.0074,0,0,,134513,release 1.3 relaid with rst_ref_n in the core reset clear (035a330); ed_part_r13 SIGNOFF PASS (29) and unchanged; allium_ed_r13 SIGNOFF PASS with --record (29); flat setup +7.9 ps and hold +7.4 ps (FF) with SS hold +21.5 (func) and +10.9 ps (shift); r13-checks 14/14; thirteen bench and period faults caught
+033,2026-12-27,all,signoff,0.0079,0.000,0.0074,0,0,,134513,make signoff of 606b3e4 on three sides beside the lock; ed_part and allium_ed SIGNOFF PASS with project checks 10/10 and flat SS hold; ed_part_r12 and allium_ed_r12 OPEN on power with checks 11/11 and hand-off hashes equal to run 025; ed_part_r13 and allium_ed_r13 SIGNOFF PASS at the release bars (29 and 30) with layouts equal to run 032; the 1.3 top killed for memory and its side run again on the same build; 1.3 hand-off timing PASS (-7.0 to +15.3 ps) and abstract PASS; 1.1.1 and 1.2.1 steps not ended at landing

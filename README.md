@@ -15,7 +15,7 @@ protocols, and the [Integration Notes](doc/integration.rst) its use in a chip.
 
 <img src="doc/img/allium_ed_r13_routed.png" width="320" alt="routed top level of release 1.3: four partitions either side of the spine, PLL and halo at the south end, the clock trunk on M6 and M7">
 
-*Routed top of release 1.3 from run 030, on release 1.2's outline and pins.*
+*Routed top of release 1.3 from run 032, on release 1.2's outline and pins.*
 
 ## Releases
 
@@ -29,36 +29,39 @@ release 1.1 (run 018, commit `17770b2`), which 1.1.1 replaces.
 | 1.1.1 | horizontal mirror, an ECO on 1.0's routed top | `ed_part` and `allium_ed_mirror` SIGNOFF PASS, 27 and 29 checks, and PASS at the release bars | run 021, `83fd0d2` |
 | 1.2 | 1.1.1's function on new base layers and a new outline, with spare cells | both levels SIGNOFF OPEN, 26 checks each, on the power goals (the top also on the partition's verdict); FAIL at the release bars, 27 checks, on the same items alone | run 025, `cb2be03` (figures of run 024) |
 | 1.2.1 | tag interlock, a metal-only ECO on 31 spares of the 1.2 top; a drop-in replacement for 1.2 | `allium_ed_r121` SIGNOFF OPEN, 28 checks (27 in run 028, with no lock to compare), on frozen M1 and levels; FAIL at the release bars on these alone | run 027, `65d49a7`; run 028, `93d061e` |
-| 1.3 | 1.25 GHz speed grade of 1.2.1 on 1.2's outline, core clock 0.800 ns, straps 12'h8B2 | `ed_part_r13` and `allium_ed_r13` SIGNOFF PASS, 28 and 29 checks (with `--record`), and PASS at the release bars, 29 and 30 checks, in `make signoff`; its hand-off timing check fails on one group | run 030, `b66ccd3`; run 031, `2a573ad` |
+| 1.3 | 1.25 GHz speed grade of 1.2.1 on 1.2's outline, core clock 0.800 ns, straps 12'h8B2, with `rst_ref_n` in the core reset clear | `ed_part_r13` and `allium_ed_r13` SIGNOFF PASS, 29 checks each (the top with `--record`), and PASS at the release bars, 29 and 30 checks, in `make signoff` | run 032, `606b3e4`; run 033, `606b3e4` |
 
 ## Targets and results
 
-The figures of release 1.3 come from run 030, sign-off with `--record` of
-the layouts of commit `b49b4a4` and the project's checks on them, beside
-those of releases 1.2.1 and 1.2 (run 024 on commit `f4337ca`, repeated by
-runs 025 and 028, and runs 027 and 028 for 1.2.1). SRAM paths are timed on
-typical-only views with a 10% derate, and power and IR rest on the macros'
-stated power, so those figures are estimates.
+The figures of release 1.3 come from run 032, sign-off with `--record` of
+the top laid out from commit `035a330` (the partition unchanged since run
+030) and the project's checks on them, beside those of releases 1.2.1 and
+1.2 (run 024 on commit `f4337ca`, repeated by runs 025 and 028, and runs 027
+and 028 for 1.2.1). Flat timing is of both levels together, setup at SS and
+hold at SS, TT and FF, in the functional and the shift mode. SRAM paths are
+timed on typical-only views with a 10% derate, and power and IR rest on the
+macros' stated power, so those figures are estimates.
 
-| Target | Release 1.3 target | Release 1.3, run 030 | Releases 1.2.1 and 1.2 |
+| Target | Release 1.3 target | Release 1.3, run 032 | Releases 1.2.1 and 1.2 |
 |---|---|---|---|
 | `clk_core` period | 0.800 ns (locked) | 0.800 ns | 0.8888 ns |
-| Setup WNS, SS 0.63 V 100 C, 5% OCV | at least 0 | +26.8 ps flat; sign-off +27.8 ps partition, +40.6 ps top | 1.2.1: +37.9 ps; 1.2: +39.7 ps flat |
-| Hold WNS, every corner and mode | at least +2 ps | flat +4.8 ps (shift FF), +7.6 ps (func FF); sign-off +8.1 ps partition, +4.8 ps top | +7.4 ps top, +8.3 ps partition |
+| Setup WNS, SS 0.63 V 100 C, 5% OCV | at least 0 | +7.9 ps flat; sign-off +27.8 ps partition, +19.8 ps top | 1.2.1: +37.9 ps; 1.2: +39.7 ps flat |
+| Hold WNS, SS, TT and FF, both modes | at least +2 ps | flat +7.4 ps (FF, both modes), at SS +21.5 ps (func) and +10.9 ps (shift); sign-off +8.1 ps partition, +7.4 ps top | +7.4 ps top, +8.3 ps partition (FF and TT; SS not run flat) |
 | Throughput, `bench_pixels_per_cycle` x clock | at least 17.92 Gpx/s (locked) | 19.275 Gpx/s (15.42 pixels per cycle) | 17.35 Gpx/s |
 | `bench_cycles` | at most 4,250 | 4,250 | 4,250 |
-| SLVT cells, each level | at most 32% | 11.7% partition, 5.8% top | 8.4%, 1.9% |
-| Die, placed standard cells, taps, fill and spares aside | at most 135,000 | 133,675 | 128,769 |
+| SLVT cells, each level | at most 32% | 11.7% partition, 7.5% top | 8.4%, 1.9% |
+| Die, placed standard cells, taps, fill and spares aside | at most 135,000 | 134,513 | 128,769 |
 | `ed_part` power, workload (estimate) | at most 33.5 mW | 32.05 mW | 30.76 mW |
-| Top power, workload (estimate) | at most 162 mW | 154.97 mW | 147.91 mW (1.2.1) |
+| Top power, workload (estimate) | at most 162 mW | 155.12 mW | 147.91 mW (1.2.1) |
 | Die area, partition and top | at most 21,839 and 119,106 um2 (locked) | 21,838 and 119,105 um2 | the same |
 | Partition utilization | 52 +/- 1% | 52.4% | 52.0% |
-| Clock insertion (PLL output to any flop) and skew | at most 595 ps and 100 ps | 388.8 ps and 44.1 ps flat | 376.0 ps and 29.5 ps |
-| Stream port registers from the mean arrival | within 30 ps | 21.1 ps | 21.3 ps |
+| Clock insertion (PLL output to any flop) and skew | at most 595 ps and 100 ps | 387.9 ps and 41.2 ps flat | 376.0 ps and 29.5 ps |
+| Stream port registers from the mean arrival | within 30 ps | 24.6 ps | 21.3 ps |
 | Static IR drop, partition and top | 1.0% and 2.0% | VDD 0.49%, VSS 0.60%; VDD 1.73%, VSS 1.11% | VDD 0.43%, 1.66% |
 | Static IR drop, summed per core rail | at most 3% | VDD 2.21%, VSS 1.71% | VDD 2.09% |
 | Spare cells | 32 groups a level | 32 groups a level | 32 groups a level |
-| Top abstract | 1.2's size and pins | equal to 1.2's (same hash) | - |
+| Top abstract | 1.2's size and pins | equal to 1.2's (1,033 pins in order, run 033) | - |
+| Hand-off timing views against flat timing, SS, TT and FF | within +/-20 ps | -7.0 to +15.3 ps (run 033) | 1.2: -8.0 to +15.3 ps |
 | DRC, LVS, routing | clean | clean at both levels | clean |
 
 ## Open items
@@ -66,11 +69,12 @@ stated power, so those figures are estimates.
 Five rows stand in `signoff/pending`, and releases 1.2 and 1.2.1 fail the
 release bars on them alone (runs 025 and 028); 1.0, 1.1.1 and 1.3 have none.
 
-- Release 1.3's hand-off timing check: at SS the view asks for 24.0 ps more hold than flat timing at one ingress port, over its 20 ps bound, so the view is pessimistic there (release notes, section 1.4).
+- Run 033, the `make signoff` of the figures above, is not clean: the 1.3 top's sign-off was killed for memory while a flat timing run was started beside the three sides, and the 1.3 side was run again on the same build from that step on; the 1.1.1 checks and hand-offs and the 1.2.1 sign-off, checks and hand-off had not ended at landing (`runs/033_make_signoff.rst`).
+- Releases 1.0 to 1.2.1 keep their frozen sources, in which `rst_ref_n` reaches the core only at the next `ref_clk` edge, and in test mode never; beats taken in between are dropped. The work-around is to assert `rst_core_n` with `rst_ref_n` (release notes, section 6.3, and Integration Notes, section 2).
 - Release 1.2's power: partition 30.76 mW against 29.5 mW and die 147.9 mW against 142.5 mW after three attempts, and the top's levels check on the partition (release notes, section 3.4).
 - Release 1.2.1's frozen M1 item (56 new VIA12, the M1 mask equal, which `make r12-check-masks-r121` checks) and its levels check on 1.2's partition (section 2.4).
 - The second mutant draw (`--seed 2`) catches 25 of 30 mutants, under the 85% bar (sections 2.4, 3.4 and 4.4).
-- Thin margins: 1.2.1's setup of +37.9 ps through three x1 spare levels, and the port registers' spread of 21.3 ps against 30 ps (sections 2.4 and 3.4).
+- Thin margins: 1.3's flat setup of +7.9 ps at an ingress port register through three hold buffers, 1.2.1's setup of +37.9 ps through three x1 spare levels, and the port registers' spread of 24.6 ps (1.3) against 30 ps (sections 1.4, 2.4 and 3.4).
 - The bench: sign-off's bench takes twelve runs, and the partition and credit checkers run outside it (sections 2.4, 4.4 and 6.3).
 - The PLL is a behavioural model and abstract, and its layout must replace the placeholder cell (Integration Notes, section 10).
 - Eight quantizer registers are proved only through what they drive (section 6.1), and release 1.2 has spare gates but no spare flops (section 3.4).
@@ -89,7 +93,7 @@ content of their inputs changes. Layout results repeat exactly at a fixed
 
 | Command | What it does |
 |---|---|
-| `make ci` | the landing checks, the test command of CI (about 25 minutes at `THREADS=4`); it runs `scripts/ci.sh`, which ends with a line `ci: N passed, N failed` |
+| `make ci` | the landing checks, the test command of CI (38 minutes at `THREADS=3` beside a `make signoff`); it runs `scripts/ci.sh`, which ends with a line `ci: N passed, N failed` |
 | `make signoff` | every level of releases 1.0, 1.1.1, 1.2, 1.2.1 and 1.3 from RTL to GDS, sign-off and the project's checks on each, the hand-off views with their hashes against runs 021, 025 and 028, and 1.3 at the release bars; three makes side by side, logs in `build/logs/signoff/` |
 | `make handoff` | the views of release 1.3 for chip integration in `build/r13/handoff_1.3`, with a manifest; `RELEASE=1.2.1`, `1.2`, `1.1.1` or `1.0` writes an earlier one |
 | `make check-handoff-timing`, `check-handoff-lef`, `check-handoff-hashes`, `check-handoff-kept` | the top's views against flat timing, 1.3's abstract against 1.2's size and pins, the views against their run's hashes, 1.2.1's 18 kept files against 1.2's |
