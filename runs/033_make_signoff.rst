@@ -102,8 +102,8 @@ Not run or not ended
 - The 1.2.1 top's sign-off, its checks, its hand-off (flat timing, the 18
   kept files and the hashes of run 028) and the 1.2.1 faults.
 
-These were still running when the session landed, 3 h 55 min into the run,
-so run 033 does not show them. Every step that did end passed or gave the
+These had not ended when the run was stopped for the landing, 3 h 40 min
+after its start, so run 033 does not show them. Every step that did end passed or gave the
 verdict of the earlier runs, and ``make ci`` passed 17 of 17 steps on a
 fresh clone of ``606b3e4`` beside the run (38 minutes at ``THREADS=3``).
 
