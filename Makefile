@@ -300,6 +300,8 @@ include flow/handoff.mk
 include flow/checkers.mk
 include flow/formal.mk
 include flow/formal_induct.mk
+include flow/ref_reset.mk
+include flow/ref_reset_bench.mk
 include flow/eco.mk
 include flow/eco_checks.mk
 include flow/measure.mk
@@ -328,13 +330,15 @@ ci:
 # steps. Three makes run side by side, each with its own log, and no file
 # is made by two of them:
 #
-# - releases 1.0 and 1.1.1 in this folder: both levels, the mirror ECO of
-#   1.1.1 on the routed 1.0 top, and the hand-off views of both, whose
-#   hashes are compared with run 021's (1.1.1's also with flat timing);
-# - releases 1.2 and 1.2.1 in its r12/: both 1.2 levels, the 1.2.1 ECO on
-#   the final 1.2 top with its hand patch proved first, and the hand-off
-#   views of both, compared with flat timing and with the hashes of runs
-#   025 and 028 (1.2.1's kept files also with 1.2's);
+# - releases 1.0 and 1.1.1 in this folder: both 1.0 levels, the rst_ref_n
+#   ECO on the final 1.0 top, the mirror ECO of 1.1.1 on that, and the
+#   hand-off views of both, whose hashes are compared with run 034's
+#   (1.1.1's also with flat timing);
+# - releases 1.2 and 1.2.1 in its r12/: both 1.2 levels, the rst_ref_n ECO
+#   on the final 1.2 top and the 1.2.1 ECO on that, each with its hand
+#   patch proved first, and the hand-off views of both, compared with flat
+#   timing and with the hashes of run 034 (1.2.1's kept files also with
+#   1.2's);
 # - release 1.3 in its r13/: both levels judged at the release bars, its
 #   checks, bench and faults, and its hand-off views, compared with flat
 #   timing and with 1.2's outline and pins.
@@ -362,12 +366,14 @@ signoff-lane-r10:
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-part views-part || status=1; \
 	$(MAKE) --no-print-directory equiv-part-final || status=1; \
-	$(MAKE) --no-print-directory signoff-top || status=1; \
-	$(MAKE) --no-print-directory project-checks || status=1; \
+	$(MAKE) --no-print-directory reset-gds reset-synth || status=1; \
+	$(MAKE) --no-print-directory signoff-reset || status=1; \
+	$(MAKE) --no-print-directory reset-checks || status=1; \
 	$(MAKE) --no-print-directory signoff-mirror || status=1; \
 	$(MAKE) --no-print-directory mirror-checks || status=1; \
 	$(MAKE) --no-print-directory handoff check-handoff-hashes RELEASE=1.0 || status=1; \
 	$(MAKE) --no-print-directory handoff check-handoff-timing check-handoff-hashes RELEASE=1.1.1 || status=1; \
+	$(MAKE) --no-print-directory reset-faults || status=1; \
 	exit $$status
 
 signoff-lane-r12:
@@ -375,14 +381,18 @@ signoff-lane-r12:
 	$(MAKE) --no-print-directory r12-views-part || status=1; \
 	$(MAKE) --no-print-directory r12-signoff-part || status=1; \
 	$(MAKE) --no-print-directory r12-equiv-part-final || status=1; \
-	$(MAKE) --no-print-directory r12-signoff-top || status=1; \
-	$(MAKE) --no-print-directory r12-project-checks || status=1; \
+	$(MAKE) --no-print-directory r12-reset-synth || status=1; \
+	$(MAKE) --no-print-directory r12-reset-equiv-patch || status=1; \
+	$(MAKE) --no-print-directory r12-reset-gds || status=1; \
+	$(MAKE) --no-print-directory r12-signoff-reset || status=1; \
+	$(MAKE) --no-print-directory r12-reset-checks || status=1; \
 	$(MAKE) --no-print-directory handoff check-handoff-timing check-handoff-hashes RELEASE=1.2 || status=1; \
 	$(MAKE) --no-print-directory r12-r121-equiv-patch || status=1; \
 	$(MAKE) --no-print-directory r12-signoff-r121 || status=1; \
 	$(MAKE) --no-print-directory r12-r121-checks || status=1; \
 	$(MAKE) --no-print-directory handoff check-handoff-timing check-handoff-kept check-handoff-hashes RELEASE=1.2.1 || status=1; \
 	$(MAKE) --no-print-directory r12-r121-faults || status=1; \
+	$(MAKE) --no-print-directory r12-reset-faults || status=1; \
 	exit $$status
 
 signoff-lane-r13:
