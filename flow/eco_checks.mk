@@ -30,20 +30,20 @@ check-route-mirror: $(MIRROR_ROUTED_DB) scripts/check_halo.py
 MIRROR_XPROP_RUN ?= +test=mirror_reset
 
 .PHONY: check-xprop-mirror
-check-xprop-mirror: mirror-src
-	DESIGN_FILE=$(MIRROR_JSON) XPROP_RUN=$(MIRROR_XPROP_RUN) BUILD_DIR=$(MIRROR_CHECKS)/xprop bash tests/check_xprop.sh
+check-xprop-mirror: mirror-eco-src
+	DESIGN_FILE=$(MIRROR_ECO_JSON) XPROP_RUN=$(MIRROR_XPROP_RUN) BUILD_DIR=$(MIRROR_CHECKS)/xprop bash tests/check_xprop.sh
 
 # ============================================================================
 # Every bench run of release 1.1
 # ============================================================================
 # The runs of the copy's design file and those that the ECO's configuration
 # keeps in its extra bench, in Verilator and in four states
-MIRROR_EXTRA_RUNS = $(shell awk '$$1 == "extra" {print "+test=" $$2}' eco/mirror/tests.txt)
+MIRROR_EXTRA_RUNS = $(shell awk '$$1 == "extra" {print "+test=" $$2}' eco/mirror/tests.txt eco/ref_reset/tests.txt)
 
 .PHONY: check-bench-mirror
-check-bench-mirror: mirror-src
-	DESIGN_FILE=$(MIRROR_JSON) BUILD_DIR=$(MIRROR_CHECKS)/bench THREADS=$(THREADS) \
-	  tests/run_bench.sh all $$(python3 -c "import json; print(' '.join(json.load(open('$(MIRROR_JSON)'))['bench']['plusargs']))") \
+check-bench-mirror: mirror-eco-src
+	DESIGN_FILE=$(MIRROR_ECO_JSON) BUILD_DIR=$(MIRROR_CHECKS)/bench THREADS=$(THREADS) \
+	  tests/run_bench.sh all $$(python3 -c "import json; print(' '.join(json.load(open('$(MIRROR_ECO_JSON)'))['bench']['plusargs']))") \
 	  $(MIRROR_EXTRA_RUNS)
 
 # ============================================================================
@@ -86,7 +86,7 @@ fault-mirror-cases: mirror-src
 MIRROR_CHECK_VARS = CHECKS=$(MIRROR_CHECKS) TOP_SIGNOFF=$(MIRROR_SIGNOFF) \
                     TOP_FINAL_DEF=$(MIRROR_FINAL_DEF) TOP_FINAL_V=$(MIRROR_SIGNOFF)/layout/final.v \
                     TOP_SPEF_DIR=$(MIRROR_SIGNOFF)/parasitics TOP_REPORT=$(MIRROR_SIGNOFF)/report.json \
-                    MIRROR_ROUTED_DB=
+                    TOP_SDC=$(RESET_FUNC_SDC) TOP_SHIFT_SDC=$(RESET_SHIFT_SDC) MIRROR_ROUTED_DB=
 
 MIRROR_CHECK_LIST  := route-mirror utilization channel vt-part vt-top ir-sum clock-tree flat-timing scan-top \
                       xprop-mirror bench-mirror

@@ -9,23 +9,24 @@
 # ============================================================================
 # Releases
 # ============================================================================
-# RELEASE picks the top's layout folder, its sign-off run and checks, and the
-# hand-off folder. Release 1.1.1 is the mirror ECO on the routed 1.0 top,
-# with the partitions and the PLL of 1.0. Release 1.0 keeps the folders that
-# it was first handed off in. Release 1.1, whose ECO reversed the codes at the
-# code buffers, builds from its own commit. Release 1.2 is handed off by the
-# release 1.2 make (flow/r12.mk), whose build folder is the r12/ of this one
-# and whose top and partition are its own. Release 1.2.1 is the interlock ECO
-# on the final 1.2 top, with the partitions and the PLL of 1.2, and is handed
-# off by the same make. Release 1.3 is handed off by the release 1.3 make
-# (flow/r13.mk), in the r13/ of this build folder, with its own partition,
-# top and constraints.
+# RELEASE picks the top's layout folder, its sign-off run and checks, its
+# constraints and the hand-off folder. Releases 1.0 to 1.2.1 are handed off
+# with rst_ref_n in the core reset clear. Release 1.0 is the ECO of
+# flow/ref_reset.mk on the final 1.0 top, and 1.1.1 the mirror ECO on that
+# top, with the partitions and the PLL of 1.0. Release 1.1, whose ECO
+# reversed the codes at the code buffers, builds from its own commit.
+# Release 1.2 is handed off by the release 1.2 make (flow/r12.mk), whose
+# build folder is the r12/ of this one: the same ECO on the final 1.2 top,
+# on a spare. Release 1.2.1 is the interlock ECO on that top, with the
+# partitions and the PLL of 1.2, and is handed off by the same make.
+# Release 1.3 is handed off by the release 1.3 make (flow/r13.mk), in the
+# r13/ of this build folder, with its own partition, top and constraints.
 RELEASE ?= 1.3
 
-release_layout_1.0  = $(TOP)
-release_signoff_1.0 = $(TOP_SIGNOFF)
-release_checks_1.0  = $(CHECKS)/*.log $(CHECKS)/*.txt $(TOP)/reports/final_check_halo.txt
-release_gds_1.0     = gds-top (flow/top/merge_gds.py)
+release_layout_1.0  = $(RESET)
+release_signoff_1.0 = $(RESET_SIGNOFF)
+release_checks_1.0  = $(RESET_CHECK_DIR)/*.log $(RESET_CHECK_DIR)/*.txt
+release_gds_1.0     = reset-gds (flow/top/merge_gds.py)
 release_folder_1.0  = $(BUILD)/handoff
 
 release_layout_1.1.1  = $(MIRROR)
@@ -34,10 +35,10 @@ release_checks_1.1.1  = $(MIRROR_CHECKS)/*.log $(MIRROR_CHECKS)/*.txt
 release_gds_1.1.1     = gds-mirror (flow/top/merge_gds.py)
 release_folder_1.1.1  = $(BUILD)/handoff_1.1.1
 
-release_layout_1.2  = $(TOP)
-release_signoff_1.2 = $(TOP_SIGNOFF)
-release_checks_1.2  = $(CHECKS)/*.log $(CHECKS)/*.txt $(TOP)/reports/final_check_halo.txt
-release_gds_1.2     = gds-top, release 1.2 (flow/top/merge_gds.py)
+release_layout_1.2  = $(RESET)
+release_signoff_1.2 = $(RESET_SIGNOFF)
+release_checks_1.2  = $(RESET_CHECK_DIR)/*.log $(RESET_CHECK_DIR)/*.txt $(RESET)/reports/masks.txt
+release_gds_1.2     = reset-gds, release 1.2 (flow/top/merge_gds.py)
 release_folder_1.2  = $(BUILD)/handoff_1.2
 
 release_layout_1.2.1  = $(R121)
@@ -52,16 +53,21 @@ release_checks_1.3  = $(CHECKS)/*.log $(CHECKS)/*.txt $(TOP)/reports/final_check
 release_gds_1.3     = gds-top, release 1.3 (flow/top/merge_gds.py)
 release_folder_1.3  = $(BUILD)/handoff_1.3
 
+# constraints of the top
+$(foreach release,1.0 1.1.1 1.2 1.2.1,$(eval release_sdc_$(release) = $$(RESET_FUNC_SDC))\
+  $(eval release_shift_sdc_$(release) = $$(RESET_SHIFT_SDC)))
+release_sdc_1.3       = $(TOP_SDC)
+release_shift_sdc_1.3 = $(TOP_SHIFT_SDC)
+
 ifeq ($(release_folder_$(RELEASE)),)
 $(error RELEASE=$(RELEASE): the hand-off knows releases 1.0, 1.1.1, 1.2, 1.2.1 and 1.3)
 endif
 
-# The views of each release keep the hashes of their record; those of
-# 1.2.1 come from run 028's build.
-release_hashes_1.0   = runs/021_handoff_1.0.sha256
-release_hashes_1.1.1 = runs/021_handoff_1.1.1.sha256
-release_hashes_1.2   = runs/025_handoff_1.2.sha256
-release_hashes_1.2.1 = runs/028_handoff_1.2.1.sha256
+# The views of each release keep the hashes of their record.
+release_hashes_1.0   = runs/034_handoff_1.0.sha256
+release_hashes_1.1.1 = runs/034_handoff_1.1.1.sha256
+release_hashes_1.2   = runs/034_handoff_1.2.sha256
+release_hashes_1.2.1 = runs/034_handoff_1.2.1.sha256
 
 # From the root make, the targets of releases 1.2 and 1.2.1 run in the
 # release 1.2 make, and those of 1.3 in the release 1.3 make.
@@ -82,6 +88,8 @@ HANDOFF_LAYOUT        ?= $(release_layout_$(RELEASE))
 HANDOFF_SIGNOFF       ?= $(release_signoff_$(RELEASE))
 HANDOFF_CHECK_REPORTS ?= $(release_checks_$(RELEASE))
 HANDOFF_GDS_STAGE     ?= $(release_gds_$(RELEASE))
+HANDOFF_SDC           ?= $(release_sdc_$(RELEASE))
+HANDOFF_SHIFT_SDC     ?= $(release_shift_sdc_$(RELEASE))
 
 HANDOFF         := $(release_folder_$(RELEASE))
 HANDOFF_WORK    := $(HANDOFF)_work
@@ -107,7 +115,7 @@ PART_VIEW_LIBS  := $(foreach corner,$(HANDOFF_CORNERS),$(PART_VIEWS)/ed_part_$(c
 HANDOFF_INPUTS   = $(HANDOFF_LAYOUT)/final.odb $(HANDOFF_LAYOUT)/final.def $(HANDOFF_LAYOUT)/final.gds \
                    $(PART)/final.odb $(PART)/final.def $(PART)/final.gds \
                    $(PART_VIEWS)/ed_part.lef $(PART_VIEW_LIBS) $(PART_SPEFS) \
-                   $(PLL_LEF) $(PLL_LIBS) $(TOP_SDC) $(TOP_SHIFT_SDC) $(PART_SDC) constraints/ed_part_shift.sdc \
+                   $(PLL_LEF) $(PLL_LIBS) $(HANDOFF_SDC) $(HANDOFF_SHIFT_SDC) $(PART_SDC) constraints/ed_part_shift.sdc \
                    $(HANDOFF_SIGNOFF)/report.json $(PART_SIGNOFF)/report.json
 
 # The top's views of one corner see the partitions and the PLL through
@@ -128,8 +136,8 @@ HANDOFF_ENTRIES  = --entry "allium_ed.gds|$(HANDOFF_GDS_STAGE)|$(HANDOFF_LAYOUT)
                      --entry "allium_ed_$(corner).lib|$(call TOP_VIEWS_STAGE,$(corner))|$(HANDOFF_LAYOUT)/final.odb|top|$(HANDOFF_LAYOUT)/final.def" \
                      --entry "allium_ed_$(corner).spef|$(call TOP_VIEWS_STAGE,$(corner))|$(HANDOFF_LAYOUT)/final.odb|top|$(HANDOFF_LAYOUT)/final.def") \
                    --entry "allium_ed.v|$(NETLIST_STAGE)|$(HANDOFF_LAYOUT)/final.odb|top|$(HANDOFF_LAYOUT)/final.def" \
-                   --entry "allium_ed_func.sdc|constraints|$(TOP_SDC)|top" \
-                   --entry "allium_ed_shift.sdc|constraints|$(TOP_SHIFT_SDC)|top" \
+                   --entry "allium_ed_func.sdc|constraints|$(HANDOFF_SDC)|top" \
+                   --entry "allium_ed_shift.sdc|constraints|$(HANDOFF_SHIFT_SDC)|top" \
                    --entry "ed_part.gds|gds-part (flow/common/merge_gds.py)|$(PART)/final.gds|part" \
                    --entry "ed_part.lef|views-part, TT session (flow/part/views.tcl)|$(PART_VIEWS)/ed_part.lef|top" \
                    $(foreach corner,$(HANDOFF_CORNERS), \
@@ -166,7 +174,7 @@ handoff:
 # top: abstract, timing views and parasitics, one session a corner
 	@$(foreach corner,$(HANDOFF_CORNERS),\
 	  echo "views of the top, $(corner_name_$(corner)) session: $(HANDOFF_WORK)/views_$(corner).log"; \
-	  RESULTS=$(HANDOFF_LAYOUT) HANDOFF=$(HANDOFF) HANDOFF_WORK=$(HANDOFF_WORK) VIEW_CORNER=$(corner) SDC=$(TOP_SDC) \
+	  RESULTS=$(HANDOFF_LAYOUT) HANDOFF=$(HANDOFF) HANDOFF_WORK=$(HANDOFF_WORK) VIEW_CORNER=$(corner) SDC=$(HANDOFF_SDC) \
 	  PLL_CLOCK_PIN=$(PLL_CLOCK_PIN) VIEW_CLOCK_PIN=$(VIEW_CLOCK_PIN) LIB_FILES="$(TOP_VIEW_LIBS_$(corner))" \
 	  $(call LAYOUT,flow/handoff/views.tcl,$(HANDOFF_WORK)/views_$(corner).log) > /dev/null \
 	  || { tail -25 $(HANDOFF_WORK)/views_$(corner).log; exit 1; }; \
@@ -183,7 +191,9 @@ handoff:
 	cp $(PART)/final.gds $(HANDOFF)/ed_part.gds
 	cp $(PART_VIEWS)/ed_part.lef $(PART_VIEW_LIBS) $(PART_SPEFS) $(HANDOFF)/
 	cp $(PLL_LEF) $(PLL_LIBS) $(HANDOFF)/
-	cp $(TOP_SDC) $(TOP_SHIFT_SDC) $(PART_SDC) constraints/ed_part_shift.sdc $(HANDOFF)/
+	cp $(HANDOFF_SDC) $(HANDOFF)/allium_ed_func.sdc
+	cp $(HANDOFF_SHIFT_SDC) $(HANDOFF)/allium_ed_shift.sdc
+	cp $(PART_SDC) constraints/ed_part_shift.sdc $(HANDOFF)/
 # sign-off reports of both levels and the project's flat checks
 	$(foreach level,ed_part allium_ed,\
 	  mkdir -p $(HANDOFF)/reports/$(level)/ir && \
@@ -215,9 +225,9 @@ HANDOFF_CHANGED := allium_ed.gds allium_ed.v $(foreach corner,$(HANDOFF_CORNERS)
 # $(1) hand-off folder
 define handoff_kept
 	@kept=0; differ=0; \
-	for name in $$(awk '!/^#/ && NF == 2 {print $$2}' runs/025_handoff_1.2.sha256); do \
+	for name in $$(awk '!/^#/ && NF == 2 {print $$2}' $(release_hashes_1.2)); do \
 	  case " $(HANDOFF_CHANGED) " in *" $$name "*) continue ;; esac; \
-	  want=$$(awk -v name=$$name '$$2 == name {print $$1}' runs/025_handoff_1.2.sha256); \
+	  want=$$(awk -v name=$$name '$$2 == name {print $$1}' $(release_hashes_1.2)); \
 	  have=$$(sha256sum $(1)/$$name 2>/dev/null | cut -d' ' -f1); \
 	  if [ "$$want" = "$$have" ]; then kept=$$((kept + 1)); else echo "differs: $$name"; differ=$$((differ + 1)); fi; \
 	done; \
@@ -294,7 +304,7 @@ port_timing = \
 # $(1) work folder
 handoff_timing_prepare = \
 	rm -rf $(1) && mkdir -p $(1) && \
-	python3 scripts/check_handoff_timing.py prepare --sdc $(TOP_SDC) --netlist $(HANDOFF)/allium_ed.v \
+	python3 scripts/check_handoff_timing.py prepare --sdc $(HANDOFF_SDC) --netlist $(HANDOFF)/allium_ed.v \
 	  --work $(1) --clock-pin $(VIEW_CLOCK_PIN)
 
 # $(1) corners, $(2) work folder

@@ -39,12 +39,12 @@ step checkers   make BUILD="$build" THREADS="$threads" check-checkers
 
 # earlier releases: sign-off's lock, design and bench on each configuration
 step r10_part_function make BUILD="$build" THREADS="$threads" signoff-function-part
-step r10_top_function  make BUILD="$build" THREADS="$threads" signoff-function-top
+step r10_reset_function make BUILD="$build" THREADS="$threads" signoff-reset-function
 step mirror_src        make BUILD="$build" THREADS="$threads" mirror-src
 step mirror_model      python3 "$build/allium_ed_mirror/src/model/test_model.py"
 step mirror_function   make BUILD="$build" THREADS="$threads" signoff-mirror-function
 step r12_part_function make BUILD="$build" THREADS="$threads" r12-signoff-function-part
-step r12_top_function  make BUILD="$build" THREADS="$threads" r12-signoff-function-top
+step r12_reset_function make BUILD="$build" THREADS="$threads" r12-signoff-reset-function
 step r121_src          make BUILD="$build" THREADS="$threads" r12-r121-src
 step r121_model        python3 "$build/r12/allium_ed_r121/src/model/test_model.py"
 step r121_function     make BUILD="$build" THREADS="$threads" r12-signoff-r121-function

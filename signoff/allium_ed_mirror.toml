@@ -1,8 +1,8 @@
 # ------------------------------------------------------------------
-# allium_ed_mirror.toml - sign-off of the release 1.1 mirror ECO
+# allium_ed_mirror.toml - sign-off of the release 1.1.1 mirror ECO
 # ------------------------------------------------------------------
 include = "signoff/allium_ed.limits.toml"
-design  = "$build/allium_ed_mirror/src/design.json"
+design  = "$build/allium_ed_mirror/src_reset/design.json"
 
 # A run on another build folder: signoff run ... -D build=FOLDER
 [vars]
@@ -16,11 +16,12 @@ gds   = "$build/allium_ed_mirror/final.gds"
 # ------------------------------------------------------------------
 # Frozen 1.0 layout
 # ------------------------------------------------------------------
-# The start is the routed 1.0 top before fill, the database that the ECO
-# script reads. The ECO adds cells in free sites and reroutes the nets that
-# it touches; every start cell keeps its place and size.
+# The start is the routed 1.0 top with rst_ref_n in its core reset clear,
+# before fill, the database that the ECO script reads. The ECO adds cells in
+# free sites and reroutes the nets that it touches; every start cell keeps
+# its place and size.
 [frozen]
-start  = "$build/allium_ed/7_route.def"
+start  = "$build/allium_ed_reset/eco_route.def"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = ["g_eye[*].u_cfg.mirror_q*", "g_eye[*].u_cfg.snap_mirror*"]
 reason = "the six mirror registers are new sinks of existing clock leaves"
@@ -53,24 +54,26 @@ max    = 0
 # ------------------------------------------------------------------
 # Sign-off's bench takes twelve runs at most. The design file of the copy
 # holds the six mirror runs and six of the 1.0 runs; the other six 1.0
-# runs, listed as 'extra' in eco/mirror/tests.txt, run here, on the same
-# testbench. The project's bench runner runs all eighteen.
+# runs and the two rst_ref_n runs, listed as 'extra' in eco/mirror/tests.txt
+# and eco/ref_reset/tests.txt, run here, on the same testbench. The
+# project's bench runner runs all twenty.
 [[extra_bench]]
 top      = "allium_ed_tb"
-files    = ["$build/allium_ed_mirror/src/tb/ed_tb_pkg.sv", "$build/allium_ed_mirror/src/tb/allium_ed_tb.sv"]
+files    = ["$build/allium_ed_mirror/src_reset/tb/ed_tb_pkg.sv", "$build/allium_ed_mirror/src_reset/tb/allium_ed_tb.sv"]
 plusargs = ["+test=full_width", "+test=three_groups", "+test=saturate",
-            "+test=config_in_flight", "+test=backpressure", "+test=single_subfield"]
+            "+test=config_in_flight", "+test=backpressure", "+test=single_subfield",
+            "+test=reset_ref_ports", "+test=reset_ref_test_mode"]
 
 # ------------------------------------------------------------------
 # Modes
 # ------------------------------------------------------------------
 [[mode]]
 name = "func"
-sdc  = ["constraints/allium_ed_func.sdc"]
+sdc  = ["constraints/ref_reset/allium_ed_func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc  = ["constraints/allium_ed_shift.sdc"]
+sdc  = ["constraints/ref_reset/allium_ed_shift.sdc"]
 
 # ------------------------------------------------------------------
 # Ports

@@ -17,10 +17,11 @@ gds   = "$build/allium_ed_r121/final.gds"
 # ------------------------------------------------------------------
 # Frozen 1.2 layout
 # ------------------------------------------------------------------
-# A metal-only change on the final 1.2 top: spare cells are reconnected
-# from their tie nets and only the changed nets are routed, on M2 to M5.
+# A metal-only change on the final 1.2 top with rst_ref_n in its core reset
+# clear: spare cells are reconnected from their tie nets and only the
+# changed nets are routed, on M2 to M5.
 [frozen]
-start  = "$build/allium_ed/final.def"
+start  = "$build/allium_ed_reset/final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "base_layers", "clock_tree"]
 layers = ["M1", "M6", "V6", "M7"]
 
@@ -67,15 +68,16 @@ min    = 15.42                      # 15.42 in run 025
 # ------------------------------------------------------------------
 # Extra bench
 # ------------------------------------------------------------------
-# Sign-off's bench takes twelve runs at most. The runs that the mirror and
-# interlock run lists move out of the design file run here, on the same
-# testbench.
+# Sign-off's bench takes twelve runs at most. The runs that the mirror,
+# interlock and rst_ref_n run lists move out of the design file run here,
+# on the same testbench.
 [[extra_bench]]
 top      = "allium_ed_tb"
 files    = ["$build/allium_ed_r121/src/tb/ed_tb_pkg.sv", "$build/allium_ed_r121/src/tb/allium_ed_tb.sv"]
 plusargs = ["+test=full_width", "+test=three_groups", "+test=saturate",
             "+test=config_in_flight", "+test=backpressure", "+test=single_subfield",
-            "+test=reset_ref", "+test=mirror_sustained", "+test=mirror_config_bits"]
+            "+test=reset_ref", "+test=mirror_sustained", "+test=mirror_config_bits",
+            "+test=reset_ref_ports", "+test=reset_ref_test_mode"]
 
 # Input credits of the row slots under long egress stalls, 32 stalls per
 # partition with the start stepped by 4 cycles
@@ -89,11 +91,11 @@ plusargs = ["+steps=32 +step=4"]
 # ------------------------------------------------------------------
 [[mode]]
 name = "func"
-sdc  = ["constraints/allium_ed_func.sdc"]
+sdc  = ["constraints/ref_reset/allium_ed_func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc  = ["constraints/allium_ed_shift.sdc"]
+sdc  = ["constraints/ref_reset/allium_ed_shift.sdc"]
 
 # ------------------------------------------------------------------
 # Ports
