@@ -47,7 +47,7 @@ release 1.2.
 
 Release 1.3 runs the function of release 1.2.1 at 1.25 GHz on the outline,
 pins and abstract of release 1.2, with the straps tied to 12'h8B2 in place
-of 12'h8AD, and mends the reset fault of the earlier releases (section 2).
+of 12'h8AD.
 Section 13 gives what changes for the chip.
 
 
@@ -96,20 +96,6 @@ resets the core when it is registered (section 3). In every case
 reset, even while the clock is stopped, and stay low until the ports open
 again. The interface specification (section 5) gives the effect of each
 reset on data in flight.
-
-Releases 1.0 to 1.2.1 have a fault here, which release 1.3 mends. Their core
-sees ``rst_ref_n`` only at the next ``ref_clk`` rising edge, through the
-strap registers and LOCK. Until then, for up to one ``ref_clk`` period
-(22.5 core cycles at 1.125 GHz), tready and tvalid stay as they were, and
-beats are still taken and offered. The beats taken then are dropped when
-LOCK falls. A source that presents its restart configuration beat as soon as
-it asserts ``rst_ref_n`` therefore has that beat taken and dropped, and the
-sub-field that follows is discarded under rule 1 of the interface
-specification, section 2.3. With ``test_mode`` at 1, ``rst_ref_n`` alone
-never closes the ports and never resets the core. With these releases
-``rst_core_n`` must be asserted together with ``rst_ref_n``, or the source
-must hold its beats until the ports have closed.
-
 
 3. Straps
 =========
@@ -395,8 +381,8 @@ Release 1.3 has the function of release 1.2.1 and runs its core clock at
 release 1.2's outline, pins, pin order, bump arrays and abstract: the top's
 LEF has the size of release 1.2's and every one of its pins, so a floorplan
 made for release 1.2 or 1.2.1 takes it. The ports, protocols and supply pins
-are those of release 1.2.1, and the resets are those of section 2, without
-the fault of the earlier releases. The Allium-ED Specification,
+are those of release 1.2.1, and the resets are those of section 2. The
+Allium-ED Specification,
 section 18, gives the speed grade and its estimate. The stream budgets of
 section 4 stay as they are in picoseconds, so the neighbour's share of a
 cycle is unchanged and the block's own share is 88.8 ps shorter. The views

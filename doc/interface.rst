@@ -380,9 +380,7 @@ counter has expired and the unit behind the port has left reset. No beat is
 accepted or offered in between. A beat on ``m_axis`` that was offered but not
 transferred when the reset came is withdrawn. A beat on ``s_axis`` is accepted
 only at an edge where tready is high, so a beat in flight at the reset is not
-accepted. Releases 1.0 to 1.2.1 close the ports on ``rst_ref_n`` only at the
-next ``ref_clk`` edge, and in test mode not at all (Allium-ED Release Notes,
-section 6.3).
+accepted.
 
 In the first cycle in which a port is open again, the ingress accepts a beat
 as it would at any later time. Because rule 1 of section 2.3 applies, the

@@ -15,14 +15,16 @@ Release 1.2 has exactly the function of release 1.1.1 on new base layers at
 both levels, with less repair, less power and spare cells. Release 1.2.1 adds
 a tag interlock as a metal-only ECO on the spare cells of the 1.2 top.
 Release 1.3 is a 1.25 GHz speed grade of release 1.2.1 on new base layers,
-inside 1.2's outline, and mends a fault of ``rst_ref_n`` that the earlier
-releases have.
+inside 1.2's outline. In every release ``rst_ref_n`` clears the core reset
+synchronizer at once. Releases 1.0 to 1.2.1 take that clear by an ECO on
+their final tops, which the mirror ECO of 1.1.1 and the interlock ECO of
+1.2.1 start from (section 7).
 
 1. Release 1.3
 ==============
 
 Release 1.3 has the function of release 1.2.1, with the tag interlock
-synthesized and the fault of ``rst_ref_n`` mended (section 1.2), and runs
+synthesized (section 1.2), and runs
 the core clock at 1.25 GHz (0.800 ns) from the PLL straps 12'h8B2 (N = 50,
 M = 2). It gives 15.42 pixels per cycle x 1.25 GHz = 19.28 Gpx/s, above the
 17.92 Gpx/s of a three-sub-frame display mode, where 1.2.1 gives 17.35. Both
@@ -70,26 +72,16 @@ core clock                                0.800 ns; the partition's port budgets
 straps                                    12'h8B2, from 12'h8AD
 interlock                                 synthesized with the scheduler, in place
                                           of 31 spare gates
-RTL                                       the core reset clear of ``ed_clk_rst``
-                                          (``eco/r13/rtl_ref_reset.patch``)
-                                          beyond 1.2.1's patches; the error loop
-                                          keeps its four stages
-``rst_ref_n`` (fixed)                     clears the core reset synchronizer at
-                                          once, so the ports close as soon as it
-                                          falls, also between ``ref_clk`` edges
-                                          and in test mode (section 6.3 gives the
-                                          fault of releases 1.0 to 1.2.1)
+RTL                                       1.2.1's, with its core reset clear
+                                          from ``eco/r13/rtl_ref_reset.patch``;
+                                          the error loop keeps its four stages
 latency                                   none added; the workload takes 4,250
                                           cycles
 placement repair of the partition         setup repaired with Vt swaps and sizing
                                           to zero slack before the tree
 testbench                                 straps from ``+pll_cfg``; the random
                                           reset points of two tests kept inside
-                                          the 0.800 ns cycle; two ``rst_ref_n``
-                                          tests in mid-traffic, on the PLL and
-                                          on ``test_clk``, and the ports expected
-                                          shut when ``rst_ref_n`` falls
-                                          (``tests/r13``)
+                                          the 0.800 ns cycle (``tests/r13``)
 flat timing                               hold at SS as well, in both modes
 ========================================  ==========================================
 
@@ -172,7 +164,10 @@ the final 1.2 top in metal and vias only, with 31 of its spare gates, so
 release 1.2.1 is a drop-in replacement for release 1.2: the outline, pins,
 abstract, constraints, partition and PLL are those of 1.2, and wafers held
 before the first metal take it. The Allium-ED Specification, section 17,
-gives the readings on 1.2, the patch and the method.
+gives the readings on 1.2, the patch and the method. As handed off, the ECO
+is made on the 1.2 top with the ``rst_ref_n`` core clear, and the sections
+below give the figures of its first release, runs 027 and 028, except where
+section 7 gives those of run 034.
 
 2.1 Release
 -----------
@@ -214,8 +209,8 @@ that must stay as in 1.2 kept 1.2's. The 1.2.1 top's DEF, GDS and netlist
 and sign-off's record are those of run 027. The 1.2.1 top passes one check
 fewer than in run 027, since a clean checkout has no lock to compare. The
 26 view hashes of run 028's hand-off of 1.2.1 are recorded in
-``runs/028_handoff_1.2.1.sha256``, against which ``make signoff`` now
-compares them.
+``runs/028_handoff_1.2.1.sha256``. ``make signoff`` now compares the views
+of 1.2.1 with those of run 034 (section 7).
 
 2.2 What changed
 ----------------
@@ -362,7 +357,10 @@ drop-in replacement in a floorplan. The pins keep their edges and order and
 the bump arrays their pitch and symmetry. The Allium-ED Specification,
 section 16, gives the measures and their estimate. The flow scripts and
 settings of release 1.2 are in ``flow/r12/`` and its make in ``flow/r12.mk``,
-so the scripts that build releases 1.0 and 1.1.1 are unchanged.
+so the scripts that build releases 1.0 and 1.1.1 are unchanged. As handed
+off, the final top takes the ``rst_ref_n`` core clear on one spare
+(section 7), and the sections below give the figures of the top before that
+change.
 
 3.1 Release
 -----------
@@ -400,7 +398,8 @@ on ``allium_ed`` and 29 on ``allium_ed_mirror``. ``make handoff`` writes the
 views of release 1.2 into ``build/r12/handoff_1.2``: its manifest passed
 with 224 files, and the stream-port timing of its views lay within -8.0 to
 +15.3 ps of flat timing (bound +/-20 ps). Their hashes are committed in
-``runs/025_handoff_1.2.sha256``.
+``runs/025_handoff_1.2.sha256``, and those of the views as handed off now in
+``runs/034_handoff_1.2.sha256`` (section 7).
 
 3.2 What changed
 ----------------
@@ -546,7 +545,9 @@ is replaced where it was in release 1.1. The function, the ports, the
 configuration bit and the partition are those of release 1.1, so a source or
 sink that works with release 1.1 works unchanged. The Allium-ED
 Specification, section 15.3, gives the new placement and section 15.5 the
-estimate by class.
+estimate by class. As handed off, the ECO is made on the 1.0 top with the
+``rst_ref_n`` core clear, and the sections below give the figures of its
+first release, run 021, except where section 7 gives those of run 034.
 
 4.1 Release
 -----------
@@ -576,13 +577,14 @@ is empty, so release 1.1.1 is signed off. ``make handoff RELEASE=1.0`` on
 the same build gives release 1.0's 26 layout and view files with the same
 hashes as before. The 26 hashes of each release are committed in
 ``runs/021_handoff_1.0.sha256`` and ``runs/021_handoff_1.1.1.sha256``, and
-runs 024, 025 and 028 kept them file for file.
+runs 024, 025 and 028 kept them file for file. The views as handed off now
+have the hashes of run 034 (section 7).
 
 4.2 The ECO
 -----------
 
-The ECO starts from the routed 1.0 top before fill. It adds 448 gates and
-flops: the six mirror flops with copies of the load enables of the width and
+The ECO starts from the routed 1.0 top before fill, which now holds the
+``rst_ref_n`` core clear of section 7. It adds 448 gates and flops: the six mirror flops with copies of the load enables of the width and
 tag registers, beside those registers; the column's subtractor and selects
 for each partition; for each eye a rebuilt merge select, the mirrored flag
 of the partition it picks, four select buffers for each polarity and 128
@@ -608,7 +610,9 @@ wiring alone changed (about 250). Repair and the router's neighbours took
 what the estimate had kept in hand. Sign-off counts one net fewer (1,405).
 The breakdown (``scripts/eco_net_breakdown.py``) is a diagnosis, and
 sign-off's goals judge. The record of the attempt, with its slack reading and
-its three layouts, is ``runs/019_mirror_eco_port_registers.rst``.
+its three layouts, is ``runs/019_mirror_eco_port_registers.rst``. Made again
+on the mended 1.0 top in run 034, the ECO adds 661 cells and reroutes 1,468
+nets in sign-off's count, within the same bounds.
 
 The ECO's added cells are shown below, drawn by ``scripts/eco_picture.py``
 (``make picture-mirror``).
@@ -616,7 +620,7 @@ The ECO's added cells are shown below, drawn by ``scripts/eco_picture.py``
 .. figure:: img/allium_ed_mirror_eco.png
    :alt: the mirror ECO's added cells on the 1.0 top
 
-   The mirror ECO's added cells in red, run 021: the code selects at the
+   The mirror ECO's added cells in red, run 034: the code selects at the
    egress port registers in the west and east channels, the column logic and
    flops in the spine
 
@@ -843,7 +847,9 @@ the PLL as a placeholder cell, the top's LEF and its Liberty and SPEF at SS,
 TT and FF, both levels' netlists and SDCs, and the partition's and PLL's
 views, with a manifest of each file's stage, sign-off run, commit and hash.
 The full sign-off reports and the project's flat checks are copied under
-``reports/``. The routed top of release 1.0 is shown below.
+``reports/``. As handed off, the final top takes the ``rst_ref_n`` core clear
+by one added gate (section 7), and the sections below give the figures of
+the top before that change. The routed top of release 1.0 is shown below.
 
 .. figure:: img/allium_ed_routed.png
    :alt: routed top level of release 1.0
@@ -953,16 +959,137 @@ weaknesses are known.
   ``make equiv-part-final``, which neither ``make signoff`` nor CI runs.
 * Neither level has spare cells, and every free site holds plain fill, so any
   later metal-only change needs new base layers as well.
-* Releases 1.0 to 1.2.1 clear the core reset synchronizer by
-  ``rst_core_n & (pll_lock | test_mode)``, so ``rst_ref_n`` reaches the core
-  only at the next ``ref_clk`` rising edge, through the strap registers and
-  LOCK. Until that edge, up to one ``ref_clk`` period (22.5 core cycles at
-  1.125 GHz), tready and tvalid stay as they were and beats are still taken
-  and offered. The beats taken then are dropped when LOCK falls, so a source
-  that presents its restart configuration beat as soon as it asserts
-  ``rst_ref_n`` has that beat taken and dropped, and the sub-field that
-  follows is discarded (Allium-ED Interface Specification, section 2.3,
-  rule 1). With ``test_mode`` at 1, ``rst_ref_n`` alone never closes the
-  ports and never resets the core. The work-around is to assert
-  ``rst_core_n`` with ``rst_ref_n``, or to hold the source until the ports
-  have closed. Release 1.3 mends the fault (section 1.2).
+
+
+7. The rst_ref_n core clear of releases 1.0 to 1.2.1
+====================================================
+
+In releases 1.0 to 1.2.1, as they are handed off, ``rst_ref_n`` clears the
+core reset synchronizer at once, as ``rst_core_n`` does. The stream ports
+close as soon as it falls, also between ``ref_clk`` edges and in test mode,
+and open again 66 to 74 core cycles after the later release. The frozen RTL
+of each release stays as committed, and the change is an ECO on its final
+top (Allium-ED Specification, section 19):
+
+* Release 1.0: one AND2 beside the clear gate, in a gap of the fill.
+* Release 1.1.1: the mirror ECO of section 4.2, made on the mended 1.0 top.
+* Release 1.2: metal-only, on one AO22 spare beside the PLL.
+* Release 1.2.1: the interlock ECO of section 2.2, made on the mended 1.2
+  top.
+
+The path from ``rst_ref_n`` to the synchronizer takes the one-period bound
+of ``rst_core_n`` in both modes (``constraints/ref_reset``). The bench of
+each release gains the two ``rst_ref_n`` runs of release 1.3, in mid-traffic
+and between clock edges, on the PLL clock (``reset_ref_ports``) and on
+``test_clk`` (``reset_ref_test_mode``), in sign-off's extra bench. Both fail
+on each release's sources without the change, in both simulators
+(``make reset-faults`` and ``make r12-reset-faults``).
+
+7.1 Release
+-----------
+
+Each mended top was signed off with ``--record`` in run 034 on the sources
+of commit ``1ad3223``. The partitions are those of releases 1.0 and 1.2 and
+were not signed off again. The verdicts are given below.
+
+========  =======================  ================================  ==================================
+Release   Configuration            Sign-off, run 034                 Open items
+========  =======================  ================================  ==================================
+1.0       ``allium_ed_reset``      SIGNOFF PASS, 30 checks passed    none
+1.1.1     ``allium_ed_mirror``     SIGNOFF PASS, 30 checks passed    none
+1.2       ``allium_ed_r12_reset``  SIGNOFF OPEN, 27 checks passed    1.2's power and levels, frozen M1
+1.2.1     ``allium_ed_r121``       SIGNOFF OPEN, 28 checks passed    frozen M1, levels
+========  =======================  ================================  ==================================
+
+The release bars were then applied to the same build by ``signoff run
+--release`` at the two tops that have no open item: ``allium_ed_reset`` and
+``allium_ed_mirror`` gave SIGNOFF PASS with 31 checks each. The 1.2 and
+1.2.1 tops were not run at the release bars, where their pending items
+fail, as they did before the change (sections 2.1 and 3.1).
+
+7.2 What is closed
+------------------
+
+The ECOs' own figures, which sign-off's frozen and goals checks judge, are
+given below.
+
+======================================  ==============  ==============  ==============  ==============
+Figure                                  1.0             1.1.1           1.2             1.2.1
+======================================  ==============  ==============  ==============  ==============
+start                                   final 1.0 top   mended 1.0,     final 1.2 top   mended 1.2 top
+                                                        before fill
+cells added (bound)                     1 (1)           661 (838)       0 (0)           0 (0)
+nets rerouted (bound)                   3 (8)           1,468 (1,625)   4 (8)           58 (200)
+start cells moved, resized, removed     none            none            none            none
+layers kept                             placement       placement       base layers,    base layers,
+                                                                        M6, V6, M7      M6, V6, M7
+======================================  ==============  ==============  ==============  ==============
+
+The main figures of the four tops in sign-off are given below, beside those
+of the tops without the change (runs 016, 021, 025 and 027). Power and IR
+rest on the macros' stated power and the SRAMs' typical-only views, so they
+are estimates.
+
+======================  ==================  ==================  ==================  ==================
+Figure                  1.0                 1.1.1               1.2                 1.2.1
+======================  ==================  ==================  ==================  ==================
+setup WNS, SS           +35.6 ps (+35.6)    +31.2 ps (+26.7)    +41.6 ps (+41.6)    +37.9 ps (+37.9)
+hold WNS                +1.6 ps (+2.0)      +1.9 ps (+2.3)      +7.4 ps (+7.4)      +7.4 ps (+7.4)
+power, workload         149.52 mW (149.52)  149.63 mW (149.63)  147.90 mW (147.90)  147.91 mW (147.91)
+IR drop, top            1.65%               1.65%               1.66%               1.66%
+port registers          22.0 ps             21.7 ps             21.3 ps             21.3 ps
+mutants caught          86.7%               90.0%               90.0%               90.0%
+======================  ==================  ==================  ==================  ==================
+
+The worst hold of 1.0 and 1.1.1 stays on the same path, from ``pll_cfg[2]``
+to its strap register in the shift mode at TT, and is 0.35 and 0.45 ps
+lower than before. The cause of that change was not traced. The mirror
+ECO's repair came out differently on the mended start, with setup 4.5 ps
+better. In the ECO stage's own timing report, the path from ``rst_ref_n``
+to the synchronizer has +608.9 ps of recovery slack at SS against its
+one-period bound on the 1.0 top.
+
+The project's checks ran on each mended top with its own sign-off: 11 of 11
+for 1.0 (``make reset-checks``) and 1.1.1 (``make mirror-checks``),
+12 of 12 for 1.2 (``make r12-reset-checks``) and 13 of 13 for 1.2.1
+(``make r12-r121-checks``). Flat timing of both levels is given below in ps.
+
+=======================  ======  ======  ======  ======
+Flat check               1.0     1.1.1   1.2     1.2.1
+=======================  ======  ======  ======  ======
+setup, func, SS          +33.4   +31.2   +39.7   +37.9
+hold, func, SS           +24.3   +24.3   +22.1   +22.1
+hold, func, FF           +8.8    +8.8    +7.4    +7.4
+hold, shift, SS          +5.9    +6.3    +22.1   +22.1
+hold, shift, FF          +5.2    +5.3    +7.4    +7.4
+=======================  ======  ======  ======  ======
+
+The hand-off views of each release were written again, and their hashes are
+committed in ``runs/034_handoff_1.0.sha256``, ``runs/034_handoff_1.1.1.sha256``,
+``runs/034_handoff_1.2.sha256`` and ``runs/034_handoff_1.2.1.sha256``. The
+top's GDS, netlist, timing views, parasitics and constraints change, and the
+top's LEF and every view of the partitions and the PLL keep the hashes of
+runs 021 and 025. The stream-port timing of the views lies within the
++/-20 ps of flat timing (1.1.1 -9.6 to +15.6 ps, 1.2 -8.0 to +15.3 ps, 1.2.1 -8.0 to
++15.3 ps), and 1.2.1's 18 kept files equal 1.2's.
+
+7.3 What is open
+----------------
+
+* Sign-off's frozen check files each new VIA12 under M1 (3 new and 1 gone
+  for 1.2, 56 for 1.2.1), where the changed nets land on the spares' M1
+  pins. The merged M1 mask of each top equals the one before
+  (``make r12-check-reset-masks``, ``make r12-check-masks-r121``), and the
+  items stay open with a reason starting 'tool:' in ``signoff/pending``.
+* Release 1.2's power items stand (section 3.4), and so do the levels
+  items of both 1.2 tops, since they rest on the 1.2 partition.
+* The mended bench expects the ports to close at once when ``rst_ref_n``
+  falls, so it fails ``reset_ref`` and ``reset_both`` (and, in 1.2.1,
+  ``interlock_reset``) on sources without the change, as it should, and
+  can't be run on the frozen releases.
+* The two tops of 1.0 and 1.2 without the change are the ECOs' starts and
+  are matched with the hashes of their releases, but they are not signed
+  off again by ``make signoff`` (``make signoff-top`` and
+  ``make r12-signoff-top`` still do so, last in run 033).
+* One ``make signoff`` of every release since the change is still to be
+  made.

@@ -411,10 +411,8 @@ The core reset synchronizer is cleared asynchronously by
 ``rst_core_n & rst_ref_n & (pll_lock | test_mode)`` and released on
 ``clk_core``. It must be cleared asynchronously because a synchronizer clocked
 by a stopped clock would never see lock fall. In test mode LOCK is ignored,
-because the core then runs on ``test_clk``. Releases 1.0 to 1.2.1 clear it by
-``rst_core_n & (pll_lock | test_mode)`` only, so ``rst_ref_n`` reaches their
-core at the next ``ref_clk`` edge through the strap registers and LOCK, and
-never in test mode (Allium-ED Release Notes, section 6.3).
+because the core then runs on ``test_clk``. Releases 1.0 to 1.2.1 take the
+``rst_ref_n`` term by an ECO on their final tops (section 19).
 
 ASAP7 scan flops have no asynchronous reset, so the synchronized reset is
 distributed to every unit and partition as a registered synchronous reset, in
@@ -863,12 +861,14 @@ registers of the patched RTL and of the changed netlist pair one to one.
 
 The RTL, testbench, reference model and scripts of release 1.0 stay as
 committed. The patches in ``eco/mirror/`` (for ``ed_cfg``, ``ed_egress`` and
-``allium_ed``) are applied by make to a copy in the build folder, and the
-synthesis of the patched RTL, the sign-off bench and the checks of release
-1.1 read that copy.
+``allium_ed``), followed by those of the core reset clear (section 19), are
+applied by make to a copy in the build folder, and the synthesis of the
+patched RTL, the sign-off bench and the checks of release 1.1.1 read that
+copy.
 
-The ECO stage is a script that runs on the routed database of the 1.0 top
-before fill, the output of the routing stage. Its steps are the following:
+The ECO stage is a script that runs on the routed database before fill of
+the 1.0 top with the core reset clear of section 19. Its steps are the
+following:
 
 1. The configuration and code-buffer registers are found by query.
 2. Six scan flops are added, ``mirror_q`` for each eye and ``snap_mirror``
@@ -892,7 +892,7 @@ before fill, the output of the routing stage. Its steps are the following:
 7. The layout is filled again by the finish step of release 1.0, and the
    database, DEF, netlist and GDS are written.
 
-Release 1.1 is signed off with its own configuration, ``allium_ed_mirror``,
+Release 1.1.1 is signed off with its own configuration, ``allium_ed_mirror``,
 which includes the top's locked limits. Its frozen check takes the routed
 database before fill as the start, and its equivalence checks compare the
 ECO's netlist with the patched RTL.
@@ -1267,12 +1267,12 @@ both). The patch with eye 1's A2 left on its old net is not equivalent
 17.4 ECO method
 ---------------
 
-The ECO stage (``make r12-r121-eco``) runs on the final 1.2 top database in
-the order below.
+The ECO stage (``make r12-r121-eco``) runs on the final 1.2 top with the
+core reset clear of section 19, in the order below.
 
-1. The 1.2 top and partition GDS, the top's DEF and its netlist must match
-   the recorded hashes (``runs/025_handoff_1.2.sha256``,
-   ``eco/interlock/start.sha256``), or the stage stops.
+1. That top's GDS, DEF and netlist and the 1.2 partition's GDS must match
+   the recorded hashes (``eco/interlock/start.sha256``,
+   ``runs/025_handoff_1.2.sha256``), or the stage stops.
 2. Each gate of the patch takes the nearest free spare of its kind in its
    group. The assignment lists every changed net with its 1.2 layers.
 3. The spares' inputs are taken off their tie nets and joined to the
@@ -1347,8 +1347,7 @@ can't be reached without a VIA12.
 Release 1.3 runs the function of release 1.2.1 with the core clock at
 1.25 GHz (period 0.800 ns) on new base layers, inside release 1.2's die and
 partition outlines, pins, bump arrays, channel, spine, PLL position and SRAM
-places, so the top's abstract equals 1.2's. Its function differs from 1.2.1's
-only in the core reset clear of section 7.4, which also takes ``rst_ref_n``.
+places, so the top's abstract equals 1.2's. Its function is that of 1.2.1.
 A three-sub-frame display mode needs 3840 x 2160 pixels x 3 colours x
 3 sub-frames x 120 Hz x 2 eyes = 17.92 Gpx/s. Release 1.2.1 gives 15.42 pixels per cycle x 1.125 GHz =
 17.35 Gpx/s, and release 1.3 gives 15.42 x 1.25 = 19.28 Gpx/s.
@@ -1480,3 +1479,85 @@ The SLVT share rose from 8.4% to 11.7% in the partition and from 1.9% to
 7.5% at the top, against the 32% cap, and the loop needed no change of its
 RTL. The other figures of release 1.3 are given in the Allium-ED Release
 Notes, section 1.
+
+
+19. Core reset clear of releases 1.0 to 1.2.1
+=============================================
+
+In every release the core reset synchronizer is cleared by
+``rst_core_n & rst_ref_n & (pll_lock | test_mode)`` (section 7.4). Releases
+1.0 to 1.2.1 keep their frozen RTL and take the ``rst_ref_n`` term by an ECO
+on their final tops. The patch ``eco/ref_reset/rtl.patch`` is applied by
+make to a copy of each release's sources, after the mirror's and the
+interlock's patches, and the synthesis of that copy is the netlist that
+sign-off compares with the layout. The mirror ECO of release 1.1.1 starts
+from the mended 1.0 top, and the interlock ECO of release 1.2.1 from the
+mended 1.2 top, so the change is made once in each pair.
+
+19.1 Netlist change
+-------------------
+
+Synthesis made the old clear as one OA21 gate (A1 LOCK, A2 ``test_mode``,
+B ``rst_core_n``), whose output reaches the RESETN pins of both synchronizer
+flops through a chain of four or five repair buffers. Both ECOs AND that
+output with ``rst_ref_n`` behind its input buffer, which already drives the
+reference synchronizer, and move the chain's first buffer onto the result.
+No other load changes.
+
+=============  ==================  ==============================  ==========================
+Release        Clear gate          New gate                        Place
+=============  ==================  ==============================  ==========================
+1.0            ``_39605_`` (OA21)  AND2x2, a new cell              (170.154, 52.380), 0.27 um
+                                                                   from the OA21
+1.2            ``_40835_`` (OA21)  AO22x1 spare ``spare_000_``     (155.628, 69.930), group
+                                   ``ao22x1_6``, A1 = B1 = clear,  000 beside the PLL
+                                   A2 = B2 = ``rst_ref_n``
+=============  ==================  ==============================  ==========================
+
+The path from ``rst_ref_n`` to the synchronizer takes the one-period bound
+of ``rst_core_n`` (``constraints/ref_reset``), in the functional mode against
+``clk_core`` and in the shift mode against ``test_clk``, as in release 1.3.
+
+19.2 ECO method
+---------------
+
+The ECO of release 1.0 (``make reset-eco``) runs on the final 1.0 top after
+its DEF, netlist and GDS are matched with the hashes of the release. The
+fill within 1 um of the OA21, in its row and the rows above and below, is
+taken out, the AND2 is legalized there with every other cell locked, and the
+three nets that change (the clear, the buffered ``rst_ref_n`` and the new
+net) are routed again. The gap is filled again, and the routed top without
+fill is written as the start of the mirror ECO.
+
+The ECO of release 1.2 (``make r12-reset-eco``) is metal-only and takes the
+interlock's steps of section 17.4: the hand patch
+(``eco/ref_reset/patch_1.2.txt``) is proved equivalent to the synthesis of
+the patched RTL before the spare is assigned, the nearest free AO22 spare is
+joined from its tie net, and the four changed nets are routed on M2 to M5 in
+a scratch session and spliced into the 1.2 DEF. The interlock ECO then takes
+the 1.2 top with this change as its start, and its spare assignment passes
+over a spare that already drives a net.
+
+19.3 Results
+------------
+
+The figures below are sign-off's, from run 034 on the four tops (the
+mirror's and the interlock's ECOs made again on the mended tops).
+
+====================================  ==============  ==============  ==============  ==============
+Figure                                1.0             1.1.1           1.2             1.2.1
+====================================  ==============  ==============  ==============  ==============
+cells added                           1               661             0               0
+nets rerouted                         3               1,468           4               58
+start cells moved, resized, removed   none            none            none            none
+shapes changed on M6, V6, M7          -               -               none            none
+setup WNS, SS                         +35.6 ps        +31.2 ps        +41.6 ps        +37.9 ps
+hold WNS, every corner and mode       +1.6 ps         +1.9 ps         +7.4 ps         +7.4 ps
+top power, workload (estimate)        149.52 mW       149.63 mW       147.90 mW       147.91 mW
+====================================  ==============  ==============  ==============  ==============
+
+Sign-off's frozen check of the 1.2 top counts three new VIA12 cuts and one
+gone as changes of M1, where the changed nets land on the spare's M1 pins,
+as it does for the interlock (section 17.5). The merged M1 mask is equal
+(``make r12-check-reset-masks``), and V1 and M2 to M5 are the masks that
+change.

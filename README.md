@@ -25,10 +25,10 @@ release 1.1 (run 018, commit `17770b2`), which 1.1.1 replaces.
 
 | Release | Description | Verdict at sign-off | Run, commit |
 |---|---|---|---|
-| 1.0 | the first release, RTL frozen at `7f253a3` | `ed_part` and `allium_ed` SIGNOFF PASS, 27 and 28 checks, and PASS at the release bars | run 016, `67dd112` |
-| 1.1.1 | horizontal mirror, an ECO on 1.0's routed top | `ed_part` and `allium_ed_mirror` SIGNOFF PASS, 27 and 29 checks, and PASS at the release bars | run 021, `83fd0d2` |
-| 1.2 | 1.1.1's function on new base layers and a new outline, with spare cells | both levels SIGNOFF OPEN, 26 checks each, on the power goals (the top also on the partition's verdict); FAIL at the release bars, 27 checks, on the same items alone | run 025, `cb2be03` (figures of run 024) |
-| 1.2.1 | tag interlock, a metal-only ECO on 31 spares of the 1.2 top; a drop-in replacement for 1.2 | `allium_ed_r121` SIGNOFF OPEN, 28 checks (27 in run 028, with no lock to compare), on frozen M1 and levels; FAIL at the release bars on these alone | run 027, `65d49a7`; run 028, `93d061e` |
+| 1.0 | the first release, RTL frozen at `7f253a3`; `rst_ref_n` in the core reset clear by an ECO of one gate on the final top | `ed_part` SIGNOFF PASS, 28 checks (run 033); `allium_ed_reset` SIGNOFF PASS, 30 checks, with `--record`, and PASS at the release bars, 31 checks | run 033, `606b3e4`; run 034, `1ad3223` |
+| 1.1.1 | horizontal mirror, an ECO on the mended 1.0 top | `allium_ed_mirror` SIGNOFF PASS, 30 checks, with `--record`, and PASS at the release bars, 31 checks | run 034, `1ad3223` |
+| 1.2 | 1.1.1's function on new base layers and a new outline, with spare cells; `rst_ref_n` in the core reset clear by a metal-only ECO on one spare of the final top | `ed_part_r12` SIGNOFF OPEN on its power goal (run 033); `allium_ed_r12_reset` SIGNOFF OPEN, 27 checks, with `--record`, on 1.2's power, the partition's verdict and the frozen M1 item alone (pending); not run at the release bars, where these items fail | run 033, `606b3e4`; run 034, `1ad3223` |
+| 1.2.1 | tag interlock, a metal-only ECO on 31 spares of the mended 1.2 top; a drop-in replacement for 1.2 | `allium_ed_r121` SIGNOFF OPEN, 28 checks, with `--record`, on the frozen M1 item and levels alone (pending); not run at the release bars, where these items fail | run 034, `1ad3223` |
 | 1.3 | 1.25 GHz speed grade of 1.2.1 on 1.2's outline, core clock 0.800 ns, straps 12'h8B2, with `rst_ref_n` in the core reset clear | `ed_part_r13` and `allium_ed_r13` SIGNOFF PASS, 29 checks each (the top with `--record`), and PASS at the release bars, 29 and 30 checks, in `make signoff` | run 032, `606b3e4`; run 033, `606b3e4` |
 
 ## Targets and results
@@ -37,7 +37,8 @@ The figures of release 1.3 come from run 032, sign-off with `--record` of
 the top laid out from commit `035a330` (the partition unchanged since run
 030) and the project's checks on them, beside those of releases 1.2.1 and
 1.2 (run 024 on commit `f4337ca`, repeated by runs 025 and 028, and runs 027
-and 028 for 1.2.1). Flat timing is of both levels together, setup at SS and
+and 028 for 1.2.1), whose sign-off figures the tops with the `rst_ref_n`
+ECO repeat in run 034 (release notes, section 7). Flat timing is of both levels together, setup at SS and
 hold at SS, TT and FF, in the functional and the shift mode. SRAM paths are
 timed on typical-only views with a 10% derate, and power and IR rest on the
 macros' stated power, so those figures are estimates.
@@ -66,18 +67,23 @@ macros' stated power, so those figures are estimates.
 
 ## Open items
 
-Five rows stand in `signoff/pending`, and releases 1.2 and 1.2.1 fail the
-release bars on them alone (runs 025 and 028); 1.0, 1.1.1 and 1.3 have none.
+Eight rows stand in `signoff/pending`, all of releases 1.2 and 1.2.1, and
+1.0, 1.1.1 and 1.3 have none.
 
-- Run 033, the `make signoff` of the figures above, is not clean: the 1.3 top's sign-off was killed for memory while a flat timing run was started beside the three sides, and the 1.3 side was run again on the same build from that step on; the 1.1.1 checks and hand-offs and the 1.2.1 sign-off, checks and hand-off had not ended at landing (`runs/033_make_signoff.rst`).
-- Releases 1.0 to 1.2.1 keep their frozen sources, in which `rst_ref_n` reaches the core only at the next `ref_clk` edge, and in test mode never; beats taken in between are dropped. The work-around is to assert `rst_core_n` with `rst_ref_n` (release notes, section 6.3, and Integration Notes, section 2).
-- Release 1.2's power: partition 30.76 mW against 29.5 mW and die 147.9 mW against 142.5 mW after three attempts, and the top's levels check on the partition (release notes, section 3.4).
-- Release 1.2.1's frozen M1 item (56 new VIA12, the M1 mask equal, which `make r12-check-masks-r121` checks) and its levels check on 1.2's partition (section 2.4).
+- No `make signoff` of every release has been made since the `rst_ref_n` ECOs: run 034 built and signed off the four mended tops one by one, on the build of run 033, whose 1.0 and 1.2 tops match their releases' hashes (`runs/034_rst_ref_n_eco.rst`). Run 033 itself was not clean (`runs/033_make_signoff.rst`).
+- Release 1.2's power: partition 30.76 mW against 29.5 mW and die 147.9 mW against 142.5 mW after three attempts, and the levels check of both 1.2 tops on the partition (release notes, section 3.4).
+- Sign-off's frozen check files each new VIA12 under M1 (3 for the 1.2 ECO, 56 for 1.2.1), where a spare's M1 pin is joined; both rows say 'tool:', and the merged M1 masks are equal (`make r12-check-reset-masks`, `make r12-check-masks-r121`; release notes, section 7.3).
 - The second mutant draw (`--seed 2`) catches 25 of 30 mutants, under the 85% bar (sections 2.4, 3.4 and 4.4).
-- Thin margins: 1.3's flat setup of +7.9 ps at an ingress port register through three hold buffers, 1.2.1's setup of +37.9 ps through three x1 spare levels, and the port registers' spread of 24.6 ps (1.3) against 30 ps (sections 1.4, 2.4 and 3.4).
-- The bench: sign-off's bench takes twelve runs, and the partition and credit checkers run outside it (sections 2.4, 4.4 and 6.3).
+- Thin margins: 1.3's flat setup of +7.9 ps at an ingress port register through three hold buffers, hold of +1.6 ps (1.0) and +1.9 ps (1.1.1) at the strap registers in shift at TT, 1.2.1's setup of +37.9 ps through three x1 spare levels, and the port registers' spread of 24.6 ps (1.3) against 30 ps (sections 1.4, 2.4, 3.4 and 7.2).
+- The bench: sign-off's bench takes twelve runs, and the partition and credit checkers run outside it (sections 2.4, 4.4 and 6.3). The bench of 1.0 to 1.2.1 expects the ports to close when `rst_ref_n` falls, so it can't be run on their frozen sources (section 7.3).
 - The PLL is a behavioural model and abstract, and its layout must replace the placeholder cell (Integration Notes, section 10).
 - Eight quantizer registers are proved only through what they drive (section 6.1), and release 1.2 has spare gates but no spare flops (section 3.4).
+
+Two things that the mended releases no longer use stay in the tree and run
+at commit `6cfa6f5`: `scripts/eco_design_json.py`, which wrote the mirror's
+design file, and the sign-off of the 1.0 and 1.2 tops without the
+`rst_ref_n` change in `make signoff` (`make signoff-top`, `project-checks`
+and their `r12-` forms, which still run).
 
 ## Building and testing
 
@@ -93,16 +99,17 @@ content of their inputs changes. Layout results repeat exactly at a fixed
 
 | Command | What it does |
 |---|---|
-| `make ci` | the landing checks, the test command of CI (38 minutes at `THREADS=3` beside a `make signoff`); it runs `scripts/ci.sh`, which ends with a line `ci: N passed, N failed` |
-| `make signoff` | every level of releases 1.0, 1.1.1, 1.2, 1.2.1 and 1.3 from RTL to GDS, sign-off and the project's checks on each, the hand-off views with their hashes against runs 021, 025 and 028, and 1.3 at the release bars; three makes side by side, logs in `build/logs/signoff/` |
+| `make ci` | the landing checks, the test command of CI (44 minutes at `THREADS=3` beside four top sign-offs, run 034); it runs `scripts/ci.sh`, which ends with a line `ci: N passed, N failed` |
+| `make signoff` | every level of releases 1.0, 1.1.1, 1.2, 1.2.1 and 1.3 from RTL to GDS, the `rst_ref_n` ECOs on the 1.0 and 1.2 tops and the mirror and interlock ECOs on those, sign-off and the project's checks on each, the hand-off views with their hashes against run 034, the `rst_ref_n` faults, and 1.3 at the release bars; three makes side by side, logs in `build/logs/signoff/` |
 | `make handoff` | the views of release 1.3 for chip integration in `build/r13/handoff_1.3`, with a manifest; `RELEASE=1.2.1`, `1.2`, `1.1.1` or `1.0` writes an earlier one |
 | `make check-handoff-timing`, `check-handoff-lef`, `check-handoff-hashes`, `check-handoff-kept` | the top's views against flat timing, 1.3's abstract against 1.2's size and pins, the views against their run's hashes, 1.2.1's 18 kept files against 1.2's |
 | `make r12-TARGET`, `make r13-TARGET` | any target of either level in the build of release 1.2 (`build/r12/`) or 1.3 (`build/r13/`), for example `make r12-place-part`, `make r13-signoff-top` |
-| `make r12-r121-equiv-patch`, `r12-r121-eco`, `r12-signoff-r121`, `r12-r121-checks`, `r12-check-masks-r121`, `r12-r121-slack`, `r12-r121-faults` | the 1.2.1 hand patch proved, its ECO on the final 1.2 top, its sign-off and checks, the masks that differ from 1.2, the slack through the patched pins, each 1.2.1 check on its planted fault |
+| `make r12-r121-equiv-patch`, `r12-r121-eco`, `r12-signoff-r121`, `r12-r121-checks`, `r12-check-masks-r121`, `r12-r121-slack`, `r12-r121-faults` | the 1.2.1 hand patch proved, its ECO on the mended 1.2 top, its sign-off and checks, the masks that differ from that top, the slack through the patched pins, each 1.2.1 check on its planted fault |
 | `make r13-src`, `r13-r13-checks`, `r13-r13-faults`, `r13-check-bench-r13`, `timing-classes` | 1.3's patched sources, its project and bench checks, each on its planted fault, flat setup timing by class |
 | `make place-part`, `place-top`, `views-part`, `gds-part`, `gds-top` | a level through placement, the partition's views, the GDS |
 | `make check-top-floorplan`, `check-top-floorplan-faults` | the placed top against its release's settings (partition and PLL places and orientations, pin edges and order, routing layers, the partition chains on their ports and the top's chains), and that check on seven planted faults; `r13-` runs them on 1.3 |
-| `make mirror-src`, `eco-mirror`, `signoff-mirror`, `mirror-checks` | the mirror's patched sources, its ECO on the routed 1.0 top, its sign-off and checks |
+| `make reset-src`, `reset-synth`, `reset-eco`, `reset-gds`, `signoff-reset`, `reset-checks`, `reset-faults` | the `rst_ref_n` core clear of release 1.0: its patched sources and their synthesis, its ECO on the final 1.0 top, its sign-off, checks and planted faults; `r12-` runs each on the final 1.2 top, metal-only, where `r12-reset-equiv-patch` proves its hand patch first |
+| `make mirror-eco-src`, `eco-mirror`, `signoff-mirror`, `mirror-checks` | release 1.1.1's patched sources, its mirror ECO on the mended 1.0 top, its sign-off and checks (`mirror-src` writes the mirror's sources alone, those of release 1.2) |
 | `make eco-path-slack`, `check-mirror-cases`, `power-classes`, `hold-gap` | diagnostics: egress slack on 1.0, the mirrored reference case, power by cell class, the repair's hold gap |
 | `make project-checks`, `check-faults`, `check-checkers`, `formal-mutants` | the project's own checks, each on its planted fault, the partition checkers on planted RTL faults, the proofs of surviving mutants that change no output (outside CI) |
 | `make docs` | the generated tables and pictures of the documents, from a finished build |
