@@ -96,6 +96,10 @@ and four states, the two ``rst_ref_n`` runs among them. ``make
 reset-faults`` and ``make r12-reset-faults`` planted the old clear in the
 copy of each release and caught both runs in both simulators (16 of 16),
 and the 1.2 hand patch with its buffer left on the old clear was refused.
+``make r12-r121-faults`` caught its seven faults again on the interlock ECO
+made on the mended 1.2 top (the one-sided hand patch, an M1 square, the
+missing interlock and a credit reload in both simulators, and a changed
+kept LEF).
 
 .. code-block:: text
 
@@ -143,7 +147,6 @@ Not run
   report of run 033 on that build.
 * The 1.2 and 1.2.1 tops were not run at the release bars, where their
   pending items fail.
-* The 1.2.1 faults of ``make r12-r121-faults`` were not run again.
 * CI passed 17 of 17 steps on a fresh clone of commit ``1ad3223`` (HOME
   empty, ``THREADS=3``) in 44 minutes, beside the top sign-offs of this run.
 * Up to four top sign-offs ran side by side and took swap (up to 13 GB of
