@@ -327,72 +327,110 @@ ci:
 # Every level is rebuilt to GDS and judged, the partition's views written
 # and its routed netlist proved against the RTL before the top is built,
 # then the project's own checks run. A failure does not stop the later
-# steps. Three makes run side by side, each with its own log, and no file
-# is made by two of them:
+# steps. Each make runs with its own log, and no file is made by two makes
+# at once.
 #
-# - releases 1.0 and 1.1.1 in this folder: both 1.0 levels, the rst_ref_n
-#   ECO on the final 1.0 top, the mirror ECO of 1.1.1 on that, and the
-#   hand-off views of both, whose hashes are compared with run 034's
-#   (1.1.1's also with flat timing);
-# - releases 1.2 and 1.2.1 in its r12/: both 1.2 levels, the rst_ref_n ECO
-#   on the final 1.2 top and the 1.2.1 ECO on that, each with its hand
-#   patch proved first, and the hand-off views of both, compared with flat
-#   timing and with the hashes of run 034 (1.2.1's kept files also with
-#   1.2's);
-# - release 1.3 in its r13/: both levels judged at the release bars, its
-#   checks, bench and faults, and its hand-off views, compared with flat
-#   timing and with 1.2's outline and pins.
+# First, three makes side by side build every layout that more than one
+# later make reads:
+# - r10: both 1.0 levels, the rst_ref_n ECO on the final 1.0 top and the
+#   mirror ECO of 1.1.1 on that, in this folder;
+# - r12: both 1.2 levels, the rst_ref_n ECO on the final 1.2 top and the
+#   1.2.1 ECO on that, in its r12/;
+# - r13: nothing, since one make alone reads release 1.3's r13/.
+#
+# Then five makes side by side judge them, one release each:
+# - 1.0: the partition and the mended top, their checks and faults, and the
+#   hand-off views, whose hashes are compared with run 034's;
+# - 1.1.1: the 1.2 partition, then the mirror top and its checks, and the
+#   hand-off views, compared with flat timing and with run 034's hashes;
+# - 1.2: the mended top, its hand patch proved first, its checks and
+#   faults, and the hand-off views, compared with flat timing and with the
+#   hashes of run 034;
+# - 1.2.1: its hand patch proved, its top, checks and faults, and the
+#   hand-off views, compared with flat timing, with run 034's hashes and,
+#   for the kept files, with 1.2's;
+# - 1.3 in its r13/: both levels judged at the release bars, its checks,
+#   bench and faults, and its hand-off views, compared with flat timing and
+#   with 1.2's outline and pins.
+#
+# Five top sign-offs then share the machine: SIGNOFF_THREADS sets each
+# one's cores (sign-off's threads change no layout).
 #
 # Sign-off refuses --record with --release, so release 1.3 is run with
 # --release alone, against the rows that its development runs recorded.
-SIGNOFF_LOGS  = $(BUILD)/logs/signoff
-SIGNOFF_LANES = r10 r12 r13
-R13_BARS      = SIGNOFF_FLAGS=--release
+SIGNOFF_LOGS   = $(BUILD)/logs/signoff
+SIGNOFF_BUILDS = r10 r12
+SIGNOFF_LANES  = r10 r111 r12 r121 r13
+R13_BARS       = SIGNOFF_FLAGS=--release
 
-.PHONY: signoff $(foreach lane,$(SIGNOFF_LANES),signoff-lane-$(lane))
+# $(1) stage name, $(2) its makes
+define signoff_stage
+	@for lane in $(2); do \
+	  echo "signoff: $(1) $$lane, log $(SIGNOFF_LOGS)/$(1)_$$lane.log"; \
+	  ( $(MAKE) --no-print-directory signoff-$(1)-$$lane > $(SIGNOFF_LOGS)/$(1)_$$lane.log 2>&1; \
+	    echo $$? > $(SIGNOFF_LOGS)/$(1)_$$lane.status ) & \
+	done; wait
+endef
+
+.PHONY: signoff $(foreach lane,$(SIGNOFF_BUILDS),signoff-build-$(lane)) $(foreach lane,$(SIGNOFF_LANES),signoff-lane-$(lane))
 signoff:
 	@rm -rf $(SIGNOFF_LOGS) && mkdir -p $(SIGNOFF_LOGS)
-	@for lane in $(SIGNOFF_LANES); do \
-	  echo "signoff: side $$lane, log $(SIGNOFF_LOGS)/$$lane.log"; \
-	  ( $(MAKE) --no-print-directory signoff-lane-$$lane > $(SIGNOFF_LOGS)/$$lane.log 2>&1; \
-	    echo $$? > $(SIGNOFF_LOGS)/$$lane.status ) & \
-	done; wait
-	@status=0; for lane in $(SIGNOFF_LANES); do \
-	  rc=$$(cat $(SIGNOFF_LOGS)/$$lane.status 2>/dev/null || echo missing); \
-	  echo "signoff: side $$lane exit $$rc"; [ "$$rc" = 0 ] || status=1; \
+	$(call signoff_stage,build,$(SIGNOFF_BUILDS))
+	$(call signoff_stage,lane,$(SIGNOFF_LANES))
+	@status=0; for stage in $(foreach lane,$(SIGNOFF_BUILDS),build_$(lane)) $(foreach lane,$(SIGNOFF_LANES),lane_$(lane)); do \
+	  rc=$$(cat $(SIGNOFF_LOGS)/$$stage.status 2>/dev/null || echo missing); \
+	  echo "signoff: $$stage exit $$rc"; [ "$$rc" = 0 ] || status=1; \
 	done; exit $$status
+
+signoff-build-r10:
+	@status=0; \
+	$(MAKE) --no-print-directory gds-part sram-views-part views-part || status=1; \
+	$(MAKE) --no-print-directory reset-gds reset-synth || status=1; \
+	$(MAKE) --no-print-directory gds-mirror synth-mirror || status=1; \
+	exit $$status
+
+signoff-build-r12:
+	@status=0; \
+	$(MAKE) --no-print-directory r12-gds-part r12-sram-views-part r12-views-part || status=1; \
+	$(MAKE) --no-print-directory r12-reset-gds r12-reset-synth || status=1; \
+	$(MAKE) --no-print-directory r12-r121-gds r12-r121-synth || status=1; \
+	exit $$status
 
 signoff-lane-r10:
 	@status=0; \
-	$(MAKE) --no-print-directory signoff-part views-part || status=1; \
+	$(MAKE) --no-print-directory signoff-part || status=1; \
 	$(MAKE) --no-print-directory equiv-part-final || status=1; \
-	$(MAKE) --no-print-directory reset-gds reset-synth || status=1; \
 	$(MAKE) --no-print-directory signoff-reset || status=1; \
 	$(MAKE) --no-print-directory reset-checks || status=1; \
+	$(MAKE) --no-print-directory handoff check-handoff-hashes RELEASE=1.0 || status=1; \
+	$(MAKE) --no-print-directory reset-faults || status=1; \
+	exit $$status
+
+signoff-lane-r111:
+	@status=0; \
+	$(MAKE) --no-print-directory r12-signoff-part || status=1; \
+	$(MAKE) --no-print-directory r12-equiv-part-final || status=1; \
 	$(MAKE) --no-print-directory signoff-mirror || status=1; \
 	$(MAKE) --no-print-directory mirror-checks || status=1; \
-	$(MAKE) --no-print-directory handoff check-handoff-hashes RELEASE=1.0 || status=1; \
 	$(MAKE) --no-print-directory handoff check-handoff-timing check-handoff-hashes RELEASE=1.1.1 || status=1; \
-	$(MAKE) --no-print-directory reset-faults || status=1; \
 	exit $$status
 
 signoff-lane-r12:
 	@status=0; \
-	$(MAKE) --no-print-directory r12-views-part || status=1; \
-	$(MAKE) --no-print-directory r12-signoff-part || status=1; \
-	$(MAKE) --no-print-directory r12-equiv-part-final || status=1; \
-	$(MAKE) --no-print-directory r12-reset-synth || status=1; \
 	$(MAKE) --no-print-directory r12-reset-equiv-patch || status=1; \
-	$(MAKE) --no-print-directory r12-reset-gds || status=1; \
 	$(MAKE) --no-print-directory r12-signoff-reset || status=1; \
 	$(MAKE) --no-print-directory r12-reset-checks || status=1; \
 	$(MAKE) --no-print-directory handoff check-handoff-timing check-handoff-hashes RELEASE=1.2 || status=1; \
+	$(MAKE) --no-print-directory r12-reset-faults || status=1; \
+	exit $$status
+
+signoff-lane-r121:
+	@status=0; \
 	$(MAKE) --no-print-directory r12-r121-equiv-patch || status=1; \
 	$(MAKE) --no-print-directory r12-signoff-r121 || status=1; \
 	$(MAKE) --no-print-directory r12-r121-checks || status=1; \
 	$(MAKE) --no-print-directory handoff check-handoff-timing check-handoff-kept check-handoff-hashes RELEASE=1.2.1 || status=1; \
 	$(MAKE) --no-print-directory r12-r121-faults || status=1; \
-	$(MAKE) --no-print-directory r12-reset-faults || status=1; \
 	exit $$status
 
 signoff-lane-r13:
