@@ -330,19 +330,23 @@ ci:
 # steps. Each make runs with its own log, and no file is made by two makes
 # at once.
 #
-# First, three makes side by side build every layout that more than one
-# later make reads:
-# - r10: both 1.0 levels, the rst_ref_n ECO on the final 1.0 top and the
-#   mirror ECO of 1.1.1 on that, in this folder;
-# - r12: both 1.2 levels, the rst_ref_n ECO on the final 1.2 top and the
-#   1.2.1 ECO on that, in its r12/;
-# - r13: nothing, since one make alone reads release 1.3's r13/.
+# A top's sign-off reads its partition's sign-off report for the levels
+# check and for the partitions' share of the die's power, so each
+# partition is judged before any top that holds it.
 #
-# Then five makes side by side judge them, one release each:
-# - 1.0: the partition and the mended top, their checks and faults, and the
-#   hand-off views, whose hashes are compared with run 034's;
-# - 1.1.1: the 1.2 partition, then the mirror top and its checks, and the
-#   hand-off views, compared with flat timing and with run 034's hashes;
+# First, release 1.3's make starts, since one make alone reads its r13/,
+# and two makes side by side build and judge what several later makes read:
+# - r10: both 1.0 levels, the partition judged and proved, the rst_ref_n
+#   ECO on the final 1.0 top and the mirror ECO of 1.1.1 on that, in this
+#   folder;
+# - r12: both 1.2 levels, the partition judged and proved, the rst_ref_n
+#   ECO on the final 1.2 top and the 1.2.1 ECO on that, in its r12/.
+#
+# Then four more makes join 1.3's, one release each:
+# - 1.0: the mended top, its checks and faults, and the hand-off views,
+#   whose hashes are compared with run 034's;
+# - 1.1.1: the mirror top and its checks, and the hand-off views, compared
+#   with flat timing and with run 034's hashes;
 # - 1.2: the mended top, its hand patch proved first, its checks and
 #   faults, and the hand-off views, compared with flat timing and with the
 #   hashes of run 034;
@@ -360,24 +364,25 @@ ci:
 # --release alone, against the rows that its development runs recorded.
 SIGNOFF_LOGS   = $(BUILD)/logs/signoff
 SIGNOFF_BUILDS = r10 r12
-SIGNOFF_LANES  = r10 r111 r12 r121 r13
+SIGNOFF_LANES  = r10 r111 r12 r121
 R13_BARS       = SIGNOFF_FLAGS=--release
 
 # $(1) stage name, $(2) its makes
-define signoff_stage
-	@for lane in $(2); do \
+define signoff_start
+	for lane in $(2); do \
 	  echo "signoff: $(1) $$lane, log $(SIGNOFF_LOGS)/$(1)_$$lane.log"; \
 	  ( $(MAKE) --no-print-directory signoff-$(1)-$$lane > $(SIGNOFF_LOGS)/$(1)_$$lane.log 2>&1; \
 	    echo $$? > $(SIGNOFF_LOGS)/$(1)_$$lane.status ) & \
-	done; wait
+	done
 endef
 
-.PHONY: signoff $(foreach lane,$(SIGNOFF_BUILDS),signoff-build-$(lane)) $(foreach lane,$(SIGNOFF_LANES),signoff-lane-$(lane))
+.PHONY: signoff signoff-lane-r13 $(foreach lane,$(SIGNOFF_BUILDS),signoff-build-$(lane)) $(foreach lane,$(SIGNOFF_LANES),signoff-lane-$(lane))
 signoff:
 	@rm -rf $(SIGNOFF_LOGS) && mkdir -p $(SIGNOFF_LOGS)
-	$(call signoff_stage,build,$(SIGNOFF_BUILDS))
-	$(call signoff_stage,lane,$(SIGNOFF_LANES))
-	@status=0; for stage in $(foreach lane,$(SIGNOFF_BUILDS),build_$(lane)) $(foreach lane,$(SIGNOFF_LANES),lane_$(lane)); do \
+	@$(call signoff_start,lane,r13); \
+	 ( $(call signoff_start,build,$(SIGNOFF_BUILDS)); wait ); \
+	 $(call signoff_start,lane,$(SIGNOFF_LANES)); wait
+	@status=0; for stage in $(foreach lane,$(SIGNOFF_BUILDS),build_$(lane)) $(foreach lane,$(SIGNOFF_LANES) r13,lane_$(lane)); do \
 	  rc=$$(cat $(SIGNOFF_LOGS)/$$stage.status 2>/dev/null || echo missing); \
 	  echo "signoff: $$stage exit $$rc"; [ "$$rc" = 0 ] || status=1; \
 	done; exit $$status
@@ -385,6 +390,8 @@ signoff:
 signoff-build-r10:
 	@status=0; \
 	$(MAKE) --no-print-directory gds-part sram-views-part views-part || status=1; \
+	$(MAKE) --no-print-directory signoff-part || status=1; \
+	$(MAKE) --no-print-directory equiv-part-final || status=1; \
 	$(MAKE) --no-print-directory reset-gds reset-synth || status=1; \
 	$(MAKE) --no-print-directory gds-mirror synth-mirror || status=1; \
 	exit $$status
@@ -392,14 +399,14 @@ signoff-build-r10:
 signoff-build-r12:
 	@status=0; \
 	$(MAKE) --no-print-directory r12-gds-part r12-sram-views-part r12-views-part || status=1; \
+	$(MAKE) --no-print-directory r12-signoff-part || status=1; \
+	$(MAKE) --no-print-directory r12-equiv-part-final || status=1; \
 	$(MAKE) --no-print-directory r12-reset-gds r12-reset-synth || status=1; \
 	$(MAKE) --no-print-directory r12-r121-gds r12-r121-synth || status=1; \
 	exit $$status
 
 signoff-lane-r10:
 	@status=0; \
-	$(MAKE) --no-print-directory signoff-part || status=1; \
-	$(MAKE) --no-print-directory equiv-part-final || status=1; \
 	$(MAKE) --no-print-directory signoff-reset || status=1; \
 	$(MAKE) --no-print-directory reset-checks || status=1; \
 	$(MAKE) --no-print-directory handoff check-handoff-hashes RELEASE=1.0 || status=1; \
@@ -408,8 +415,6 @@ signoff-lane-r10:
 
 signoff-lane-r111:
 	@status=0; \
-	$(MAKE) --no-print-directory r12-signoff-part || status=1; \
-	$(MAKE) --no-print-directory r12-equiv-part-final || status=1; \
 	$(MAKE) --no-print-directory signoff-mirror || status=1; \
 	$(MAKE) --no-print-directory mirror-checks || status=1; \
 	$(MAKE) --no-print-directory handoff check-handoff-timing check-handoff-hashes RELEASE=1.1.1 || status=1; \
