@@ -1043,7 +1043,13 @@ mutants caught          86.7%               90.0%               90.0%           
 
 The worst hold of 1.0 and 1.1.1 stays on the same path, from ``pll_cfg[2]``
 to its strap register in the shift mode at TT, and is 0.35 and 0.45 ps
-lower than before. The cause of that change was not traced. The mirror
+lower than before. The route of the reference tree's first net
+(``clknet_0__07760_``), which leads to the strap registers, is unchanged,
+but the rerouted ``rst_ref_n`` net and the new clear net run beside it at
+the clear gate, and its capacitance rises from 6.77 to 7.00 fF at TT. The
+strap registers' clock then comes 0.2 ps later and the data 0.1 ps
+earlier (sign-off's hold report at TT in the shift mode, runs 033 and 034).
+The mirror
 ECO's repair came out differently on the mended start, with setup 4.5 ps
 better. In the ECO stage's own timing report, the path from ``rst_ref_n``
 to the synchronizer has +608.9 ps of recovery slack at SS against its
@@ -1091,5 +1097,9 @@ runs 021 and 025. The stream-port timing of the views lies within the
   are matched with the hashes of their releases, but they are not signed
   off again by ``make signoff`` (``make signoff-top`` and
   ``make r12-signoff-top`` still do so, last in run 033).
-* One ``make signoff`` of every release since the change is still to be
-  made.
+* ``make signoff`` of every release ran once since the change (run 035,
+  on the build of runs 033 and 034, with no layout stage run) and repeated
+  each verdict, figure and hand-off hash of run 034. It is not clean: the
+  1.2 and 1.2.1 tops were judged again after their partition's report had
+  been written (``runs/035_make_signoff.rst``). No such run from an empty
+  build folder has been made.

@@ -32,3 +32,4 @@ run,date,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,note
 032,2026-12-27,allium_ed_r13,signoff,0.0079,0.000,0.0074,0,0,,134513,release 1.3 relaid with rst_ref_n in the core reset clear (035a330); ed_part_r13 SIGNOFF PASS (29) and unchanged; allium_ed_r13 SIGNOFF PASS with --record (29); flat setup +7.9 ps and hold +7.4 ps (FF) with SS hold +21.5 (func) and +10.9 ps (shift); r13-checks 14/14; thirteen bench and period faults caught
 033,2026-12-27,all,signoff,0.0079,0.000,0.0074,0,0,,134513,make signoff of 606b3e4 on three sides beside the lock; ed_part and allium_ed SIGNOFF PASS with project checks 10/10 and flat SS hold; ed_part_r12 and allium_ed_r12 OPEN on power with checks 11/11 and hand-off hashes equal to run 025; ed_part_r13 and allium_ed_r13 SIGNOFF PASS at the release bars (29 and 30) with layouts equal to run 032; the 1.3 top killed for memory and its side run again on the same build; 1.3 hand-off timing PASS (-7.0 to +15.3 ps) and abstract PASS; 1.1.1 and 1.2.1 steps not ended at landing
 034,2026-12-28,all,signoff,0.0312,0.000,0.0016,,0,,128769,rst_ref_n core clear by ECO on the final 1.0 top (one AND2) and the final 1.2 top (one AO22 spare; metal-only) with the mirror and interlock ECOs made again on them (1ad3223); allium_ed_reset and allium_ed_mirror SIGNOFF PASS with 30 checks (the mirror PASS at the release bars with 31); allium_ed_r12_reset and allium_ed_r121 OPEN with 27 and 28 checks on pending rows alone; checks 11/11; 11/11; 12/12 and 13/13; 16 rst_ref_n faults caught; hand-off hashes of 1.0 to 1.2.1 renewed
+035,2026-12-28,all,signoff,0.0198,0.000,0.0016,0,0,,128769,make signoff of 1b0e59d on the build of runs 033 and 034 (no layout stage ran); allium_ed_reset and allium_ed_mirror SIGNOFF PASS (31); allium_ed_r13 and ed_part_r13 PASS at the release bars; 1.2 and 1.2.1 tops first read an emptied partition report (power 24.85 mW; record FAIL) and were run again after e8a00b1: OPEN (28 and 29) on pending rows alone; checks 11/11 11/11 12/12 13/13 14/14; hand-off hashes equal run 034; every fault caught

@@ -19,7 +19,7 @@ protocols, and the [Integration Notes](doc/integration.rst) its use in a chip.
 
 ## Releases
 
-Each release is given below with its verdicts at sign-off. The
+Each release is given below with its verdicts at sign-off, which `make signoff` repeated in run 035 (commit `1b0e59d`; the 1.2 and 1.2.1 tops at `e8a00b1`). The
 [Allium-ED Release Notes](doc/release_notes.rst) hold the details, and also
 release 1.1 (run 018, commit `17770b2`), which 1.1.1 replaces.
 
@@ -70,7 +70,7 @@ macros' stated power, so those figures are estimates.
 Eight rows stand in `signoff/pending`, all of releases 1.2 and 1.2.1, and
 1.0, 1.1.1 and 1.3 have none.
 
-- No `make signoff` of every release has been made since the `rst_ref_n` ECOs: run 034 built and signed off the four mended tops one by one, on the build of run 033, whose 1.0 and 1.2 tops match their releases' hashes (`runs/034_rst_ref_n_eco.rst`). Run 033 itself was not clean (`runs/033_make_signoff.rst`).
+- Run 035, one `make signoff` of commit `1b0e59d` on the build of runs 033 and 034 (no layout stage ran), repeated every verdict and figure of runs 033 and 034 and the hand-off hashes of run 034, and caught every planted fault, but is not clean: the 1.2 and 1.2.1 tops were first judged beside their partition, read its emptied report and failed the record check, and were judged again after commit `e8a00b1` moved the partition sign-offs ahead of the tops (`runs/035_make_signoff.rst`). No `make signoff` from an empty build folder has run with the ECO stages in it, and the order of `e8a00b1` has run only for 1.2 and 1.2.1.
 - Release 1.2's power: partition 30.76 mW against 29.5 mW and die 147.9 mW against 142.5 mW after three attempts, and the levels check of both 1.2 tops on the partition (release notes, section 3.4).
 - Sign-off's frozen check files each new VIA12 under M1 (3 for the 1.2 ECO, 56 for 1.2.1), where a spare's M1 pin is joined; both rows say 'tool:', and the merged M1 masks are equal (`make r12-check-reset-masks`, `make r12-check-masks-r121`; release notes, section 7.3).
 - The second mutant draw (`--seed 2`) catches 25 of 30 mutants, under the 85% bar (sections 2.4, 3.4 and 4.4).
@@ -100,7 +100,7 @@ content of their inputs changes. Layout results repeat exactly at a fixed
 | Command | What it does |
 |---|---|
 | `make ci` | the landing checks, the test command of CI (44 minutes at `THREADS=3` beside four top sign-offs, run 034); it runs `scripts/ci.sh`, which ends with a line `ci: N passed, N failed` |
-| `make signoff` | every level of releases 1.0, 1.1.1, 1.2, 1.2.1 and 1.3 from RTL to GDS, the `rst_ref_n` ECOs on the 1.0 and 1.2 tops and the mirror and interlock ECOs on those, sign-off and the project's checks on each, the hand-off views with their hashes against run 034, the `rst_ref_n` faults, and 1.3 at the release bars; three makes side by side, logs in `build/logs/signoff/` |
+| `make signoff` | every level of releases 1.0, 1.1.1, 1.2, 1.2.1 and 1.3 from RTL to GDS, the `rst_ref_n` ECOs on the 1.0 and 1.2 tops and the mirror and interlock ECOs on those, sign-off and the project's checks on each, the hand-off views with their hashes against run 034, the faults, and 1.3 at the release bars; the partitions and shared layouts first, then one make a release, logs in `build/logs/signoff/` |
 | `make handoff` | the views of release 1.3 for chip integration in `build/r13/handoff_1.3`, with a manifest; `RELEASE=1.2.1`, `1.2`, `1.1.1` or `1.0` writes an earlier one |
 | `make check-handoff-timing`, `check-handoff-lef`, `check-handoff-hashes`, `check-handoff-kept` | the top's views against flat timing, 1.3's abstract against 1.2's size and pins, the views against their run's hashes, 1.2.1's 18 kept files against 1.2's |
 | `make r12-TARGET`, `make r13-TARGET` | any target of either level in the build of release 1.2 (`build/r12/`) or 1.3 (`build/r13/`), for example `make r12-place-part`, `make r13-signoff-top` |
